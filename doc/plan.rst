@@ -1,0 +1,480 @@
+Pongola-DES specification
+=========================
+
+Pongola-DES is the dual-energy subtraction engine of the angiography image
+processor. The X-ray tube alternates low and high kV from frame to frame. The
+engine converts raw detector counts to log2, block-matches each high-kV frame
+against the low-kV frame before it, and writes log H - w * log L for every
+pixel, with one weight w per 64x64 region adapted by a delayed LMS loop. It is
+built in IHP SG13G2 at 140 MHz as one hardened matching tile (``des_tile``),
+placed four times, under a top (``des_top``) that holds the feeders, the
+subtraction pipeline, the register file and ten SRAMs.
+
+This document is the specification. Ports and registers are listed in
+:doc:`interface`, and the review of the plan is kept in :doc:`design_review`.
+The Python reference model in ``model/`` follows this document and is the
+arbiter of every bit that leaves the engine.
+
+Number formats
+--------------
+
+=================  ======  ====================================================
+quantity           bits    format
+=================  ======  ====================================================
+raw count          14      unsigned integer, in bits 13:0 of a 16-bit lane
+log pixel          16      unsigned Q4.12, log2 of the count
+weight w           16      unsigned Q2.14
+step               4       right shift of the weight correction, 0 to 15
+residual r         16      signed Q4.12, two's complement
+vector word        16      dx in bits 7:0, dy in bits 15:8, each signed 8-bit
+region energy      12      unsigned, saturating (see Weight loop)
+=================  ======  ====================================================
+
+Every 64-bit stream beat carries four 16-bit lanes. Lane 0 is bits 15:0 and
+holds the leftmost (or earliest) of the four values.
+
+Frames
+------
+
+Frames are 64 to 1,024 pixels wide and high, in steps of 64, set in the
+``FRAME`` register as a count of 64-pixel regions. A frame of width W and
+height H holds W/16 x H/16 blocks of 16x16 pixels and W/64 x H/64 regions of
+64x64 pixels. Blocks are numbered in raster order, ``b = by * W/16 + bx``.
+Region (rx, ry) = (bx/4, by/4) has entry ``16 * ry + rx`` of the region table,
+whatever the frame width.
+
+Streams
+-------
+
+The frame DMA sends four kinds of packet on ``s_axis``, told apart by
+``tdest``. The engine sends three kinds on ``m_axis``.
+
+==========  ========================  ===============  =========================
+tdest in    packet                    beats            lane k of beat m
+==========  ========================  ===============  =========================
+0           raw pixel line            W/4              count of pixel 4m+k
+1           current block             64               C(n), n = 4m+k
+2           search window             240              W(y, x), y = m/8,
+                                                       x = 4(m mod 8)+k
+3           subtraction pair          128              see below
+==========  ========================  ===============  =========================
+
+==========  ========================  ===============  =========================
+tdest out   packet                    beats            lane k of beat m
+==========  ========================  ===============  =========================
+0           log pixel line            W/4              log of pixel 4m+k
+1           residual block            64               r(n), n = 4m+k
+2           vector row                W/64             vector of block bx=4m+k
+==========  ========================  ===============  =========================
+
+Pixel n of a block is row ``i = n / 16`` and column ``j = n mod 16``. The
+current block holds the high-kV log pixels C(i, j) of block (bx, by). Its
+window holds the low-kV log pixels W(y, x) = L(16 by + y - 7, 16 bx + x - 7)
+for y, x from 0 to 29. Lanes 2 and 3 of the last beat of each window row
+(x = 30 and 31) are not used. Window pixels outside the frame are whatever
+the DMA sends. A pair packet carries pixel steps 2m and 2m+1 in beat m:
+H(2m) in lane 0, L(2m) in lane 1, H(2m+1) in lane 2 and L(2m+1) in lane 3,
+where H is the high-kV block and L the low-kV block that the DMA fetched at
+the block's smoothed vector.
+
+``tlast`` marks the last beat of every packet in both directions. Output
+``tuser`` is 1 on every beat of the first packet of a frame of its kind: the
+log line of line 0, the residual block of block 0 and the vector row of row 0.
+
+Order of packets
+~~~~~~~~~~~~~~~~
+
+Packets of different kinds interleave only at packet boundaries. Current
+blocks arrive in block raster order, each followed by its window. Pairs
+arrive in block raster order. Raw lines arrive in line order. A packet whose
+destination is full waits, and ``s_axis_tready`` stays low until it has room,
+so the DMA must keep this order and must drain ``m_axis`` independently of
+``s_axis``. Each kind keeps a counter of its own: the line counter (raw lines,
+wraps at H), the unit counter (block and window pairs, wraps at the frame's
+block count) and the pair counter (wraps likewise). A counter advances by
+exactly one packet (or one block and window unit) whatever the packet's
+length.
+
+``s_axis_tuser`` marks the first packet of a frame. It is read on the first
+beat of raw lines, current blocks and pairs, and ignored on windows. When
+it disagrees with the counter (1 while the counter is not 0, or 0 while it
+is 0) the sticky ``order_error`` bit is set, and the packet is processed
+with the counter as it stands.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+A packet is malformed when its ``tlast`` comes before or after the nominal
+beat count of its kind. It sets the sticky ``length_error`` bit.
+
+* Raw lines and pairs are streamed, so their output packet is always closed
+  at the nominal length. A short packet is completed with zero beats after
+  its ``tlast``, and a long one loses the beats after the nominal count,
+  which are accepted and dropped. A padded raw pixel converts as a count of 0.
+  A padded pair step has H = L = 0, gives a residual of 0, and its weight
+  correction and energy term are suppressed.
+* A current block and its window form one unit. When either packet of the
+  unit is malformed, both are discarded, the block gets the vector (0, 0)
+  in the vector store, and the unit counter advances once. The excess beats
+  of a long packet are accepted and dropped.
+* A window that arrives while no current block waits for one is dropped
+  whole and sets ``order_error``. A current block that arrives while the
+  previous block still waits for its window ends the previous unit as if its
+  window were malformed (vector (0, 0), counter advances), sets
+  ``order_error``, and starts a new unit.
+
+Log conversion
+--------------
+
+Each raw count is converted in line order, one pixel a cycle, by a 256-entry
+piecewise-linear table of log2 over one octave. The count is normalised by its
+leading one, the next eight bits index the table and the five after them
+interpolate.
+
+For a count x of 1 to 16,383:
+
+* e is the position of the leading one (0 to 13);
+* m = (x << (13 - e)) mod 8192, the 13 bits below the leading one;
+* idx = m >> 5 and f = m mod 32;
+* the table word at idx holds base in bits 15:0 and slope in bits 31:16;
+* log = min(65535, e * 4096 + base + ((slope * f + 16) >> 5)).
+
+A count of 0 gives 0. For log2 the table holds base[i] = round(4096 * log2(1
++ i / 256)) and slope[i] = base[i+1] - base[i], with base[256] = 4096; the
+model's ``log_table()`` writes it. The largest error of that table against
+log2 is about 0.5 LSB of Q4.12 plus the slope rounding, under 2 LSB over the
+whole range. The table is loaded by software through the register port and
+is not reset.
+
+Block matching
+--------------
+
+For each unit, the engine finds the vector (dy, dx), each from -7 to +7, that
+minimises the sum of absolute differences
+
+    SAD(dy, dx) = sum over i, j of |C(i, j) - W(i + dy + 7, j + dx + 7)|
+
+over the candidates whose displaced block stays inside the frame::
+
+    0 <= 16 bx + dx,   16 bx + 15 + dx <= W - 1
+    0 <= 16 by + dy,   16 by + 15 + dy <= H - 1
+
+Ties go to the smaller |dx| + |dy|, then to the smaller candidate number
+c = 15 (dy + 7) + (dx + 7), so flat areas give (0, 0). The zero vector is
+always allowed. SAD takes 24 bits.
+
+Schedule
+~~~~~~~~
+
+Each tile holds ``ELEMENTS`` (E) sum-of-absolute-difference elements, and the
+four tiles form one chain of N = 4E elements, k = E t + e for tile t and
+element e. A pass takes R = floor(N / 15) whole rows of dy, and element k
+holds candidate c = 15 R p + k in pass p, so a block takes P = ceil(15 / R)
+passes. Elements with k >= 15 R, and those whose c is 225 or more in the last
+pass, are idle and their SAD registers are clock-gated.
+
+Each pass runs 256 accumulation cycles, one pixel of the current block a
+cycle in raster order, broadcast to every element. Each element keeps three
+16-bit registers and a 24-bit accumulator:
+
+* REF, the window pixel it compares this cycle;
+* NXT, a chain that carries the first pixel of each candidate's next line;
+* TAIL, a chain that carries the pixels that enter at the right of a line;
+* SAD.
+
+Element (a, b) with a = dy + 7 and b = dx + 7 needs W(i + a, j + b) in cycle
+(i, j). Within a line REF moves from element k+1 to element k, and the
+element at b = 14 loads its next REF from TAIL. At each line change every
+element loads REF from NXT. NXT and TAIL advance 15 places in each 16-cycle
+line, from the highest k to the lowest, so that a value moves from candidate
+(a + 1, b) to (a, b) in one line. REF, NXT and TAIL all cross the tile seams
+by neighbour links. Only the top of the chain (k = N - 1, in ``u_tile3``) is
+fed, with 15 NXT and 15 TAIL pixels a line read from the window buffer.
+
+Before each pass the NXT and TAIL chains are filled through the same feed
+point, which takes N cycles. A pass therefore costs 256 + N cycles plus a
+few cycles of pipeline, and the running-minimum units read the SADs of one
+pass while the next pass fills.
+
+==========  =====  =====  ====  ===================  ==================
+E           N      R      P     matcher cycles       idle elements
+==========  =====  =====  ====  ===================  ==================
+19          76     5      3     3 x (256 + 76)       1 (k = 75)
+23          92     6      3     3 x (256 + 92)       2
+27          108    7      3     3 x (256 + 108)      3
+30          120    8      2     2 x (256 + 120)      0
+==========  =====  =====  ====  ===================  ==================
+
+The value of E was set after the first synthesis, as recorded under Size
+below.
+
+Running minimum
+~~~~~~~~~~~~~~~
+
+After each pass every tile reads its elements' SADs serially and keeps the
+least by (SAD, |dx| + |dy|, c), skipping idle and masked candidates. The
+``min_merge`` unit at the top combines the four tiles' results over the
+passes with the same order, and writes the block's vector into the vector
+store.
+
+Vector store and smoothing
+--------------------------
+
+The four vector banks hold a whole frame's vectors, bank ``by mod 4``, word
+``(by / 4) * 16 + bx / 4``, lane ``bx mod 4``. Each smoothed vector is the
+component-wise median of the 3x3 neighbourhood of block vectors, with the
+frame's edge rows and columns replicated outward. Row r is smoothed and sent
+as a vector row once row r+1 is complete, or once row r is complete when it
+is the frame's last row. With ``CTRL.vector_raw`` set the matched vectors are
+sent unchanged, at the same time.
+
+Subtraction and the weight loop
+-------------------------------
+
+Pairs arrive in block raster order, so a region is visited as four
+consecutive blocks (1,024 pixel steps) of one block row, and four times in a
+frame. For pixel step n of a pair packet, with H and L in Q4.12 and w in
+Q2.14 (``rne`` is rounding to nearest, ties to even, and ``sat`` clamps to
+the range given):
+
+* p = sat[0, 65535](rne(w * L / 2^14));
+* r = sat[-32768, 32767](H - p), the residual that is sent;
+* g = sat[-32768, 32767](rne(r * L / 2^10)) >> step, an arithmetic shift;
+* the energy term is |r| >> 8.
+
+The weight register changes by w = sat[0, 65535](w + g(n)) exactly D = 6
+pixel steps after step n, so the weight used at step n includes the
+corrections of steps 0 to n - 6 of the packet. After every pair packet's last
+beat the pipeline runs exactly D drain steps without waiting for input. The
+drain applies the packet's last six corrections and closes its residual
+packet, so the next packet starts from a weight that holds every correction
+of the one before, and no output waits for later input. Written per packet,
+with w(0) the weight at the packet's start::
+
+    w(s + 1) = sat(w(s) + g(s + 1 - D))   for 0 <= s + 1 - D <= 255
+    w(s + 1) = w(s)                       otherwise, s from 0 to 255 + D
+
+Pixel step n uses w(n), and the packet ends with w(256 + D).
+
+The energy accumulator adds each step's term, saturating at 4,095.
+
+Each region's weight, step and energy live in its region table entry
+(w in bits 15:0, step in 19:16, energy in 31:20). A visit starts from the
+entry of its region, with the energy taken as 0 when the visit is the
+region's first of the frame (by mod 4 = 0), and after the drain of the
+visit's last block (bx mod 4 = 3) the weight and energy are written back.
+The step is read, never written, by the loop. A visit that is interrupted by
+disabling the engine writes its weight and energy back when the engine goes
+idle, and the rest of the visit, after the next enable, starts again from
+the table entry, with its energy. A table write by software between two
+visits, or while the engine is disabled, therefore always takes effect.
+
+Implementation. The loop is one cycle: the weight register, one 16-bit adder
+with saturation, and the reload multiplexer. Both multipliers have two
+pipeline stages and registered outputs, which gives D = 6, within the limit
+of 8 steps. The next region's entry is read ahead into a holding register,
+which the loop loads at the visit boundary. When the next visit is to the
+region being written back, as in a frame one region wide, the holding
+register takes the values being written back instead of the stale read. On
+every enable the holding register is read again. The region table read
+never feeds the loop directly. The pipeline holds in every stage when the
+stream stalls, so results do not depend on stream timing.
+
+Engine control
+--------------
+
+``CTRL.enable`` starts the engine. While it is 0 no new packet is accepted on
+``s_axis``. Clearing it lets the packet in progress finish, with the matching
+of received units, the drain of the subtraction pipeline, the vector rows
+that are due and the weight write-back. ``STATUS.idle`` then reads 1. A
+current block that still waits for its window does not hold off idle. The log
+and region tables, ``FRAME`` and ``CTRL.restart`` are reachable only while
+idle. An access at any other time gets SLVERR and changes nothing. A restart
+clears the three counters, the unit in progress, the vector rows not yet
+sent and both error bits.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 140 MHz (7.142 ns). ``s_axil_aclk`` runs at 70 MHz (14.284 ns)
+and is divided from the core clock's source outside the block, so its rising
+edges coincide with every second core edge and transfers between the domains
+are timed, not synchronised. Each direction uses a level (toggle) request and
+acknowledge that holds until the other side has taken it, so every access is
+seen exactly once whatever the phase.
+
+Both resets are active low and may be asserted and released at any time.
+Each is passed through a ``reset_sync`` of two flip-flops without an
+asynchronous clear, so that assertion as well as release reaches the logic
+on a clock edge of its own domain. The synchronised reset drives the reset
+pins of the flip-flops. A registered copy of the core reset enters each tile.
+Each domain also sees the other's synchronised reset as a held level, and
+the handshake flip-flops at both ends clear while either domain is in reset.
+
+====================  =============================  ==========================
+reset                 minimum length                 effect of this reset alone
+====================  =============================  ==========================
+``rst_n``             8 ``clk`` cycles               clears the engine, the
+                                                     counters, the registers and
+                                                     both handshake ends. Holds
+                                                     ``s_axis_tready``,
+                                                     ``m_axis_tvalid`` and the
+                                                     register port's ready
+                                                     signals low until it ends.
+                                                     A register transfer that
+                                                     was accepted and not yet
+                                                     executed is answered with
+                                                     SLVERR.
+``s_axil_aresetn``    4 ``s_axil_aclk`` cycles       abandons the register
+                                                     transfer in flight whole.
+                                                     A write that had not
+                                                     reached the core is not
+                                                     done, one that had is done
+                                                     completely. The engine
+                                                     runs on.
+====================  =============================  ==========================
+
+Both clocks run during reset. The reset takes effect at the second rising
+edge of its clock after the pin falls, and the ports' ready signals may rise
+from the fourth rising edge after the pin rises. Outputs are judged only
+after a reset of the minimum length. SRAM contents are not reset.
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1`` flip-flops. Each chain holds one clock
+domain, at most 1,000 flip-flops, and never ends on a synchroniser's first
+stage. While ``test_mode`` is 1, ``reset_sync`` and the tiles' reset copies
+pass the reset pin straight through, so shifting never clears the chains.
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with their test
+enable driven by ``test_mode``. Each tile has the scan ports ``scan_in[3:0]``
+and ``scan_out[3:0]``. The top has 24 chains: chains 4t to 4t+3 run through
+``u_tile<t>``, chains 16 to 22 through the top's core-clock flip-flops and
+chain 23 through its register-clock flip-flops. The RTL declares the scan
+ports and ties the outputs to 0 until the chains are stitched in layout.
+
+Throughput
+----------
+
+The shared input stream sets the throughput, not the matcher. Per
+1,024 x 1,024 pair, raw lines hold ``s_axis`` for 2,097,152 cycles (one
+log-table read, so one pixel a cycle), pairs for 1,048,576 (one pixel step a
+cycle, two steps a beat), windows for 983,040 and current blocks for 262,144.
+That is 4,390,912 cycles, or 1,072 a block, plus the pair drain (6 a block):
+31.5 ms of the 33.3 ms available at 30 pairs a second. The matcher needs
+2 x (256 + 120) = 752 cycles a block at E = 30, so it keeps up. The bench's
+workload run sends all four kinds of traffic in the proportions of a
+1,024 x 1,024 pair (per block: 128 raw beats, one current block, one window,
+one pair) and prints ``FIGURE block_cycles N``, the steady-state cycles a
+block. The limit is 1,138 cycles (33.3 ms).
+
+Unit interfaces
+---------------
+
+The top's units talk over a few plain interfaces, all in the core clock
+domain. Every unit has ``clk``, ``rst_n`` (the synchronised core reset) and
+``test_mode`` (for its clock gates).
+
+*Beat channels* carry ``X_valid``, ``X_ready``, ``X_data[63:0]``, ``X_last``
+and ``X_sof``. From ``stream_in`` the channels are ``raw`` (to
+``log_convert``), ``blk`` and ``win`` (to ``match_feed``) and ``pair`` (to
+``subtract``), and ``X_sof`` is the packet's input ``tuser``, held on every
+beat. The streamed kinds (``raw``, ``pair``) always have the nominal length
+and add ``X_pad`` (a padding beat). The buffered kinds (``blk``, ``win``)
+carry the beats as received up to the nominal count, and ``X_last`` comes
+with ``X_bad`` when the packet was malformed. The producers to
+``stream_out`` are ``log`` (``log_convert``), ``res`` (``subtract``) and
+``row`` (``vector_smooth``), and there ``X_sof`` is the output frame-start
+flag. ``stream_out`` switches between them only at packet boundaries, in
+turn.
+
+*Table ports* from ``reg_file`` to ``log_convert`` and to ``subtract`` carry
+``tbl_req``, ``tbl_write``, ``tbl_addr[7:0]``, ``tbl_wdata[31:0]`` and
+``tbl_wstrb[3:0]``, answered by a one-cycle ``tbl_ack`` with
+``tbl_rdata[31:0]``. ``reg_file`` raises a request only while the engine is
+idle.
+
+*Vectors* from ``min_merge`` to ``vector_store`` carry ``vec_valid``,
+``vec_ready``, ``vec_block[11:0]``, ``vec_row_last`` (the block ends its
+row), ``vec_frame_last`` (the block ends its frame) and ``vec_data[15:0]``.
+
+*Control* from ``reg_file``: ``enable``, ``restart`` (a one-cycle pulse),
+``vector_raw``, ``width_regions[3:0]`` and ``height_regions[3:0]`` (W/64 - 1
+and H/64 - 1). Each unit returns ``idle``. ``stream_in`` pulses
+``length_error``, and the units that keep a frame counter (``log_convert``,
+``match_feed``, ``subtract``) pulse ``order_error``.
+
+*Memories* are instantiated in ``des_top`` through their wrappers
+(``u_log_table``, ``u_region_table``, ``u_block0``, ``u_block1``,
+``u_window0``, ``u_window1``, ``u_vector0`` to ``u_vector3``). A unit reaches
+memory M through the ports ``M_select``, ``M_write``, ``M_address``,
+``M_write_data``, ``M_write_mask`` and ``M_read_data``, with read data one
+cycle after the read. Every read data pin goes straight into a register.
+
+Partitions and floorplan
+------------------------
+
+``des_tile`` is hardened once and placed four times in a row along the north
+half (``u_tile0`` to ``u_tile3``, west to east), with plain channels of at
+most 30 um. Its broadcast inputs, minimum results, clock, reset and scan pins
+are on the south edge. Its chain ports (REF, NXT and TAIL, 48 bits, plus
+control, each way) are on the east (in) and west (out) edges at the same
+heights, so neighbours face each other across a channel. The feeder drives
+the chain input of ``u_tile3`` from below, through 30 um kept clear east of
+it.
+
+The ten SRAMs stand upright (R90 or R270) along the south edge in pairs
+whose pin edges face a column of capture registers: from west to east the
+log and region tables, the two block buffers, the two windows and the vector
+banks in two pairs. The stream pins take the south edge west of the SRAMs,
+beside the clock and register-port pins at the southwest corner. The
+feeders and ``min_merge`` sit in the band between the SRAM tops and the
+tiles, under ``u_tile1`` and ``u_tile2``.
+
+The top's core is a 1.4:1 rectangle at 53% starting utilisation and each tile
+starts at 60%. The tile routes on Metal1 to Metal5 with its supply pins on
+Metal5. The top routes signals up to Metal5 and its supply straps on
+TopMetal1 (vertical) and TopMetal2 (horizontal), which drop onto the tiles'
+Metal5 pins and, by stacked vias, onto each upright SRAM's Metal4 supply
+stripes. The static drop of 3% is shared as 2% for the top and 1% for the
+tile.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock enters at the southwest corner. It runs on a placed, buffered
+trunk to a point under the middle of the tile row, then in a balanced split
+to the four tile clock pins. The top's own flip-flops and the SRAMs hang on
+the same root. Each SRAM clock arrives 0.3 +/- 0.1 ns ahead of its capture
+registers, because the SRAMs' input hold times (about 1.0 ns slow, 0.38 ns
+fast) exceed a flip-flop's clock-to-output. Insertion delay is at most 5.1 ns
+and skew at most 0.6 ns to every flip-flop and SRAM clock pin, tiles
+included.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+=====================================  =======================================
+path                                   budget at the slow corner
+=====================================  =======================================
+register to register                   7.142 ns less 0.2 ns uncertainty, with
+                                       5% derates
+SRAM read data to capture register     about 1.2 ns of wire and setup, so no
+                                       logic in between
+feeder register to tile broadcast      one cycle, across up to 1.5 mm
+input register
+tile input register to the elements    one cycle, through a register fan-out
+                                       tree
+tile to tile chain links               register to register across a 30 um
+                                       channel, hold padded inside the
+                                       receiving tile
+weight loop                            one cycle, no exception, reported at
+                                       both corners
+stream in and out                      3.2 ns input, 2.9 ns output, from the
+                                       mean clock arrival
+register port                          7.1 ns both ways on ``s_axil_aclk``
+scan ports, and every port in shift    8.0 ns both ways at 20 ns
+=====================================  =======================================
+
+Every port is registered inside the engine, so the stream budgets leave
+about 3.7 ns and 4.0 ns for the wire and the port register.

@@ -1,0 +1,2 @@
+include = "signoff/des_tile.limits.toml"
+design = "designs/des_tile.json"
