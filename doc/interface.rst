@@ -59,7 +59,8 @@ Registers
 ---------
 
 Addresses are byte offsets on the register port. Unlisted addresses answer
-SLVERR, read as 0 and ignore writes.
+SLVERR, read as 0 and ignore writes. Writes to ``ID`` and to the read-only
+``STATUS.idle`` bit answer OKAY and change nothing. Reserved bits read as 0.
 
 =========  ================  ======  ==========================================
 address    name              access  contents

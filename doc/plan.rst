@@ -117,11 +117,15 @@ beat count of its kind. It sets the sticky ``length_error`` bit.
   unit is malformed, both are discarded, the block gets the vector (0, 0)
   in the vector store, and the unit counter advances once. The excess beats
   of a long packet are accepted and dropped.
+* A malformed current block still waits for its window, and that window,
+  good or bad, closes the unit with the vector (0, 0).
 * A window that arrives while no current block waits for one is dropped
-  whole and sets ``order_error``. A current block that arrives while the
-  previous block still waits for its window ends the previous unit as if its
-  window were malformed (vector (0, 0), counter advances), sets
-  ``order_error``, and starts a new unit.
+  whole and sets ``order_error`` (and ``length_error`` too if its length is
+  wrong). The unit counter does not move.
+* A current block that arrives while the previous block still waits for its
+  window ends the previous unit as if its window were malformed (vector
+  (0, 0), counter advances), sets ``order_error``, and starts a new unit.
+  Its ``tuser`` is checked against the counter after that advance.
 
 Log conversion
 --------------
@@ -289,9 +293,17 @@ of received units, the drain of the subtraction pipeline, the vector rows
 that are due and the weight write-back. ``STATUS.idle`` then reads 1. A
 current block that still waits for its window does not hold off idle. The log
 and region tables, ``FRAME`` and ``CTRL.restart`` are reachable only while
-idle. An access at any other time gets SLVERR and changes nothing. A restart
-clears the three counters, the unit in progress, the vector rows not yet
-sent and both error bits.
+idle, and ``idle`` reads 0 whenever ``enable`` is 1. An access at any other
+time gets SLVERR and changes nothing (a read returns 0). A restart clears
+the three counters, a block waiting for its window, the vector rows not yet
+sent and both error bits. Otherwise a block that waits for its window
+survives a disable and pairs with the window sent after the next enable.
+When one write sets ``restart`` and ``enable`` together, the restart acts
+first. Changing ``FRAME`` in the middle of a frame leaves the counters'
+meaning undefined until a restart.
+
+A visit that resumes after an enable (bx mod 4 not 0) takes its energy
+from the table, never 0, and the write-back keeps the entry's step bits.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,85 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. Each finding below came with a
+worked failing case, was confirmed against the plan, and changed the plan or
+the specification as stated. The last column names the test or run that
+covers it. Runs of the top-level testbench are named by their plusargs (for
+example ``test=shifts``), and the test plan in ``tb/README.rst`` says what
+each one checks.
+
+First review
+------------
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+DR-1   serious   At 24 elements, pass 0 asks element 95 to take  Passes take whole dy rows, so the highest live  ``test=shifts``: one block for each of the
+                 REF from an element 96 that does not exist,     element of a pass is a dx = +7 element that     225 shifts, edge blocks for masking, with
+                 and REF was not linked across tile seams, so    reads TAIL. REF, NXT and TAIL all cross the     every pass's top row and every tile seam
+                 60 of 225 candidates get wrong sums.            tile seams.                                     in use; random frames in every other run.
+DR-2   serious   A pair, a raw line, then the next pair: the     Exactly D drain steps after every pair          ``test=interleave`` under random
+                 subtraction pipeline waits for input with its   packet, without waiting for input. The model    ``m_axis`` back-pressure, with a watchdog.
+                 last residuals unformed, the residual packet    takes the same steps.
+                 never closes and the engine deadlocks.
+DR-3   serious   A frame 64 pixels wide visits region 0 every    The holding register takes the written-back     ``test=small`` (64x64 twice, 64x256) with
+                 time, so the read-ahead returns the entry       values when the next visit is to the same       a non-zero step, region table read back.
+                 before its write-back and each visit restarts   region.
+                 from the old weight.
+DR-4   serious   A pair packet with ``tlast`` on beat 100 has    Streamed kinds close their output at the        ``test=malformed``: every kind one beat
+                 already updated the weight and sent pixels, so  nominal length (pad or drop), buffered kinds    short, one long and with ``tlast`` on beat
+                 it cannot be discarded, and counting it shifts  are dropped whole, counters advance by one      1, each followed by good packets.
+                 every later region boundary.                    packet. The model matches.
+DR-5   serious   A one-cycle response from the core is missed    Level (toggle) request and acknowledge each     ``test=registers``: every access kind in
+                 by the 70 MHz side, and a request held over     way, related clocks in the sign-off             each core phase, each acting once; the
+                 two core edges acts twice.                      configuration.                                  sign-off crossings check.
+DR-6   serious   ``s_axil_aresetn`` falls just before the core   Crossing and SRAM control flops clear           ``test=reset_axil`` and
+                 edge that captures a write and half of it is    synchronously, and ``axil_slave`` answers an    ``test=reset_core``: each reset in each
+                 taken; a core reset after AW and W leaves no    accepted transfer with SLVERR while the core    core cycle of a write and a read, an
+                 BVALID.                                         is in reset.                                    access in the first cycle after.
+DR-7   serious   Shifting a 0011 pattern clears every core       ``test_mode`` bypasses ``reset_sync`` and the   The scan shift simulation through every
+                 flop when a 0 reaches the reset synchroniser's  tiles' reset copies.                            chain; the sign-off crossings check in
+                 output stage.                                                                                   both modes.
+DR-8   serious   Four square tiles of 400,000 um2 and three      Tile width is set from the top's core width     The floorplan scripts derive the outline
+                 channels need 2,634 um against a 2,510 um       and the height takes the rest, about            from the first synthesis; the layout
+                 core.                                           2,620 x 1,870 um.                               check holds the tile row and channels.
+DR-9   minor     The input stream is busy 1,072 cycles a block,  Throughput is derived from stream occupancy;    ``test=workload`` prints
+                 more than the matcher's 1,056, and 19 to 28     ``ELEMENTS`` is one of 19, 23, 27 and 30.       ``FIGURE block_cycles``, held to 33.3 ms
+                 elements all need three passes.                                                                 a pair by the locked goal.
+DR-10  minor     SRAM input hold (about 1.0 ns slow, 0.38 ns     The tree clocks each SRAM 0.3 +/- 0.1 ns        Sign-off hold at both corners; the flat
+                 fast) exceeds a flop's clock-to-output, so      early, which leaves about one hold cell a pin.  timing script reports each SRAM's clock
+                 about 940 pins need two delay cells each.                                                       offset.
+DR-11  minor     Upright SRAMs turn their Metal4 supply stripes  TopMetal1 straps inside each SRAM's VDD!,       The floorplan's supply check on all ten
+                 east-west, parallel to Metal5, so VDDARRAY!     VDDARRAY! and VSS! bands, with stacked vias.    SRAMs; sign-off grid and IR drop.
+                 can be left unconnected.
+=====  ========  ==============================================  ==============================================  ==========================================
+
+Second review
+-------------
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+SR-1   serious   Uniform segments indexed by count[13:6] put     The count is normalised by its leading one,     The model's unit test against ``log2``
+                 counts 1 to 63 on one straight line: at a       the next eight bits index the table and five    (within 2 LSB over the whole range); every
+                 count of 15 the chord gives 1.35 for a true     more interpolate, and the exponent is added.    run that sends raw lines checks the RTL
+                 3.91. Bit-exact tests pass because the model    A count of 0 gives 0.                           against the model bit for bit.
+                 uses the same formula.
+SR-2   serious   A short window is dropped but its block stays,  A block and its window form one unit. If        ``test=malformed``: a short window, a
+                 so the next window is matched with the old      either is malformed both are discarded, the     window without a block and two blocks in a
+                 block, and after two short windows both block   block gets the vector (0, 0), and the unit      row, each followed by good units.
+                 buffers are full and the stream hangs.          counter advances once.
+SR-3   serious   After an odd number of accesses both toggles    Each domain sees the other's reset as a held    ``test=reset_core`` and
+                 are 1. A reset of one domain alone clears its   level, and both ends of the handshake clear     ``test=reset_axil``: after each reset a
+                 end only, and the other side sees a phantom     while either is in reset, before a new access   register that a phantom write would
+                 request after the reset.                        is accepted.                                    change is read back.
+SR-4   serious   Software writes a region's weight between       Going idle writes the weight back, even in      ``test=tables``: table writes between
+                 frames, but the loop had already loaded the     mid-visit, and every enable reads the holding   frames and during a mid-visit disable.
+                 old entry and later overwrites the new one.     register again.
+SR-5   serious   An asynchronously asserted reset changes        Both resets are synchronised on assertion as    ``test=reset_both`` and ``test=reset_core``
+                 crossing and SRAM address flops inside their    well as release, so every flop sees reset       (reset in each core cycle of a transfer);
+                 setup window, so the other domain can capture   change on a clock edge of its own domain. The   the sign-off crossings check and recovery
+                 a false value and a region entry can be         minimum reset length includes the               and removal timing.
+                 corrupted.                                      synchroniser's latency.
+=====  ========  ==============================================  ==============================================  ==========================================
