@@ -13,3 +13,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Modes, both from one constraint file that reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/des_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/des_top.sdc"]

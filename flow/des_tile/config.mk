@@ -1,0 +1,27 @@
+# Matching tile settings
+
+# Floorplan
+# The width is set by the top's tile row, the height by utilization.
+export TILE_WIDTH = 658.56
+export CORE_UTILIZATION = 60
+export CORE_MARGIN = 4.8
+export PIN_LAYER_VERTICAL = Metal2
+export PIN_LAYER_HORIZONTAL = Metal3
+export CHAIN_PIN_PITCH = 4.8
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_LIMIT = 1000
+
+# Power grid
+export PDN_PIN_LAYER = Metal5
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_PITCH = 50.4
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.68
+export MACRO_ORIENTATIONS =

@@ -1,0 +1,208 @@
+# des_top floorplan: outline, tile row, SRAM row, blockages and pins
+
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
+
+# Instances by master
+set tiles {}
+set srams {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] eq "des_tile"} {
+        lappend tiles $inst
+    } elseif {[string match RM_IHPSG13_1P_* [$master getName]]} {
+        lappend srams $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $tiles] != 4 || [llength $srams] != 10} {
+    error "floorplan: expected 4 tiles and 10 SRAMs, found [llength $tiles] and [llength $srams]"
+}
+
+proc find_instance {instances name} {
+    foreach inst $instances {
+        if {[string match "*${name}*" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "floorplan: no instance $name"
+}
+
+# Outline
+# The core holds the top's own cells, the four tiles and the SRAMs at the
+# starting utilization. When the tile row needs more width than that, the
+# row sets the width and the height follows the aspect ratio.
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_area 0.0
+foreach inst $srams {
+    set master [$inst getMaster]
+    set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set macro_area [expr {4 * $tile_width * $tile_height + $sram_area}]
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set aspect $::env(CORE_ASPECT)
+set core_width [expr {sqrt($core_area * $aspect)}]
+set row_width [expr {$::env(TILE_WEST_MARGIN) + 4 * $tile_width + 3 * $::env(TILE_CHANNEL) + $::env(TILE_EAST_CLEARANCE)}]
+if {$row_width > $core_width} {
+    set core_width $row_width
+}
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2, tiles %.0f um2 (%.2f x %.2f), SRAMs %.0f um2" \
+    $cell_area [expr {4 * $tile_width * $tile_height}] $tile_width $tile_height $sram_area]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# Tracks
+# The platform's own tracks miss the cells' grid, so Metal1 to Metal5 take
+# the site width and row pitch fractions that the cells use.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Tile row
+# u_tile3 sits 30 um from the east edge, which leaves the clearance for the
+# feeder's chain input, and the others follow west at the channel pitch.
+set tile_bottom [expr {floor(($core_top - $tile_height) / $row_height) * $row_height}]
+set tile_left [expr {$core_right - $::env(TILE_EAST_CLEARANCE) - $tile_width}]
+for {set index 3} {$index >= 0} {incr index -1} {
+    set inst [find_instance $tiles u_tile$index]
+    set x [expr {floor($tile_left / $site_width) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $tile_bottom] -orientation R0 -exact
+    set tile_x($index) $x
+    set tile_left [expr {$x - $::env(TILE_CHANNEL) - $tile_width}]
+}
+
+# SRAM row
+# Pins of these macros lie on one long edge. R90 turns that edge east and
+# R270 west, so each pair faces its capture column.
+set pairs {
+    {u_log_table u_region_table}
+    {u_block0 u_block1}
+    {u_window0 u_window1}
+    {u_vector0 u_vector1}
+    {u_vector2 u_vector3}
+}
+set sram_x [expr {$core_left + $::env(SRAM_ROW_START)}]
+set sram_top 0.0
+set sram_boxes {}
+foreach pair $pairs {
+    lassign $pair west east
+    foreach name [list $west $east] orientation {R90 R270} {
+        set inst [find_instance $srams $name]
+        set master [$inst getMaster]
+        set width [microns [$master getHeight]]
+        set height [microns [$master getWidth]]
+        set x [expr {ceil($sram_x / $site_width) * $site_width}]
+        place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orientation -exact
+        lappend sram_boxes [list $name $orientation $x $core_bottom [expr {$x + $width}] [expr {$core_bottom + $height}]]
+        set sram_top [expr {max($sram_top, $core_bottom + $height)}]
+        if {$orientation eq "R90"} {
+            set sram_x [expr {$x + $width + $::env(SRAM_CAPTURE_COLUMN)}]
+        } else {
+            set sram_x [expr {$x + $width + $::env(SRAM_PAIR_GAP)}]
+        }
+    }
+}
+foreach inst [concat $tiles $srams] {
+    $inst setPlacementStatus FIRM
+}
+foreach box $sram_boxes {
+    puts [format "floorplan: %-15s %s at (%.2f, %.2f) to (%.2f, %.2f)" {*}$box]
+}
+if {$sram_x > $core_right || $sram_top > $tile_bottom} {
+    error "floorplan: the SRAM row does not fit below the tiles"
+}
+
+# Rows and keep-outs
+cut_rows
+
+# Channels between tiles and the clearance east of u_tile3 stay free of cells.
+for {set index 0} {$index < 3} {incr index} {
+    set left [expr {$tile_x($index) + $tile_width}]
+    create_blockage -region [list $left $tile_bottom $tile_x([expr {$index + 1}]) $core_top]
+}
+create_blockage -region [list [expr {$tile_x(3) + $tile_width}] $tile_bottom $core_right $core_top]
+
+# Each SRAM keeps a strip free along its pin edge for pin access, the gap
+# between pairs stays empty, and a halo above the row keeps the mouths of the
+# capture columns clear for their wiring.
+set keepout $::env(SRAM_PIN_KEEPOUT)
+set previous_east ""
+foreach box $sram_boxes {
+    lassign $box name orientation x1 y1 x2 y2
+    if {$orientation eq "R90"} {
+        create_blockage -region [list $x2 $y1 [expr {$x2 + $keepout}] $y2]
+        if {$previous_east ne ""} {
+            create_blockage -region [list $previous_east $y1 $x1 $y2]
+        }
+    } else {
+        create_blockage -region [list [expr {$x1 - $keepout}] $y1 $x1 $y2]
+        set previous_east $x2
+    }
+    create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $::env(SRAM_NORTH_HALO)}]]
+}
+
+# Pins
+# Clocks and resets take the southwest corner, the register port climbs the
+# west edge from it, and the streams run along the south edge up to the SRAM
+# row. Scan and test pins sit on the west edge between the SRAM row and the
+# tiles, nearest the tiles' own scan pins.
+set ports {}
+foreach term [$block getBTerms] {
+    lappend ports [$term getName]
+}
+proc ports_matching {ports pattern} {
+    lsearch -all -inline -glob $ports $pattern
+}
+
+set corner_pins {clk s_axil_aclk rst_n s_axil_aresetn}
+set register_pins {}
+foreach port [ports_matching $ports s_axil_*] {
+    if {$port ni $corner_pins} {
+        lappend register_pins $port
+    }
+}
+set stream_pins [concat [ports_matching $ports s_axis_*] [ports_matching $ports m_axis_*]]
+set test_pins [concat scan_en test_mode [ports_matching $ports scan_in*] [ports_matching $ports scan_out*]]
+
+set x 20.16
+foreach port $corner_pins {
+    place_pin -pin_name $port -layer $::env(PIN_LAYER_VERTICAL) -location [list $x 0] -pin_size {0.2 0.8}
+    set x [expr {$x + 4.8}]
+}
+set stream_left [expr {$x + 10}]
+set stream_right [expr {$core_left + $::env(SRAM_ROW_START) - 20}]
+set_io_pin_constraint -pin_names $stream_pins -region "bottom:$stream_left-$stream_right"
+set_io_pin_constraint -pin_names $register_pins -region "left:20-[expr {20 + 3.0 * [llength $register_pins]}]"
+set test_bottom [expr {$sram_top + 20}]
+set_io_pin_constraint -pin_names $test_pins -region "left:$test_bottom-[expr {$tile_bottom + 20}]"
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
+
+# Checkpoint
+write_db $::env(OUTPUT_NAME).odb
+write_def $::env(OUTPUT_NAME).def
