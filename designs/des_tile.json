@@ -2,15 +2,24 @@
   "top": "des_tile",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/reset_bypass.sv",
     "rtl/sad_element.sv",
     "rtl/tile_minimum.sv",
     "rtl/des_tile.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "des_tb",
     "instance": "dut.u_tile0",
@@ -22,6 +31,7 @@
       "rtl/match_feed.sv",
       "rtl/min_merge.sv",
       "rtl/subtract.sv",
+      "rtl/subtract_weight_loop.sv",
       "rtl/axil_slave.sv",
       "rtl/reg_file.sv",
       "rtl/stream_in.sv",
@@ -33,15 +43,27 @@
       "tb/des_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/des_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/des_tile/config.mk", "sdc": ["constraints/des_tile.sdc"]},
+  "flow": {
+    "config": "flow/des_tile/config.mk",
+    "sdc": [
+      "constraints/des_tile.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

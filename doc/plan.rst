@@ -210,7 +210,9 @@ E           N      R      P     matcher cycles       idle elements
 ==========  =====  =====  ====  ===================  ==================
 
 The value of E was set after the first synthesis, as recorded under Size
-below.
+below. A block then takes P x (N + 1 + 256) + 1 = 755 cycles, since each
+pass spends one more cycle on the first REF load and one idle cycle
+separates the jobs.
 
 Running minimum
 ~~~~~~~~~~~~~~~
@@ -422,6 +424,58 @@ and H/64 - 1). Each unit returns ``idle``. ``stream_in`` pulses
 memory M through the ports ``M_select``, ``M_write``, ``M_address``,
 ``M_write_data``, ``M_write_mask`` and ``M_read_data``, with read data one
 cycle after the read. Every read data pin goes straight into a register.
+
+Size
+----
+
+The first synthesis of the tile, at the slow corner with every register
+kept, counted these cells (buffers and ties included):
+
+========  =======  ==========  ================
+E         cells    registers   cycles a block
+========  =======  ==========  ================
+19        7,982    1,962       1,000
+23        9,490    2,328       1,048
+27        11,041   2,700       1,096
+30        12,100   3,055       755
+========  =======  ==========  ================
+
+We set E = 30, the value nearest the planned 15,000 cells a tile, which
+also needs only two passes. The plan's estimate of 15,000 cells a tile was
+high: each element holds 102 flip-flops (REF, NXT, TAIL, the 17-bit
+difference register and the 24-bit SAD) but little other logic, so the
+tile is 12,100 cells and 237,800 um2, or 282,200 um2 once every
+flip-flop is a scan flip-flop. Nothing was added or removed to reach a size.
+
+At 60% utilisation with a 4.8 um core margin a tile takes about 484,000 um2.
+With the top's own cells at the plan's 238,000 um2 and the SRAMs at
+759,000 um2, the top core is (238,000 + 4 x 484,000 + 759,000) / 0.53, about
+5.54 mm2, or 2,784 x 1,989 um at 1.4:1. The tile width is then
+(2,784 - 3 x 30 - 2 x 30) / 4, 658.56 um on whole sites, and its height at
+60% is 192 rows, 735.36 um. The top's outline is recomputed from its own
+counted cells by the floorplan script, and the tile row (four tiles, three
+channels and 30 um at each end) sets its least width.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's port budgets share the 7.142 ns period, less 0.2 ns of setup
+uncertainty, between the top and the tile, measured from the mean clock
+arrival. Broadcast, reset and test inputs come from top registers one cycle
+away across up to 1.5 mm. They get 4.5 ns outside the tile, which covers the
+feeder's clock-to-output (about 0.4 ns) and the buffered wire with its
+four-way split. Every such input goes straight into a register, so the
+2.44 ns left is ample. Tile outputs get 4.0 ns, which leaves the tile
+2.94 ns from its clock to the pin. The chain inputs come from the
+neighbouring tile's output register across a 30 um channel: at most 2.94 ns
+in that tile, about 0.05 ns of channel and up to 0.6 ns of skew between
+tiles, about 3.6 ns in all. We budget 5.5 ns, which leaves 1.44 ns for the
+load multiplexer and setup inside the receiving tile. For hold, the
+neighbour's clock can lead ours by 0.6 ns while its fastest clock-to-output
+and the channel add at least 0.1 ns, so the chain inputs get a minimum
+delay of -0.5 ns and hold repair pads these paths inside the receiving tile.
+Every other minimum delay is 0. In shift mode every port gets 8.0 ns both
+ways at 20 ns.
 
 Partitions and floorplan
 ------------------------

@@ -62,7 +62,12 @@ module des_tile #(
         reset_copy <= rst_n;
     end
 
-    assign tile_rst_n = test_mode ? rst_n : reset_copy;
+    reset_bypass u_reset_bypass (
+        .functional_reset_n(reset_copy),
+        .pin_reset_n       (rst_n),
+        .test_mode         (test_mode),
+        .reset_n           (tile_rst_n)
+    );
 
     assign scan_out = 4'd0;
 

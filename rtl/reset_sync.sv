@@ -16,6 +16,11 @@ module reset_sync (
         second_stage <= first_stage;
     end
 
-    assign reset_n_out = test_mode ? reset_n_in : second_stage;
+    reset_bypass u_bypass (
+        .functional_reset_n(second_stage),
+        .pin_reset_n       (reset_n_in),
+        .test_mode         (test_mode),
+        .reset_n           (reset_n_out)
+    );
 
 endmodule
