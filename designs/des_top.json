@@ -2,6 +2,7 @@
   "top": "des_top",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
@@ -12,6 +13,7 @@
     "rtl/match_feed.sv",
     "rtl/min_merge.sv",
     "rtl/subtract.sv",
+    "rtl/subtract_weight_loop.sv",
     "rtl/axil_slave.sv",
     "rtl/reg_file.sv",
     "rtl/stream_in.sv",
@@ -23,18 +25,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "s_axil_aclk", "period_ns": 14.284, "target_ns": 14.284}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "s_axil_aclk",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "des_tb",
-    "files": ["tb/des_tb.sv"],
+    "files": [
+      "tb/des_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=small",
+      "+test=shifts",
+      "+test=malformed",
+      "+test=interleave +seed=2",
+      "+test=tables",
+      "+test=registers +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_axil +seed=5",
+      "+test=reset_both +seed=6"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/des_model.py",
@@ -44,7 +80,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/des_top/config.mk", "sdc": ["constraints/des_top.sdc"]},
-  "goal": {"figure": "pair_ms", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/des_top/config.mk",
+    "sdc": [
+      "constraints/des_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pair_ms",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
