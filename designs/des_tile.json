@@ -46,9 +46,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 35,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=small",
+      "+test=shifts",
+      "+test=malformed",
+      "+test=interleave +seed=2",
+      "+test=tables",
+      "+test=registers +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_axil +seed=5",
+      "+test=reset_both +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

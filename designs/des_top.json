@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

@@ -67,7 +67,8 @@ address    name              access  contents
 =========  ================  ======  ==========================================
 0x000      ``CTRL``          RW      bit 0 ``enable``, bit 1 ``restart`` (write
                                      1 while idle, reads 0), bit 2
-                                     ``vector_raw`` (send unsmoothed vectors)
+                                     ``vector_raw`` (send unsmoothed vectors;
+                                     written only while idle, kept otherwise)
 0x004      ``STATUS``        RO/W1C  bit 0 ``idle`` (read only), bit 1
                                      ``length_error``, bit 2 ``order_error``
                                      (sticky, write 1 to clear)

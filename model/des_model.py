@@ -282,7 +282,8 @@ class Engine:
                 self.clear_progress()
                 self.length_error = 0
                 self.order_error = 0
-            self.vector_raw = data >> 2 & 1
+            if self.idle:
+                self.vector_raw = data >> 2 & 1
             self.set_enable(data & 1)
             return False
 

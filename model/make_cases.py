@@ -343,7 +343,7 @@ def traffic_case(seed, width, height, pairs, steps, pattern=None, vector_raw=0, 
 
 
 def case_workload():
-    return traffic_case(101, 256, 64, 1, [11, 12, 10, 2])
+    return traffic_case(101, 256, 64, 3, [11, 12, 10, 2])
 
 
 def case_random128():
@@ -467,9 +467,9 @@ def case_registers():
     script.write(CTRL, 0x3, error=True)
     script.read(CTRL, expected=1)
     script.write(CTRL, 0x5)
-    script.read(CTRL, expected=5)
-    script.write(CTRL, 0x1, strobe=0b1110)
-    script.read(CTRL, expected=5)
+    script.read(CTRL, expected=1)
+    script.write(CTRL, 0x0, strobe=0b1110)
+    script.read(CTRL, expected=1)
     script.write(CTRL, 0x1)
     script.sync()
 
@@ -493,6 +493,10 @@ def case_registers():
     script.write(CTRL, 0x2)
     script.read(CTRL, expected=0)
     script.write(CTRL, 0xFFFFFFF8)
+    script.read(CTRL, expected=0)
+    script.write(CTRL, 0x4)
+    script.read(CTRL, expected=4)
+    script.write(CTRL, 0x0)
     script.read(CTRL, expected=0)
 
     # table words and byte strobes

@@ -275,6 +275,11 @@ module reg_file #(
             restart <= write_ok && is_ctrl && command_wstrb[0] && command_wdata[1];
             if (write_ok && is_ctrl && command_wstrb[0]) begin
                 enable <= command_wdata[0];
+            end
+
+            // The vector mode changes only while idle, so that no row is
+            // sent half in one mode and the choice never depends on timing.
+            if (write_ok && is_ctrl && command_wstrb[0] && idle_status) begin
                 vector_raw <= command_wdata[2];
             end
             if (write_ok && is_frame && command_wstrb[0]) begin
