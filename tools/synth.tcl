@@ -24,7 +24,14 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
-read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$::env(RTL_FILES)
+# A hardened level below stays an instance of its Liberty cell.
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend blackboxes -blackbox $module
+    }
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$parameters {*}$blackboxes {*}$::env(RTL_FILES)
 
 # Constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)

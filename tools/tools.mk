@@ -31,3 +31,8 @@ EQUIV_SCRIPT = tools/equiv.sh
 define run_equiv
 EQUIV_TOOL=$(EQUIV_TOOL) SYNTH_TOOL=$(SYNTH_TOOL) $(EQUIV_SCRIPT) $(1) $(2) > $(LOGS)/$(3).log 2>&1 || { tail -30 $(LOGS)/$(3).log; exit 1; }
 endef
+
+# Options of the project's own four-state checks. Netlists run without the
+# cells' specify blocks, whose delays are all zero in the kit's models.
+SIM_CHECK_OPTIONS = --threads $(THREADS) --build-threads $(THREADS)
+SIM_NETLIST_OPTIONS = -nospecify
