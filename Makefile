@@ -6,7 +6,8 @@ export LEVEL THREADS
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan scan pdn place image equiv early check-constraints check-layout ci clean
+.PHONY: FORCE synth floorplan scan pdn place image equiv early check-constraints check-layout ci clean \
+	stitch cts groute route final gds views routed-image signoff
 
 # Level short names
 tile-%:
@@ -23,6 +24,8 @@ STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export LIB_SLOW = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 export LIB_FAST = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+export LIB_TYP = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 
 # Cells the platform bars, and in synthesis every flip-flop but the one whose
 # pins map onto the scan cell. Synthesis leaves sg13g2_slgcp_1 free because
@@ -43,6 +46,9 @@ export SDC_FILE = constraints/$(LEVEL).sdc
 export SIGNOFF_MODE ?= func
 export MACRO_LEFS ?=
 export MACRO_LIBS_SLOW ?=
+export MACRO_LIBS_FAST ?=
+export MACRO_LIBS_TYP ?=
+export MACRO_GDS ?=
 export SYNTH_PARAMETERS ?=
 
 include tools/tools.mk
@@ -122,13 +128,131 @@ $(B)/5_place.odb: $(B)/5_place.key | $(B)/4_pdn.odb
 
 place: $(B)/5_place.odb
 
+# Settings of the later stages, which a level's config.mk may override
+export SCAN_FIRST_CHAIN ?= 0
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_MAX_SKEW ?= 0.15
+export SETUP_MARGIN ?= 0.05
+export HOLD_MARGIN ?= 0.05
+export GRT_ADJUST_METAL2 ?= 0.65
+export GRT_ADJUST_METAL3 ?= 0.5
+export GRT_ADJUST_UPPER ?= 0.15
+export ANTENNA_DIODE ?= sg13g2_antennanp
+export ANTENNA_MARGIN ?= 10
+export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+	$(SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
+	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)
+
+define write_late_key
+@{ cat $(filter-out FORCE,$^); echo '$(KEY_TEXT) $(LATE_KEY_TEXT)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# Scan stitching
+$(B)/6_stitch.key: $(B)/5_place.key $(call stage_script,stitch) flow/open.tcl FORCE
+	$(write_late_key)
+
+$(B)/6_stitch.odb: export INPUT_DB = $(B)/5_place.odb
+$(B)/6_stitch.odb: export OUTPUT_NAME = $(B)/6_stitch
+$(B)/6_stitch.odb: $(B)/6_stitch.key | $(B)/5_place.odb
+	$(call run_pnr,$(call stage_script,stitch),6_stitch)
+
+stitch: $(B)/6_stitch.odb
+
+# Clock tree
+LATE_COMMON = flow/open_corners.tcl flow/report.tcl $(SDC_FILE)
+
+$(B)/7_cts.key: $(B)/6_stitch.key $(call stage_script,cts) $(LATE_COMMON) FORCE
+	$(write_late_key)
+
+$(B)/7_cts.odb: export INPUT_DB = $(B)/6_stitch.odb
+$(B)/7_cts.odb: export OUTPUT_NAME = $(B)/7_cts
+$(B)/7_cts.odb: $(B)/7_cts.key | $(B)/6_stitch.odb
+	$(call run_pnr,$(call stage_script,cts),7_cts)
+
+cts: $(B)/7_cts.odb
+
+# Global route
+$(B)/8_groute.key: $(B)/7_cts.key $(call stage_script,groute) $(LATE_COMMON) FORCE
+	$(write_late_key)
+
+$(B)/8_groute.odb: export INPUT_DB = $(B)/7_cts.odb
+$(B)/8_groute.odb: export OUTPUT_NAME = $(B)/8_groute
+$(B)/8_groute.odb: $(B)/8_groute.key | $(B)/7_cts.odb
+	$(call run_pnr,$(call stage_script,groute),8_groute)
+
+groute: $(B)/8_groute.odb
+
+# Detailed route
+$(B)/9_route.key: $(B)/8_groute.key $(call stage_script,route) $(LATE_COMMON) FORCE
+	$(write_late_key)
+
+$(B)/9_route.odb: export INPUT_DB = $(B)/8_groute.odb
+$(B)/9_route.odb: export OUTPUT_NAME = $(B)/9_route
+$(B)/9_route.odb: $(B)/9_route.key | $(B)/8_groute.odb
+	$(call run_pnr,$(call stage_script,route),9_route)
+
+route: $(B)/9_route.odb
+
+# Final database, netlist and parasitics
+$(B)/10_final.key: $(B)/9_route.key $(call stage_script,finish) $(LATE_COMMON) FORCE
+	$(write_late_key)
+
+$(B)/10_final.odb: export INPUT_DB = $(B)/9_route.odb
+$(B)/10_final.odb: export OUTPUT_NAME = $(B)/10_final
+$(B)/10_final.odb: $(B)/10_final.key | $(B)/9_route.odb
+	$(call run_pnr,$(call stage_script,finish),10_final)
+
+final: $(B)/10_final.odb
+
+# Layout stream with the kit's cells
+$(B)/$(LEVEL).gds: $(B)/10_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(B)/10_final.def -rd gds_file=$@ -rd top=$(DESIGN_TOP) \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+		-rd cell_gds="$(CELL_GDS) $(MACRO_GDS)" > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+gds: $(B)/$(LEVEL).gds
+
+# Views for the level above, one corner a session
+VIEWS = $(B)/$(LEVEL).lef $(B)/$(LEVEL)_slow.lib $(B)/$(LEVEL)_typ.lib $(B)/$(LEVEL)_fast.lib
+$(VIEWS): export INPUT_DB = $(B)/10_final.odb
+$(VIEWS): export VIEW_FILE = $@
+$(VIEWS): export VIEW_SPEF = $(B)/10_final.spef
+$(B)/$(LEVEL).lef: export VIEW = lef
+$(B)/$(LEVEL)_slow.lib: export VIEW = slow
+$(B)/$(LEVEL)_slow.lib: export VIEW_LIBS = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+$(B)/$(LEVEL)_typ.lib: export VIEW = typ
+$(B)/$(LEVEL)_typ.lib: export VIEW_LIBS = $(LIB_TYP) $(MACRO_LIBS_TYP)
+$(B)/$(LEVEL)_fast.lib: export VIEW = fast
+$(B)/$(LEVEL)_fast.lib: export VIEW_LIBS = $(LIB_FAST) $(MACRO_LIBS_FAST)
+
+$(VIEWS): $(B)/10_final.odb flow/views.tcl $(SDC_FILE)
+	$(call run_pnr,flow/views.tcl,views_$(notdir $@))
+
+views: $(VIEWS)
+
+# Picture of the routed layout
+ROUTED_IMAGE = doc/images/$(LEVEL).png
+
+$(ROUTED_IMAGE): $(B)/10_final.odb flow/routed_image.tcl
+	mkdir -p $(@D)
+	DEF_FILE=$(B)/10_final.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/routed_image.tcl > $(LOGS)/routed_image.log 2>&1
+
+routed-image: $(ROUTED_IMAGE)
+
+# Full sign-off run of the level
+signoff: $(B)/$(LEVEL).gds $(VIEWS)
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+
 # Picture
 IMAGE = doc/images/$(LEVEL)_place.png
 
-$(IMAGE): $(B)/5_place.odb flow/image.tcl
+$(IMAGE): $(B)/5_place.odb $(call stage_script,image)
 	mkdir -p $(@D)
 	DEF_FILE=$(B)/5_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+		openroad -no_splash -exit $(call stage_script,image) > $(LOGS)/image.log 2>&1
 
 image: $(IMAGE)
 
@@ -159,3 +283,96 @@ ci: check-constraints equiv early check-layout
 
 clean:
 	rm -rf $(B)
+
+# Tile views for the top
+# Until the tile is routed, the top reads views of the tile's placed and
+# stitched database (TILE_VIEW = place_abstract in flow/des_top/config.mk).
+# The synthesis key holds the tile's views, so a new tile rebuilds the top.
+ifeq ($(LEVEL),des_top)
+$(B)/1_synth.key: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+
+TILE_PLACED = build/des_tile/6_stitch.odb
+TILE_ABSTRACT = $(CURDIR)/build/des_tile/place_abstract
+TILE_PLACED_VIEWS = $(TILE_ABSTRACT).lef $(TILE_ABSTRACT)_slow.lib $(TILE_ABSTRACT)_typ.lib $(TILE_ABSTRACT)_fast.lib
+$(TILE_PLACED_VIEWS): export INPUT_DB = $(TILE_PLACED)
+$(TILE_PLACED_VIEWS): export VIEW_FILE = $@
+$(TILE_PLACED_VIEWS): export VIEW_SDC = constraints/des_tile.sdc
+$(TILE_ABSTRACT).lef: export VIEW = lef
+$(TILE_ABSTRACT)_slow.lib: export VIEW = slow
+$(TILE_ABSTRACT)_slow.lib: export VIEW_LIBS = $(LIB_SLOW)
+$(TILE_ABSTRACT)_typ.lib: export VIEW = typ
+$(TILE_ABSTRACT)_typ.lib: export VIEW_LIBS = $(LIB_TYP)
+$(TILE_ABSTRACT)_fast.lib: export VIEW = fast
+$(TILE_ABSTRACT)_fast.lib: export VIEW_LIBS = $(LIB_FAST)
+
+$(TILE_PLACED_VIEWS): $(TILE_PLACED) flow/des_top/tile_views.tcl constraints/des_tile.sdc
+	$(call run_pnr,flow/des_top/tile_views.tcl,tile_$(notdir $@))
+
+# The tile is built in its own make call, which must not inherit the top's
+# exported settings.
+$(TILE_PLACED):
+	@echo "$@ is missing: run make tile-stitch first"; exit 1
+
+placed-tile-views: $(TILE_PLACED_VIEWS)
+endif
+
+# Own simulation checks
+# reset-xcheck runs the level's RTL, and scan-shift its stitched netlist. A
+# netlist given on the command line (NETLIST=build/des_tile/5_place.v) takes
+# the place of either. Neither target depends on the netlist, because the
+# synthesis rule would then rebuild it under that name.
+.PHONY: reset-xcheck scan-shift
+
+SHORT_LEVEL = $(LEVEL:des_%=%)
+GIVEN_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+RESET_PORTS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", [])))')
+SIM_SECONDS ?= 900
+
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS = $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v \
+	$(if $(SRAM_MACROS),$(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_MODEL_DIR)/$(macro).v)
+
+# The top's netlist holds the tile as a black box.
+TILE_NETLIST ?= build/des_tile/10_final.v
+LEVEL_NETLISTS = $(1) $(if $(filter des_top,$(LEVEL)),$(TILE_NETLIST))
+
+define need_files
+@for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+endef
+
+# Run a bench and hold its log to the pass line.
+# $(1) folder, $(2) bench module, $(3) design files, $(4) more simulator options
+define run_check
+printf '%s\n' +define+FUNCTIONAL +incdir+$(1) $(SIM_MODELS) $(3) > $(1)/files.f
+timeout $(SIM_SECONDS) $(call run_sim,$(1)/files.f,$(2)) $(SIM_CHECK_OPTIONS) $(4) > $(1)/sim.log 2>&1 \
+	|| { tail -30 $(1)/sim.log; echo "$@: the simulation failed"; exit 1; }
+@grep "^$@: PASS" $(1)/sim.log || { tail -30 $(1)/sim.log; echo "$@: no pass line"; exit 1; }
+endef
+
+# Four-state reset
+XCHECK_DIR = $(B)/reset_xcheck
+XCHECK_DESIGN = $(if $(GIVEN_NETLIST),$(call LEVEL_NETLISTS,$(GIVEN_NETLIST)),$(RTL_FILES))
+
+reset-xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(call need_files,$(XCHECK_DESIGN))
+	@echo "$@: $(DESIGN_TOP) from $(or $(GIVEN_NETLIST),RTL)"
+	$(call run_check,$(XCHECK_DIR),$(SHORT_LEVEL)_reset_xcheck,$(XCHECK_DESIGN) \
+		tests/reset_xcheck/$(SHORT_LEVEL)_reset_xcheck.sv,$(if $(GIVEN_NETLIST),$(SIM_NETLIST_OPTIONS)))
+
+# Scan shift through every chain
+SCAN_DIR = $(B)/scan_shift
+SCAN_NETLIST = $(or $(GIVEN_NETLIST),$(firstword $(wildcard $(B)/10_final.v $(B)/6_stitch.v)))
+SCAN_LIBERTY = $(LIB_SLOW) $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+
+scan-shift:
+	@test -n "$(SCAN_NETLIST)" || { echo "$@: $(LEVEL) has no stitched netlist; build it or give NETLIST=..."; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	$(call need_files,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)))
+	python3 scripts/chains.py --top $(DESIGN_TOP) $(foreach file,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)),--netlist $(file)) \
+		$(foreach file,$(SCAN_LIBERTY),--liberty $(file)) --resets $(RESET_PORTS) --limit $(SCAN_CHAIN_LIMIT) \
+		--header $(SCAN_DIR)/chains.svh
+	$(call run_check,$(SCAN_DIR),$(SHORT_LEVEL)_scan_shift,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)) \
+		tests/scan_shift/scan_shift_check.sv tests/scan_shift/$(SHORT_LEVEL)_scan_shift.sv,$(SIM_NETLIST_OPTIONS))

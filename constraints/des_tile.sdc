@@ -52,7 +52,11 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Timing views are written without the drivers, since the model would count
+# the clock port's driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets against the mean clock arrival
@@ -64,6 +68,19 @@ set outside [at_mean_arrival clk]
 # the receiving tile.
 set chain_min -0.5
 
+# A chain link is split 5.0 ns outside the sending tile and 3.5 ns outside
+# the receiving one, not 4.0 and 5.5 as for other ports. The sender's output
+# register reaches its pin in about 1 ns, while the receiver's hold delay
+# cells take about 2.8 times as long at the slow corner as at the fast one
+# and need the larger share.
+set chain_outputs [get_ports chain_out_*]
+set other_outputs {}
+foreach port [all_outputs] {
+    if {![string match chain_out_* [get_full_name $port]]} {
+        lappend other_outputs $port
+    }
+}
+
 if {$mode eq "shift"} {
     set_input_delay {*}$outside -max 8.0 [get_ports [concat $broadcast_inputs $test_inputs $chain_inputs]]
     set_input_delay {*}$outside -min 0.0 [get_ports [concat $broadcast_inputs $test_inputs]]
@@ -73,8 +90,9 @@ if {$mode eq "shift"} {
 } else {
     set_input_delay {*}$outside -max 4.5 [get_ports [concat $broadcast_inputs $test_inputs]]
     set_input_delay {*}$outside -min 0.0 [get_ports [concat $broadcast_inputs $test_inputs]]
-    set_input_delay {*}$outside -max 5.5 [get_ports $chain_inputs]
+    set_input_delay {*}$outside -max 3.5 [get_ports $chain_inputs]
     set_input_delay {*}$outside -min $chain_min [get_ports $chain_inputs]
-    set_output_delay {*}$outside -max 4.0 [all_outputs]
+    set_output_delay {*}$outside -max 4.0 $other_outputs
+    set_output_delay {*}$outside -max 5.0 $chain_outputs
     set_output_delay {*}$outside -min 0.0 [all_outputs]
 }

@@ -254,6 +254,9 @@ def main():
                 problems.append("macro %s stands %s, not %s" % (name, orientation, " or ".join(allowed)))
     checks.report("macro orientation", problems, "%d macros" % macros)
 
+    if args.level == "des_top":
+        top_checks(design, masters, settings, core, checks)
+
     # Flip-flop types
     problems = []
     flops = [name for name, component in design["components"].items() if component["master"] == scan_cell]
@@ -270,6 +273,157 @@ def main():
 
     print("%d checks failed" % checks.failures if checks.failures else "all checks passed")
     return 1 if checks.failures else 0
+
+
+def placed_box(component, masters):
+    """A placed component's box, with its size turned as it stands."""
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3
+
+
+def top_checks(design, masters, settings, core, checks):
+    """The top's floorplan: tile row, channels, SRAM row, capture columns and pin sides."""
+    boxes = {}
+    cells = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or component["at"] is None:
+            continue
+        box = placed_box(component, masters)
+        if master["class"] == "BLOCK":
+            boxes[name] = box
+        elif master["class"] == "CORE":
+            cells.append((name, box))
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    channel = float(settings["TILE_CHANNEL"])
+    clearance = float(settings["TILE_EAST_CLEARANCE"])
+
+    # Outline
+    problems = []
+    aspect = core_width / core_height
+    if abs(aspect - float(settings["CORE_ASPECT"])) > 0.01:
+        problems.append("core aspect %.3f, not %s" % (aspect, settings["CORE_ASPECT"]))
+    checks.report("top outline", problems, "core %.2f x %.2f um, aspect %.3f" % (core_width, core_height, aspect))
+
+    # Tile row
+    # Four tiles from west to east along the north edge, at one height, with
+    # channels of at most TILE_CHANNEL and the clearance east of u_tile3.
+    problems = []
+    tiles = []
+    for index in range(4):
+        name = "u_tile%d" % index
+        if name not in boxes:
+            problems.append("%s is not placed" % name)
+        else:
+            tiles.append(boxes[name])
+    keep_clear = []
+    if len(tiles) == 4:
+        row_bottom = tiles[0][1]
+        for index, box in enumerate(tiles):
+            if abs(box[1] - row_bottom) > 1e-3:
+                problems.append("u_tile%d stands at y %.2f, u_tile0 at %.2f" % (index, box[1], row_bottom))
+            if core[3] - box[3] > 3.78 + 1e-3:
+                problems.append("u_tile%d ends %.2f um below the core's north edge" % (index, core[3] - box[3]))
+        for index in range(3):
+            gap = tiles[index + 1][0] - tiles[index][2]
+            if gap < -1e-3 or gap > channel + 1e-3:
+                problems.append("channel %d-%d is %.2f um, at most %.0f" % (index, index + 1, gap, channel))
+            keep_clear.append(("channel %d-%d" % (index, index + 1),
+                               (tiles[index][2], row_bottom, tiles[index + 1][0], core[3])))
+        east = core[2] - tiles[3][2]
+        if east < clearance - 1e-3:
+            problems.append("u_tile3 is %.2f um from the east edge, less than %.0f" % (east, clearance))
+        keep_clear.append(("east clearance", (tiles[3][2], row_bottom, core[2], core[3])))
+        for label, area in keep_clear:
+            inside = [name for name, box in cells if overlaps(box, area)]
+            if inside:
+                problems.append("%s holds %d cells, such as %s" % (label, len(inside), inside[0]))
+    channels = ["%.2f" % (tiles[index + 1][0] - tiles[index][2]) for index in range(len(tiles) - 1)]
+    checks.report("tile row", problems, "channels %s um, %.2f um clear east of u_tile3, no cells in them" % (
+        " ".join(channels), core[2] - tiles[-1][2] if tiles else 0.0))
+
+    # SRAM row
+    # Every SRAM stands upright on the south edge. R90 (DEF W) turns its pin
+    # edge east and R270 (DEF E) west. The column in front of the pin edge
+    # holds no macro, and every register that a read data pin drives lies in
+    # it.
+    problems = []
+    column_width = float(settings["SRAM_CAPTURE_COLUMN"])
+    srams = sorted((box[0], name) for name, box in boxes.items()
+                   if design["components"][name]["master"].startswith("RM_IHPSG13_1P_"))
+    captured = 0
+    for _, name in srams:
+        box = boxes[name]
+        orient = design["components"][name]["orient"]
+        if abs(box[1] - core[1]) > 1e-3:
+            problems.append("%s stands at y %.2f, not on the south edge" % (name, box[1]))
+        if orient == "W":
+            column = (box[2], box[1], box[2] + column_width, box[3])
+        elif orient == "E":
+            column = (box[0] - column_width, box[1], box[0], box[3])
+        else:
+            problems.append("%s stands %s, not upright" % (name, ORIENTATIONS.get(orient, orient)))
+            continue
+        for other, other_box in boxes.items():
+            if other != name and overlaps(other_box, column):
+                problems.append("%s's pin edge faces %s, not a logic column" % (name, other))
+        for (inst, pin), net in design["pin_net"].items():
+            if inst != name or not pin.startswith("A_DOUT"):
+                continue
+            for reader, reader_pin in design["nets"].get(net, []):
+                if reader == name or reader_pin != "D":
+                    continue
+                reader_box = placed_box(design["components"][reader], masters)
+                if not overlaps(reader_box, column):
+                    problems.append("%s (%s/%s) lies outside its capture column" % (reader, name, pin))
+                else:
+                    captured += 1
+    checks.report("SRAM row", problems, "%d SRAMs upright on the south edge, %d capture registers in their columns" % (
+        len(srams), captured))
+
+    # Top pin sides
+    # Streams on the south edge west of the SRAM row; clocks and resets at
+    # the southwest corner, west of the streams; the register port on the
+    # west edge below the SRAM tops; test pins on the west edge.
+    problems = []
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    sram_left = min(box[0] for box, _ in [(boxes[name], name) for _, name in srams]) if srams else core[2]
+    sram_top = max(boxes[name][3] for _, name in srams) if srams else core[1]
+    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    stream_x = [pin["at"][0] for name, pin in pins.items()
+                if pin["at"] and re.match(r"[sm]_axis_", name)]
+    corner_names = ("clk", "s_axil_aclk", "rst_n", "s_axil_aresetn")
+    for name, pin in sorted(pins.items()):
+        if pin["at"] is None:
+            problems.append("%s is not placed" % name)
+            continue
+        x, y = pin["at"]
+        south = abs(y - die_y0) < 1.0
+        west = abs(x - die_x0) < 1.0
+        if re.match(r"[sm]_axis_", name):
+            if not south or x > sram_left:
+                problems.append("stream pin %s at (%.2f, %.2f) is not on the south edge west of the SRAMs" % (name, x, y))
+        elif name in corner_names:
+            if not south or (stream_x and x > min(stream_x)):
+                problems.append("%s at (%.2f, %.2f) is not at the southwest corner" % (name, x, y))
+        elif name.startswith("s_axil_"):
+            if not west or y > sram_top:
+                problems.append("register pin %s at (%.2f, %.2f) is not on the west edge below the SRAM tops" % (name, x, y))
+        elif re.match(r"scan_|test_mode", name):
+            if not west:
+                problems.append("test pin %s at (%.2f, %.2f) is not on the west edge" % (name, x, y))
+        else:
+            problems.append("%s has no side of its own" % name)
+    checks.report("top pin sides", problems, "%d signal pins, streams within %.2f um of the west edge" % (
+        len(pins), max(stream_x) - die_x0 if stream_x else 0.0))
 
 
 def masters_row_height(masters, design):

@@ -1,6 +1,16 @@
 include = "signoff/des_tile.limits.toml"
 design = "designs/des_tile.json"
 
+# The top's bench, in which the tile is tested, needs the SRAMs' models.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/des_tile.sdc"]
@@ -11,7 +21,16 @@ sdc = ["constraints/des_tile.sdc"]
 
 [files]
 synth = "build/des_tile/1_synth.v"
-def = "build/des_tile/5_place.def"
+def = "build/des_tile/10_final.def"
+gds = "build/des_tile/des_tile.gds"
+
+# With 30 elements a tile, the highest element of every tile is a dx = +7
+# column, which loads REF from TAIL, so the REF link across a seam is never
+# read and synthesis leaves its inputs open.
+[[allow]]
+what = "unread_input"
+names = ["chain_in_ref"]
+reason = "every tile's highest element takes REF from TAIL at 30 elements a tile"
 
 # Scan flip-flops and chains are put in by layout scripts after synthesis.
 [[inserted]]
@@ -21,6 +40,20 @@ stage = "layout"
 reason = "scan replacement and stitching are layout steps; the RTL ties scan_out to 0"
 
 # Port budgets, functional mode
+# A chain link runs register to register between neighbouring tiles, whose
+# clocks can differ by 0.6 ns. The sender gets 5.0 ns outside and the
+# receiver 3.5 ns, so the receiver has room for the hold delay cells that the
+# -0.5 ns minimum asks for. These entries come before "*" so that they bind.
+[[timing.port]]
+name = ["chain_in_*"]
+modes = ["func"]
+input_ns = [-0.5, 3.5]
+
+[[timing.port]]
+name = ["chain_out_*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
 # Broadcast inputs, reset and test inputs come from registers of the top one
 # cycle away.
 [[timing.port]]
@@ -28,13 +61,6 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
-
-# Chain inputs come from the neighbouring tile, whose clock can lead by
-# 0.6 ns, so their hold is padded in this tile.
-[[timing.port]]
-name = ["chain_in_*"]
-modes = ["func"]
-input_ns = [-0.5, 5.5]
 
 # Port budgets, scan shift
 [[timing.port]]

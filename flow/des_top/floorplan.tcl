@@ -7,12 +7,18 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
 # Instances by master
+# Flip-flops count at the scan cell's size, which they take in the next stage.
+set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
+set scan_area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
 set tiles {}
 set srams {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isSequential] && [$master findMTerm D] ne "NULL"} {
+        set area $scan_area
+    }
     if {[$master getName] eq "des_tile"} {
         lappend tiles $inst
     } elseif {[string match RM_IHPSG13_1P_* [$master getName]]} {
@@ -87,11 +93,17 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Tile row
 # u_tile3 sits 30 um from the east edge, which leaves the clearance for the
 # feeder's chain input, and the others follow west at the channel pitch.
+# 30 um is not a whole number of sites, so u_tile3 snaps west to keep its
+# clearance and the others snap east to keep their channels within 30 um.
 set tile_bottom [expr {floor(($core_top - $tile_height) / $row_height) * $row_height}]
 set tile_left [expr {$core_right - $::env(TILE_EAST_CLEARANCE) - $tile_width}]
 for {set index 3} {$index >= 0} {incr index -1} {
     set inst [find_instance $tiles u_tile$index]
-    set x [expr {floor($tile_left / $site_width) * $site_width}]
+    if {$index == 3} {
+        set x [expr {floor($tile_left / $site_width) * $site_width}]
+    } else {
+        set x [expr {ceil($tile_left / $site_width) * $site_width}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $tile_bottom] -orientation R0 -exact
     set tile_x($index) $x
     set tile_left [expr {$x - $::env(TILE_CHANNEL) - $tile_width}]

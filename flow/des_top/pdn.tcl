@@ -108,6 +108,9 @@ dict for {key names} $groups {
 
 pdngen
 
+# Supply check
+source flow/des_top/check_supply.tcl
+
 # Checkpoint
 write_db $::env(OUTPUT_NAME).odb
 write_def $::env(OUTPUT_NAME).def

@@ -1,12 +1,10 @@
-# Every supply pin of every SRAM reaches the TopMetal2 grid
-
-set_thread_count $::env(THREADS)
-read_db $::env(INPUT_DB)
+# Every supply pin of every SRAM and tile reaches the TopMetal2 grid
 
 set block [ord::get_db_block]
 
-# Pin shapes on Metal4 in die coordinates. Only upright SRAMs are expected.
-proc pin_boxes {inst pin} {
+# Pin shapes on one layer in die coordinates. SRAMs must stand upright and
+# tiles unturned.
+proc pin_boxes {inst pin layer} {
     set master [$inst getMaster]
     set master_width [$master getWidth]
     set master_height [$master getHeight]
@@ -17,12 +15,15 @@ proc pin_boxes {inst pin} {
     set boxes {}
     foreach mpin [[$master findMTerm $pin] getMPins] {
         foreach shape [$mpin getGeometry] {
-            if {[[$shape getTechLayer] getName] ne "Metal4"} continue
+            if {[[$shape getTechLayer] getName] ne $layer} continue
             set xl [$shape xMin]
             set yl [$shape yMin]
             set xh [$shape xMax]
             set yh [$shape yMax]
             switch $orientation {
+                R0 {
+                    lappend boxes [list [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+                }
                 R90 {
                     lappend boxes [list [expr {$x0 + $master_height - $yh}] [expr {$y0 + $xl}] \
                         [expr {$x0 + $master_height - $yl}] [expr {$y0 + $xh}]]
@@ -32,7 +33,7 @@ proc pin_boxes {inst pin} {
                         [expr {$x0 + $yh}] [expr {$y0 + $master_width - $xl}]]
                 }
                 default {
-                    error "[$inst getName] is not upright ($orientation)"
+                    error "[$inst getName] stands $orientation"
                 }
             }
         }
@@ -79,12 +80,23 @@ proc matching {shapes key box} {
 }
 
 set cache {}
-set srams 0
+set counts {sram 0 tile 0}
 set failures 0
 foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
-    incr srams
-    foreach pin {VDD! VDDARRAY! VSS!} {
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_1P_* $master]} {
+        set kind sram
+        set pins {VDD! VDDARRAY! VSS!}
+        set pin_layer Metal4
+    } elseif {$master eq "des_tile"} {
+        set kind tile
+        set pins {VDD VSS}
+        set pin_layer Metal5
+    } else {
+        continue
+    }
+    dict incr counts $kind
+    foreach pin $pins {
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL"} {
             puts "FAIL [$inst getName] $pin is on no net"
@@ -96,12 +108,18 @@ foreach inst [$block getInsts] {
         }
         set shapes [dict get $cache [$net getName]]
 
-        # A stack reaches the pin when a Metal4 via lands on it, a TopMetal1
-        # via sits on that landing, and the TopMetal1 strap above it has a
-        # via up to TopMetal2.
+        # An SRAM pin is reached when a Metal4 via lands on it, a Metal5 via
+        # sits on that landing, and the TopMetal1 strap above has a via up to
+        # TopMetal2. A tile pin is on Metal5 already, so its stack starts at
+        # the Metal5 via.
         set stacks 0
-        foreach box [pin_boxes $inst $pin] {
-            foreach landing [matching $shapes via:Metal4 $box] {
+        foreach box [pin_boxes $inst $pin $pin_layer] {
+            if {$kind eq "sram"} {
+                set landings [matching $shapes via:Metal4 $box]
+            } else {
+                set landings [list $box]
+            }
+            foreach landing $landings {
                 foreach upper [matching $shapes via:Metal5 $landing] {
                     foreach strap [matching $shapes wire:TopMetal1 $upper] {
                         if {[llength [matching $shapes via:TopMetal1 $strap]]} {
@@ -121,10 +139,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-if {$srams != 10} {
-    error "expected 10 SRAMs, found $srams"
+if {[dict get $counts sram] != 10 || [dict get $counts tile] != 4} {
+    error "supply check: expected 10 SRAMs and 4 tiles, found [dict get $counts sram] and [dict get $counts tile]"
 }
 if {$failures} {
-    error "$failures SRAM supply pins do not reach the grid"
+    error "supply check: $failures supply pins do not reach the grid"
 }
-puts "all supply pins of $srams SRAMs reach the grid"
+puts "supply check: every supply pin of 10 SRAMs and 4 tiles reaches the grid"
