@@ -52,6 +52,7 @@
       "+test=stalls +seed=1",
       "+test=small",
       "+test=shifts",
+      "+test=ties",
       "+test=malformed",
       "+test=interleave +seed=2",
       "+test=tables",

@@ -63,6 +63,7 @@
       "+test=stalls +seed=1",
       "+test=small",
       "+test=shifts",
+      "+test=ties",
       "+test=malformed",
       "+test=interleave +seed=2",
       "+test=tables",
@@ -77,7 +78,8 @@
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "des_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -83,3 +83,23 @@ SR-5   serious   An asynchronously asserted reset changes        Both resets are
                  a false value and a region entry can be         minimum reset length includes the               and removal timing.
                  corrupted.                                      synchroniser's latency.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Changes after the reviews
+-------------------------
+
+Two later changes touched the plan and were checked in the same way, by a
+worked case against the plan.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+LC-1   serious   Chain inputs budgeted at 5.5 ns with a -0.5 ns  The link is split as 5.0 ns outside the         The tile's sign-off run (setup, hold and
+                 minimum need about 0.79 ns of hold cells at     sending tile and 3.5 ns into the receiving      port budgets at both corners); the flat
+                 the fast corner, which cost about 2.2 ns at     tile. The sender drives each chain output       timing script across the tile seams.
+                 the slow corner, more than the 0.98 ns left.    from a register, so the link needs 2.59 ns.
+                 Hold repair stopped at -0.23 ns.
+LC-2   minor     The script's closing write of ``CTRL`` cleared  ``CTRL.vector_raw`` changes only while the      ``test=shifts`` (raw vectors up to the
+                 ``vector_raw`` while the last two vector rows   engine is idle, in the RTL and the model.       last row) and ``test=registers``.
+                 were still due, so they were sent smoothed and
+                 the output depended on timing.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -465,17 +465,20 @@ arrival. Broadcast, reset and test inputs come from top registers one cycle
 away across up to 1.5 mm. They get 4.5 ns outside the tile, which covers the
 feeder's clock-to-output (about 0.4 ns) and the buffered wire with its
 four-way split. Every such input goes straight into a register, so the
-2.44 ns left is ample. Tile outputs get 4.0 ns, which leaves the tile
-2.94 ns from its clock to the pin. The chain inputs come from the
-neighbouring tile's output register across a 30 um channel: at most 2.94 ns
-in that tile, about 0.05 ns of channel and up to 0.6 ns of skew between
-tiles, about 3.6 ns in all. We budget 5.5 ns, which leaves 1.44 ns for the
-load multiplexer and setup inside the receiving tile. For hold, the
-neighbour's clock can lead ours by 0.6 ns while its fastest clock-to-output
-and the channel add at least 0.1 ns, so the chain inputs get a minimum
-delay of -0.5 ns and hold repair pads these paths inside the receiving tile.
-Every other minimum delay is 0. In shift mode every port gets 8.0 ns both
-ways at 20 ns.
+2.44 ns left is ample. The minimum-result outputs get 4.0 ns, which leaves
+the tile 2.94 ns from its clock to the pin.
+
+The chain link between two tiles is split unevenly, because the receiving
+side also carries the hold padding. The neighbour's clock can lead ours by
+0.6 ns while its fastest clock-to-output and the channel add at least
+0.1 ns, so the chain inputs get a minimum delay of -0.5 ns and hold repair
+pads these paths inside the receiving tile. At the fast corner that takes
+about 0.79 ns of delay cells, which cost about 2.2 ns at the slow corner.
+The chain outputs therefore get 5.0 ns outside the tile and the chain inputs
+3.5 ns. The sending tile drives each chain output straight from a register
+(1.94 ns is allowed inside it), and with about 0.05 ns of channel and 0.6 ns
+of skew the link needs 2.59 ns of the 3.5 ns. Every other minimum delay is
+0. In shift mode every port gets 8.0 ns both ways at 20 ns.
 
 Partitions and floorplan
 ------------------------

@@ -446,6 +446,70 @@ def case_malformed():
     return script
 
 
+def case_ties():
+    """Exact ties at a random sum, so that every stuck sum bit and every
+    comparison in the running minimum shows in the chosen vector."""
+    rng = np.random.default_rng(110)
+    width = height = 320
+    columns = rows = width // 16
+    low = rng.integers(20000, 60000, (height, width))
+    script = Script()
+    regions = [int(value) for value in rng.integers(0, 1 << 32, 256)]
+    script.setup(width, height, regions, vector_raw=1)
+
+    shifts = [(dy, dx) for dy in range(-7, 8) for dx in range(-7, 8)]
+    order = [shifts[index] for index in rng.permutation(225)]
+    order += [shifts[index] for index in rng.integers(0, 225, 18 * 18 - 225)]
+    targets = iter(order)
+
+    def period_for(value):
+        # A period that repeats the target at a farther offset, if one exists
+        size = abs(value)
+        choices = list(range(2 * size + 1, size + 8))
+        return int(rng.choice(choices)) if choices else None
+
+    for by in range(rows):
+        for bx in range(columns):
+            window = rng.integers(20000, 60000, (30, 32))
+            for y in range(30):
+                for x in range(30):
+                    row, column = 16 * by + y - 7, 16 * bx + x - 7
+                    if 0 <= row < height and 0 <= column < width:
+                        window[y][x] = low[row][column]
+            inside = 0 < bx < columns - 1 and 0 < by < rows - 1
+            if inside:
+                dy, dx = next(targets)
+                period = period_for(dx)
+                if period is not None:
+                    pattern = rng.integers(20000, 60000, (30, period))
+                    window[:, :30] = pattern[:, [x % period for x in range(30)]]
+                else:
+                    period = period_for(dy)
+                    if period is not None:
+                        pattern = rng.integers(20000, 60000, (period, 32))
+                        window[:, :] = pattern[[y % period for y in range(30)], :]
+                a, b = dy + 7, dx + 7
+                noise = rng.integers(-24, 25, (16, 16))
+                current = np.clip(window[a:a + 16, b:b + 16] + noise, 0, 65535)
+                if period is not None:
+                    sads = model.block_sads(current, window)
+                    best = min(sads.values())
+                    assert sads[(dy, dx)] == best
+                    assert sum(1 for value in sads.values() if value == best) >= 2
+            else:
+                allowed = [v for v in shifts if model.candidate_allowed(bx, by, v[0], v[1], width, height)]
+                dy, dx = allowed[rng.integers(len(allowed))]
+                a, b = dy + 7, dx + 7
+                current = window[a:a + 16, b:b + 16].copy()
+
+            first_flag = int(bx == 0 and by == 0)
+            script.packet(1, model.pack([int(v) for v in current.ravel()]), first_flag)
+            script.packet(2, model.pack([int(v) & 0xFFFF for v in window.ravel()]), False)
+
+    script.finish(status=1)
+    return script
+
+
 def case_registers():
     rng = np.random.default_rng(108)
     script = Script()
@@ -656,6 +720,7 @@ CASE_LIST = {
     "frame64": case_frame64,
     "frame64x256": case_frame64x256,
     "shifts": case_shifts,
+    "ties": case_ties,
     "malformed": case_malformed,
     "interleave": case_interleave,
     "tables": case_tables,
