@@ -330,11 +330,20 @@ module log_convert (
     assign push = product_valid && fill_lane == 2'd3;
     assign pop = log_valid && log_ready;
 
+    // The first three lanes wait in a register, and the fourth completes the
+    // word, so each FIFO entry is written whole.
+    logic [47:0] lanes_held;
+
     always_ff @(posedge clk) begin
         if (product_valid) begin
-            fifo_data[write_pointer][16 * fill_lane +: 16] <= log_value;
+            for (int lane = 0; lane < 3; lane++) begin
+                if (fill_lane == 2'(lane)) begin
+                    lanes_held[16 * lane +: 16] <= log_value;
+                end
+            end
         end
         if (push) begin
+            fifo_data[write_pointer] <= {log_value, lanes_held};
             fifo_last[write_pointer] <= product_last;
             fifo_sof[write_pointer] <= product_first_line;
         end

@@ -107,7 +107,11 @@ module vector_smooth (
             end else begin
                 rows_done <= rows_done + {1'b0, row_complete} - {1'b0, step_end};
                 if (row_complete) begin
-                    frame_last_flags[done_bank] <= row_complete_last;
+                    for (int bank = 0; bank < 4; bank++) begin
+                        if (done_bank == 2'(bank)) begin
+                            frame_last_flags[bank] <= row_complete_last;
+                        end
+                    end
                     done_bank <= row_complete_last ? 2'd0 : done_bank + 2'd1;
                 end
                 if (!active && row_due) begin
@@ -136,15 +140,25 @@ module vector_smooth (
     assign row_below = frame_row + 6'd1;
     assign reading = step_issue && step != steps;
 
+    // Each bank is decoded with a constant index, because a part select at a
+    // variable position reads differently in some simulators of the netlist.
     always_comb begin
-        smooth_read_select = 4'd0;
-        smooth_read_address = 32'd0;
-        smooth_read_select[frame_row[1:0]] = reading;
-        smooth_read_select[row_above[1:0]] = reading && !top && !raw_mode;
-        smooth_read_select[row_below[1:0]] = reading && !bottom && !raw_mode;
-        smooth_read_address[8 * frame_row[1:0] +: 8] = {frame_row[5:2], step[3:0]};
-        smooth_read_address[8 * row_above[1:0] +: 8] = {row_above[5:2], step[3:0]};
-        smooth_read_address[8 * row_below[1:0] +: 8] = {row_below[5:2], step[3:0]};
+        for (int bank = 0; bank < 4; bank++) begin
+            smooth_read_select[bank] = 1'b0;
+            smooth_read_address[8 * bank +: 8] = 8'd0;
+            if (row_above[1:0] == 2'(bank)) begin
+                smooth_read_select[bank] = reading && !top && !raw_mode;
+                smooth_read_address[8 * bank +: 8] = {row_above[5:2], step[3:0]};
+            end
+            if (row_below[1:0] == 2'(bank)) begin
+                smooth_read_select[bank] = reading && !bottom && !raw_mode;
+                smooth_read_address[8 * bank +: 8] = {row_below[5:2], step[3:0]};
+            end
+            if (frame_row[1:0] == 2'(bank)) begin
+                smooth_read_select[bank] = reading;
+                smooth_read_address[8 * bank +: 8] = {frame_row[5:2], step[3:0]};
+            end
+        end
     end
 
     // Step tokens, delayed to meet the read data
