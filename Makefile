@@ -376,3 +376,98 @@ scan-shift:
 		--header $(SCAN_DIR)/chains.svh
 	$(call run_check,$(SCAN_DIR),$(SHORT_LEVEL)_scan_shift,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)) \
 		tests/scan_shift/scan_shift_check.sv tests/scan_shift/$(SHORT_LEVEL)_scan_shift.sv,$(SIM_NETLIST_OPTIONS))
+
+# Project checks
+# The landing checks in one target: the model's tests, the testbench with
+# mutants and coverage at the top, the tile tested where it stands, the
+# tile's flow through placement with its design checks, equivalence, early
+# sign-off and layout checks, the tile's back end to a stitched netlist for
+# the scan shift, the top's synthesis with its early sign-off, and the
+# four-state reset checks of both levels.
+SIGNOFF_JOBS ?= 8
+.PHONY: check check-model check-bench check-top-early
+
+check-model:
+	python3 -m pytest -q model
+
+check-bench:
+	signoff run signoff/des_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/des_top.bench
+	signoff run signoff/des_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_tile.bench
+
+check-top-early:
+	$(MAKE) LEVEL=des_tile views
+	$(MAKE) LEVEL=des_top synth
+	signoff run signoff/des_top.toml --early build/des_top/1_synth.v -D tile_view=des_tile --out build/signoff/des_top.early
+
+check: check-model check-bench
+	$(MAKE) tile-ci
+	$(MAKE) tile-reset-xcheck
+	$(MAKE) top-reset-xcheck
+	$(MAKE) check-top-early
+	$(MAKE) tile-scan-shift
+
+# Own timing and utilization checks
+# Flat timing and the weight loop report link both levels, so they always
+# run with the top's settings. TOP_DB=build/des_top/7_cts.odb times that
+# checkpoint in place of the newest one.
+.PHONY: flat-inputs flat-timing loop-report utilization utilization-level
+
+TIMING_DIR = build/timing
+REPORT_DIR = build/reports
+export TIMING_DIR
+
+flat-inputs flat-timing loop-report: export TOP_DB ?=
+flat-timing: export INSERTION_LIMIT ?= 5.1
+flat-timing: export SKEW_LIMIT ?= 0.6
+flat-timing: export SRAM_LEAD ?= 0.3
+flat-timing: export SRAM_LEAD_TOLERANCE ?= 0.1
+loop-report: export LOOP_REGISTER ?= u_subtract.u_weight_loop.weight
+
+ifeq ($(LEVEL),des_top)
+# The tile's own Liberty view is left out, so that it links from its netlist.
+flat-timing loop-report: export SRAM_LIBS_SLOW = $(filter-out $(TILE_LIB_SLOW),$(MACRO_LIBS_SLOW))
+flat-timing loop-report: export SRAM_LIBS_FAST = $(filter-out $(TILE_LIB_FAST),$(MACRO_LIBS_FAST))
+
+flat-inputs:
+	mkdir -p $(TIMING_DIR) $(REPORT_DIR)
+	$(call run_pnr,scripts/flat_inputs.tcl,flat_inputs)
+
+flat-timing: flat-inputs
+	rm -f $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt
+	CORNER=slow $(call run_pnr,scripts/flat_timing.tcl,flat_timing_slow)
+	CORNER=fast $(call run_pnr,scripts/flat_timing.tcl,flat_timing_fast)
+	cat $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt > $(REPORT_DIR)/flat_timing.txt
+	@cat $(REPORT_DIR)/flat_timing.txt
+	@! grep -q '^FAIL' $(REPORT_DIR)/flat_timing.txt || { echo "$@: limits missed"; exit 1; }
+
+loop-report: flat-inputs
+	rm -f $(TIMING_DIR)/weight_loop_slow.txt $(TIMING_DIR)/weight_loop_fast.txt
+	CORNER=slow $(call run_pnr,scripts/weight_loop.tcl,weight_loop_slow)
+	CORNER=fast $(call run_pnr,scripts/weight_loop.tcl,weight_loop_fast)
+	cat $(TIMING_DIR)/weight_loop_slow.rpt $(TIMING_DIR)/weight_loop_fast.rpt > $(REPORT_DIR)/weight_loop.rpt
+	cat $(TIMING_DIR)/weight_loop_slow.txt $(TIMING_DIR)/weight_loop_fast.txt > $(REPORT_DIR)/weight_loop.txt
+	@cat $(REPORT_DIR)/weight_loop.txt
+	@! grep -q '^FAIL' $(REPORT_DIR)/weight_loop.txt || { echo "$@: the weight loop fails"; exit 1; }
+else
+flat-inputs flat-timing loop-report:
+	$(MAKE) LEVEL=des_top $@
+endif
+
+# Utilization against the starting targets of both levels
+UTILIZATION_TARGET_des_tile = 60
+UTILIZATION_TARGET_des_top = 53
+export UTILIZATION_TOLERANCE ?= 1
+
+utilization:
+	mkdir -p $(TIMING_DIR) $(REPORT_DIR)
+	$(MAKE) LEVEL=des_tile utilization-level
+	$(MAKE) LEVEL=des_top utilization-level
+	cat $(TIMING_DIR)/utilization_des_tile.txt $(TIMING_DIR)/utilization_des_top.txt > $(REPORT_DIR)/utilization.txt
+	@cat $(REPORT_DIR)/utilization.txt
+	@! grep -q '^FAIL' $(REPORT_DIR)/utilization.txt || { echo "$@: utilization off target"; exit 1; }
+
+utilization-level: export UTILIZATION_TARGET = $(UTILIZATION_TARGET_$(LEVEL))
+utilization-level: export UTILIZATION_FILE = $(TIMING_DIR)/utilization_$(LEVEL).txt
+utilization-level:
+	rm -f $(UTILIZATION_FILE)
+	$(call run_pnr,scripts/utilization.tcl,utilization)

@@ -1,0 +1,169 @@
+# Flat timing across the hierarchy, with insertion delay, skew and SRAM clock offsets
+
+source scripts/flat_open.tcl
+
+set summary_file $::env(TIMING_DIR)/flat_$corner.txt
+set summary [open $summary_file.part w]
+proc line {verdict item text} {
+    puts $::summary [format "%-5s %-28s %s" $verdict $item $text]
+}
+
+# Sources
+if {$corner eq "slow"} {
+    puts $summary "Flat timing of des_top with its four tiles, functional mode"
+    puts $summary ""
+    puts $summary "Top:  $top_source"
+    puts $summary "Tile: $tile_source"
+    if {$estimate} {
+        puts $summary ""
+        puts $summary "ESTIMATE: the top is timed from its $top_stage database, not the final one, so every figure below is an estimate."
+    }
+    if {[llength $newer]} {
+        puts $summary "NOTE: [join $newer {, }] of the top [expr {[llength $newer] > 1 ? "are" : "is"}] newer than the database timed here."
+    }
+}
+puts $summary ""
+puts $summary "At the $corner_name($corner)"
+
+# Slack
+set report $::env(TIMING_DIR)/flat_$corner.rpt
+if {$corner eq "slow"} {
+    set side max
+    set check setup
+} else {
+    set side min
+    set check hold
+}
+set worst [worst_slack -$side]
+set total [total_negative_slack -$side]
+line [expr {$worst >= 0 ? "PASS" : "FAIL"}] $check [format "WNS %+.3f ns, TNS %.3f ns" $worst $total]
+report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report
+
+# Clock sinks
+# Every edge-triggered register and every SRAM clock pin, in the tiles too.
+# A sink's arrival is taken midway between its early and late values, so the
+# derates do not count as skew.
+set sinks [all_registers -clock_pins -edge_triggered]
+set srams [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+if {![llength $srams]} {
+    error "no SRAM found at the top"
+}
+foreach sram $srams {
+    lappend sinks [get_pins [get_full_name $sram]/A_CLK]
+}
+
+set unclocked {}
+set arrivals {}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    if {[info exists arrival($name)]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set clocks [get_property $pin clocks]
+    if {![string is double -strict $early] || ![string is double -strict $late] || [llength $clocks] != 1} {
+        lappend unclocked $name
+        continue
+    }
+    set arrival($name) [expr {($early + $late) / 2.0}]
+    set register_pin([get_full_name [get_cells -of_objects $pin]]) $name
+    dict lappend arrivals [get_name [lindex $clocks 0]] $name
+}
+
+set insertion_limit $::env(INSERTION_LIMIT)
+set skew_limit $::env(SKEW_LIMIT)
+set sram_lead $::env(SRAM_LEAD)
+set sram_tolerance $::env(SRAM_LEAD_TOLERANCE)
+
+# Only the slow corner is held to the limits. The fast corner's figures are
+# printed for reference.
+set judged [expr {$corner eq "slow"}]
+proc verdict {passed} {
+    if {!$::judged} {
+        return info
+    }
+    return [expr {$passed ? "PASS" : "FAIL"}]
+}
+
+if {!$tree_built} {
+    line [verdict 0] "insertion delay, skew" "not measured: the top's clock tree is not built ($top_stage)"
+    line [verdict 0] "SRAM clock offsets" "not measured: the top's clock tree is not built ($top_stage)"
+} else {
+    if {[llength $unclocked]} {
+        line [verdict 0] "clock reach" "[llength $unclocked] sinks without one clock arrival, first [lindex $unclocked 0]"
+    }
+
+    # Insertion delay and skew
+    dict for {clock pins} $arrivals {
+        set ordered [lsort -real -index 0 [lmap pin $pins {list $arrival($pin) $pin}]]
+        lassign [lindex $ordered 0] low first
+        lassign [lindex $ordered end] high last
+        set skew [expr {$high - $low}]
+        line [verdict [expr {$high <= $insertion_limit}]] "insertion delay $clock" \
+            [format "%.3f to %.3f ns over %d sinks, limit %.1f ns" $low $high [llength $pins] $insertion_limit]
+        line [verdict [expr {$skew <= $skew_limit}]] "skew $clock" \
+            [format "%.3f ns, limit %.1f ns (earliest %s, latest %s)" $skew $skew_limit $first $last]
+
+        # Spread by group
+        set groups {}
+        foreach pin $pins {
+            if {[regexp {^(u_tile\d+)/} $pin -> tile]} {
+                dict lappend groups $tile $arrival($pin)
+            } elseif {[string match */A_CLK $pin]} {
+                dict lappend groups SRAMs $arrival($pin)
+            } else {
+                dict lappend groups "top registers" $arrival($pin)
+            }
+        }
+        dict for {group times} $groups {
+            line info "  $group" [format "%.3f to %.3f ns over %d sinks" \
+                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+        }
+    }
+
+    # SRAM clock offsets
+    # Each SRAM clock must lead the mean of the registers that capture its read
+    # data and launch its inputs.
+    foreach name [lsort [lmap sram $srams {get_full_name $sram}]] {
+        set clock_pin $name/A_CLK
+        set capture {}
+        set outputs [get_pins -quiet -filter "direction == output" $name/*]
+        foreach pin [get_fanout -from $outputs -endpoints_only] {
+            set cell [get_full_name [get_cells -of_objects $pin]]
+            if {[info exists register_pin($cell)] && $cell ne $name} {
+                dict set capture $register_pin($cell) 1
+            }
+        }
+        set launch {}
+        set inputs {}
+        foreach pin [get_pins -quiet -filter "direction == input" $name/*] {
+            if {[get_full_name $pin] ne $clock_pin} {
+                lappend inputs $pin
+            }
+        }
+        foreach pin [get_fanin -to $inputs -startpoints_only] {
+            set pin_name [get_full_name $pin]
+            if {[info exists arrival($pin_name)] && $pin_name ne $clock_pin} {
+                dict set launch $pin_name 1
+            }
+        }
+        set captures [dict size $capture]
+        set launches [dict size $launch]
+        set partners [dict merge $capture $launch]
+        if {![info exists arrival($clock_pin)] || $captures == 0 || $launches == 0} {
+            line [verdict 0] "SRAM $name" "not measured: $captures capture and $launches launch registers found"
+            continue
+        }
+        set sum 0.0
+        foreach pin [dict keys $partners] {
+            set sum [expr {$sum + $arrival($pin)}]
+        }
+        set lead [expr {$sum / [dict size $partners] - $arrival($clock_pin)}]
+        line [verdict [expr {abs($lead - $sram_lead) <= $sram_tolerance}]] "SRAM $name" \
+            [format "%.3f ns ahead of %d registers (%d capture, %d launch), target %.1f +/- %.1f ns" \
+                 $lead [dict size $partners] $captures $launches $sram_lead $sram_tolerance]
+    }
+}
+
+close $summary
+file rename -force $summary_file.part $summary_file
