@@ -25,9 +25,11 @@ layout.read(def_file, options)
 top_index = layout.cell(top).cell_index()
 
 # Cell views from the DEF are empty shells; the kit's GDS fills them.
+shells = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        shells.add(cell.name)
 for path in cell_gds.split():
     layout.read(path)
 
@@ -35,7 +37,9 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# Only a shell that no GDS filled is an error. Some SRAM layouts hold
+# empty cells of their own.
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name in shells]
 orphans = [cell.name for cell in result.each_cell() if cell.name != top and cell.parent_cells() == 0]
 for name in empty:
     print("ERROR empty cell %s" % name)

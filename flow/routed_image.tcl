@@ -6,4 +6,8 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 400 $::env(IMAGE_FILE)
+set width 400
+if {[info exists ::env(ROUTED_IMAGE_WIDTH)]} {
+    set width $::env(ROUTED_IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_FILE)

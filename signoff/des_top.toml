@@ -1,15 +1,23 @@
 include = "signoff/des_top.limits.toml"
 design = "designs/des_top.json"
 
+# The top holds about 214,000 cells with the tiles, and its tools need more
+# time than the defaults give.
+patience = 3
+
 # The register clock is divided from the core clock's source outside the
 # block, so the two are timed together.
 related_clocks = [["clk", "s_axil_aclk"]]
 
-# The tile is hardened once and placed four times. Until it is routed, the
-# top is judged on views of its placed database (-D tile_view=des_tile takes
-# the routed views).
+# The tile is hardened once and placed four times, and the top is judged on
+# its routed views. -D tile_view=place_abstract takes the views of its placed
+# database instead, for a top run ahead of a tile change.
 [vars]
-tile_view = "place_abstract"
+tile_view = "des_tile"
+
+# Over 10,000 cells the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "des_tile"
@@ -50,6 +58,30 @@ output_ns = [0.0, 2.9]
 synth = "build/des_top/1_synth.v"
 def = "build/des_top/10_final.def"
 gds = "build/des_top/des_top.gds"
+
+# The register port addresses 32-bit words, so the two low address bits of
+# either channel are never read.
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "word-addressed register port; byte address bits 1:0 are ignored"
+
+# Each reset is asserted asynchronously and released through the two
+# flip-flops of its own reset_sync, which clear every other flip-flop on a
+# clock edge of their domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func"]
+reason = "core reset pin into the first stage of the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axil_aresetn"]
+to = ["u_axil_reset.first_stage"]
+modes = ["func"]
+reason = "register-port reset pin into the first stage of its own reset synchronizer"
 
 # Scan flip-flops and chains are put in by layout scripts after synthesis.
 [[inserted]]

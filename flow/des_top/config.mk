@@ -1,13 +1,13 @@
 # Engine top settings
 
 # Macros
-# The tile's views come from its own flow. TILE_VIEW = place_abstract takes
-# the views written from its placed database, which let the top start before
-# the tile is routed; des_tile takes the routed views. The SRAM views are read
-# where the kit keeps them.
+# The tile's views come from its own flow. TILE_VIEW = des_tile takes the
+# routed views, and place_abstract the views of its placed database, for a
+# top run ahead of a tile change. The SRAM views are read where the kit keeps
+# them.
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-TILE_VIEW ?= place_abstract
+TILE_VIEW ?= des_tile
 export TILE_LEF ?= $(CURDIR)/build/des_tile/$(TILE_VIEW).lef
 export TILE_LIB_SLOW ?= $(CURDIR)/build/des_tile/$(TILE_VIEW)_slow.lib
 export TILE_LIB_TYP ?= $(CURDIR)/build/des_tile/$(TILE_VIEW)_typ.lib
@@ -19,6 +19,7 @@ export MACRO_LIBS_SLOW = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macr
 export MACRO_LIBS_TYP = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_typ_1p20V_25C.lib) $(TILE_LIB_TYP)
 export MACRO_LIBS_FAST = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_fast_1p32V_m55C.lib) $(TILE_LIB_FAST)
 export MACRO_ORIENTATIONS = R0 R90 R270
+export MACRO_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(CURDIR)/build/des_tile/des_tile.gds
 
 # Floorplan
 export CORE_UTILIZATION = 53
@@ -30,8 +31,11 @@ export TILE_WEST_MARGIN = 30
 
 # The SRAM row starts east of the stream and register logic. Each pair faces
 # a capture column between its pin edges, and the pairs stand back to back.
+# The SRAMs block Metal1 to Metal4, so a pair's 400 or so signal nets can
+# only leave north through its column. At 80 um the global route of the
+# 64-bit pairs overflowed, so the columns are 120 um wide.
 export SRAM_ROW_START = 480
-export SRAM_CAPTURE_COLUMN = 80
+export SRAM_CAPTURE_COLUMN = 120
 export SRAM_PAIR_GAP = 20
 export SRAM_PIN_KEEPOUT = 5
 export SRAM_NORTH_HALO = 40
@@ -54,8 +58,23 @@ export SRAM_STRAP_WIDTH = 8.0
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The capture columns are the one crowded place, and nearly every net there
+# runs north on Metal2 or Metal4. With the shared reserves (0.65 on Metal2,
+# 0.15 above) ten gcell edges in the window pair's column stayed over their
+# share, so the top keeps less on both.
+export GRT_ADJUST_METAL2 = 0.55
+export GRT_ADJUST_UPPER = 0.05
 export PDN_PIN_LAYER = TopMetal2
 export PDN_TOP_LAYER = TopMetal2
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Repair
+# The SRAMs' input hold times are large and their timing views coarse, so
+# hold repair keeps 0.1 ns in hand.
+export HOLD_MARGIN = 0.1
+
+# Pictures
+export ROUTED_IMAGE_WIDTH = 1000

@@ -1,0 +1,444 @@
+# des_top clock tree: placed trunk, tile split, register tree, early SRAM clocks
+
+set ::clock_tree_built 0
+source flow/open_corners.tcl
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Clock arrival at a pin, midway between early and late, at the slow corner
+proc arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no clk arrival at $pin_name: $text"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pin_names} {
+    set total 0.0
+    foreach pin $pin_names {
+        set total [expr {$total + [arrival $pin]}]
+    }
+    expr {$total / [llength $pin_names]}
+}
+
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc drive {inst net_name} {
+    set net [odb::dbNet_create $::block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# Sinks set aside
+# The SRAM and tile clock pins come off the port net. The tiles get their
+# own split, and each SRAM is hung on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clocks {}
+set tile_clocks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_1P_* $master]} {
+        lappend sram_clocks $iterm
+        $iterm disconnect
+    } elseif {$master eq "des_tile"} {
+        dict set tile_clocks [$inst getName] $iterm
+        $iterm disconnect
+    }
+}
+if {[llength $sram_clocks] != 10 || [dict size $tile_clocks] != 4} {
+    error "expected 10 SRAM and 4 tile clock pins on clk, found [llength $sram_clocks] and [dict size $tile_clocks]"
+}
+
+# Trunk
+# The clock enters at the southwest corner, climbs the west side to the
+# band above the SRAM row, and runs east along it to a point under the
+# middle of the tile row. The register tree branches off where the band
+# meets the centre of the top's own flip-flops.
+set tile_pin_y 0.0
+set tile_pin_xs {}
+foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
+    lassign [[dict get $tile_clocks $name] getAvgXY] found x y
+    lappend tile_pin_xs [expr {double($x) / $dbu}]
+    set tile_pin_y [expr {double($y) / $dbu}]
+}
+set split_x [expr {([lindex $tile_pin_xs 1] + [lindex $tile_pin_xs 2]) / 2.0}]
+set split_y [expr {$tile_pin_y - 30.0}]
+set band_y 860.0
+set branch_x 770.0
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set waypoints [list [list $port_x 20.0] [list $port_x $band_y] [list $branch_x $band_y] \
+    [list $split_x $band_y] [list $split_x $split_y]]
+
+# Trunk buffers stand at most 200 um apart along the waypoints.
+set spacing 200.0
+set trunk_points {}
+foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set steps [expr {max(1, int(ceil($length / $spacing)))}]
+    for {set step 0} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        lappend trunk_points [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}] \
+            [expr {$from eq [list $branch_x $band_y] && $step == 0}]]
+    }
+}
+lappend trunk_points [list $split_x $split_y 0]
+
+set trunk_cells {}
+set net $clock_net
+set index 0
+foreach point $trunk_points {
+    lassign $point x y branch
+    set cell [place_cell sg13g2_buf_16 clock_trunk_buffer_$index $x $y]
+    [$cell findITerm A] connect $net
+    if {$branch} {
+        set register_buffer [place_cell sg13g2_buf_16 clock_register_root_buffer $x [expr {$y - 10.0}]]
+        [$register_buffer findITerm A] connect $net
+        lappend trunk_cells $register_buffer
+    }
+    set net [drive $cell clock_trunk_$index]
+    lappend trunk_cells $cell
+    incr index
+}
+set split_net $net
+
+# Register tree root
+# Every sink left on the port net (flip-flops and clock gates) moves to the
+# branch, where the tree builder takes over.
+set register_net [drive $register_buffer clock_register_root]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $trunk_cells} {
+        $iterm disconnect
+        $iterm connect $register_net
+    }
+}
+
+# Tile split
+# Two equal arms, each with a repeater halfway, end in a buffer between two
+# tiles, which drives a buffer below each tile clock pin.
+set arms {}
+foreach side {0 1} {
+    set near [lindex $tile_pin_xs [expr {$side ? 2 : 1}]]
+    set far [lindex $tile_pin_xs [expr {$side ? 3 : 0}]]
+    set fork_x [expr {($near + $far) / 2.0}]
+    set repeater [place_cell sg13g2_buf_16 clock_tile_arm_buffer_$side [expr {($split_x + $fork_x) / 2.0}] $split_y]
+    [$repeater findITerm A] connect $split_net
+    set fork [place_cell sg13g2_buf_16 clock_tile_fork_buffer_$side $fork_x $split_y]
+    [$fork findITerm A] connect [drive $repeater clock_tile_arm_$side]
+    set fork_net [drive $fork clock_tile_fork_$side]
+    lappend trunk_cells $repeater $fork
+    set pair [expr {$side ? [list 2 3] : [list 0 1]}]
+    foreach tile_index $pair {
+        set pin_buffer [place_cell sg13g2_buf_8 clock_tile_buffer_$tile_index [lindex $tile_pin_xs $tile_index] [expr {$tile_pin_y - 12.0}]]
+        [$pin_buffer findITerm A] connect $fork_net
+        [dict get $tile_clocks u_tile$tile_index] connect [drive $pin_buffer clock_tile_$tile_index]
+        lappend trunk_cells $pin_buffer
+    }
+}
+detailed_placement
+
+# Register trees
+# The kit's fanout limit of 8 binds clock nets too, so no cluster holds more
+# sinks than that. The skew bound keeps the tree from trading skew for slack.
+# Nets behind the clock gates are listed too, or they get no tree.
+set register_clock_net [[$block findBTerm s_axil_aclk] getNet]
+set tree_roots [list clock_register_root [$register_clock_net getName]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets $tree_roots \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+estimate_parasitics -placement
+
+# Tree nets
+# Each net of a tree is listed with the arrival at its driver. Nets at the
+# kit's fanout limit of 8 are passed over, and so are nets behind an odd
+# number of inverters, which carry the falling edge.
+proc fanout_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc tree_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [concat [lrange $pending 1 end] [fanout_cells $net]]
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc tree_sinks {root} {
+    set pins {}
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::env(SCAN_CELL)]} {
+                lappend pins [[$iterm getInst] getName]/CLK
+            }
+        }
+    }
+    return $pins
+}
+
+proc net_arrivals {root} {
+    set arrivals {}
+    foreach net [tree_nets $root] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] > 8} continue
+        if {[catch {arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]} time]} continue
+        lassign [$driver getAvgXY] found x y
+        dict set arrivals [$net getName] [list $time $x $y]
+    }
+    return $arrivals
+}
+
+# Hang a clock pin on a tree net
+# The twenty nets within reach whose arrival lies nearest the wanted one are
+# tried in turn. The pin stays on the net whose measure comes nearest its
+# target from above, or nearest at all if none reaches it, because a buffer
+# can still take a lead back but nothing can add one.
+proc hang {iterm root wanted measure target reach} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set ranked {}
+    dict for {name entry} [net_arrivals [$::block findNet $root]] {
+        lassign $entry time x y
+        set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $::dbu}]
+        if {$distance <= $reach} {
+            lappend ranked [list [expr {abs($time - $wanted)}] $name]
+        }
+    }
+    if {![llength $ranked]} {
+        error "no clock net within $reach um of [[$iterm getInst] getName]"
+    }
+    set best ""
+    set best_error 1e9
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 19] {
+        set net [$::block findNet [lindex $entry 1]]
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        set error [expr {[uplevel #0 $measure] - $target}]
+        if {$error < -0.02} {
+            set error [expr {10.0 - $error}]
+        }
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    estimate_parasitics -placement
+}
+
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# Balance tiles against the top
+# A tile's own tree adds about 1.09 ns behind its clock pin at the slow
+# corner, as its sign-off measured. Delay cells go on whichever branch is
+# early until the tiles meet the top's ungated registers within 0.1 ns.
+set tile_latency 1.09
+set top_pins [register_pins clk]
+set free_pins [tree_sinks [$block findNet clock_register_root]]
+set delay_cells {}
+set tile_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}
+set top_mean [mean_arrival $free_pins]
+set tile_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]
+puts [format "clock: top registers %.3f ns, tile registers %.3f ns before balancing" $top_mean $tile_mean]
+
+proc delay_branch {net_name reference_pin shift name} {
+    set start [arrival $reference_pin]
+    set count 0
+    while {[set missing [expr {$shift - ([arrival $reference_pin] - $start)}]] > 0.1} {
+        set cell [expr {$missing > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+        lappend ::delay_cells [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -buffer_name ${name}_delay]]
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "clock: %d delay cells ahead of %s, %.3f ns" $count $net_name [expr {[arrival $reference_pin] - $start}]]
+}
+if {$tile_mean < $top_mean} {
+    delay_branch [$split_net getName] u_tile0/clk [expr {$top_mean - $tile_mean}] clock_tile
+} else {
+    delay_branch clock_register_root [lindex $free_pins 0] [expr {$tile_mean - $top_mean}] clock_register
+}
+
+# Clock gates
+# The tree builder leaves the trees behind the top's clock gates unbalanced
+# against the rest, about 1.5 ns late. Each gate's clock pin moves up the
+# register tree, delay cells included, until its registers meet the mean
+# of the ungated ones.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm CLK] getNet] ne [[$block findBTerm s_axil_aclk] getNet]} {
+        lappend gates $inst
+    }
+}
+set gated_pins {}
+foreach gate $gates {
+    dict set gated_pins [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]]
+}
+set free_mean [mean_arrival $free_pins]
+foreach gate $gates {
+    set pins [dict get $gated_pins [$gate getName]]
+    set before [mean_arrival $pins]
+    set clock_pin [$gate findITerm CLK]
+    set wanted [expr {[arrival [$gate getName]/CLK] - ($before - $free_mean)}]
+    hang $clock_pin clock_register_root $wanted [list mean_arrival $pins] $free_mean 800.0
+    puts [format "clock: %-36s %4d registers from %.3f to %.3f ns, ungated %.3f ns" [$gate getName] \
+        [llength $pins] $before [mean_arrival $pins] $free_mean]
+}
+
+
+# SRAM clocks
+# Each SRAM clock pin hangs on the register tree about 0.3 ns ahead of the
+# registers at its pins, which covers the SRAM's input hold time.
+proc sram_lead {pins sram_pin} {
+    expr {[mean_arrival $pins] - [arrival $sram_pin]}
+}
+set sram_registers {}
+foreach iterm $sram_clocks {
+    set sram [$iterm getInst]
+    set pins {}
+    foreach pin_iterm [$sram getITerms] {
+        set net [$pin_iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $sram && [$inst getMaster] eq [[ord::get_db] findMaster $::env(SCAN_CELL)]} {
+                lappend pins [$inst getName]/CLK
+            }
+        }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+        error "[$sram getName] has no register at its pins"
+    }
+    set sram_pin [$sram getName]/A_CLK
+    set wanted [expr {[mean_arrival $pins] - 0.3}]
+    hang $iterm clock_register_root $wanted [list sram_lead $pins $sram_pin] 0.3 400.0
+    dict set sram_registers [$sram getName] $pins
+}
+
+# Buffers at the SRAM clock pins take back what lead is left over 0.35 ns.
+foreach {sram pins} $sram_registers {
+    for {set count 0} {$count < 4 && [sram_lead $pins $sram/A_CLK] > 0.35} {incr count} {
+        lappend delay_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $sram/A_CLK] \
+            -buffer_name clock_sram_delay]]
+        estimate_parasitics -placement
+    }
+}
+foreach {sram pins} $sram_registers {
+    puts [format "clock: %-22s %.3f ns ahead of its %d registers" $sram [sram_lead $pins $sram/A_CLK] [llength $pins]]
+}
+
+# Tiles again
+# The gated registers and the SRAM pins move the top's mean, and the tiles
+# follow it in finer steps.
+set top_mean [mean_arrival $top_pins]
+set tile_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]
+if {$tile_mean < $top_mean - 0.1} {
+    delay_branch [$split_net getName] u_tile0/clk [expr {$top_mean - $tile_mean}] clock_tile
+}
+puts [format "clock: top registers %.3f ns, tile registers %.3f ns" $top_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]]
+
+# Register clock
+# s_axil_aclk has its own short tree at the corner. Its registers trade data
+# with the core clock's every cycle, so its root is delayed to the same mean.
+set register_pins_aclk {}
+foreach pin [all_registers -clock s_axil_aclk -edge_triggered -clock_pins] {
+    lappend register_pins_aclk [get_full_name $pin]
+}
+proc aclk_arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+    regexp {\(s_axil_aclk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late
+    expr {($early + $late) / 2.0}
+}
+set aclk_mean 0.0
+foreach pin $register_pins_aclk {
+    set aclk_mean [expr {$aclk_mean + [aclk_arrival $pin] / [llength $register_pins_aclk]}]
+}
+set reference [lindex $register_pins_aclk 0]
+set start [aclk_arrival $reference]
+set count 0
+while {[set missing [expr {$top_mean - $aclk_mean - ([aclk_arrival $reference] - $start)}]] > 0.1} {
+    set cell [expr {$missing > 1.5 ? "sg13g2_dlygate4sd3_1" : $missing > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    lappend ::delay_cells [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets [$register_clock_net getName]] -buffer_name clock_axil_delay]]
+    estimate_parasitics -placement
+    incr count
+}
+puts [format "clock: %d delay cells ahead of the s_axil_aclk tree, top %.3f ns, register clock %.3f ns" \
+    $count $top_mean [expr {$aclk_mean + [aclk_arrival $reference] - $start}]]
+
+set arrivals [lsort -real [lmap pin $top_pins { arrival $pin }]]
+puts [format "clock: top registers from %.3f to %.3f ns, tiles %.3f to %.3f ns with their own trees" \
+    [lindex $arrivals 0] [lindex $arrivals end] \
+    [expr {[tcl::mathfunc::min {*}[lmap pin $tile_pins { arrival $pin }]] + $tile_latency}] \
+    [expr {[tcl::mathfunc::max {*}[lmap pin $tile_pins { arrival $pin }]] + $tile_latency}]]
+foreach inst $trunk_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
+foreach name $delay_cells {
+    set_dont_touch [get_cells $name]
+}
+
+# Port budgets on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUTPUT_NAME).odb
+write_def $::env(OUTPUT_NAME).def
+
+# Report
+estimate_parasitics -placement
+source flow/report.tcl
