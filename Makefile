@@ -132,6 +132,9 @@ place: $(B)/5_place.odb
 export SCAN_FIRST_CHAIN ?= 0
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_MAX_SKEW ?= 0.15
+export CLOCK_TILE_LEAD ?= 0
+export CLOCK_GATE_LEAD ?= 0
+export CLOCK_SRAM_LEAD ?= 0.3
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.05
 export GRT_ADJUST_METAL2 ?= 0.65
@@ -140,7 +143,7 @@ export GRT_ADJUST_UPPER ?= 0.15
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export ANTENNA_MARGIN ?= 10
 export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CLOCK_TILE_LEAD) $(CLOCK_GATE_LEAD) $(CLOCK_SRAM_LEAD) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
 	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)
 
@@ -161,7 +164,7 @@ $(B)/6_stitch.odb: $(B)/6_stitch.key | $(B)/5_place.odb
 stitch: $(B)/6_stitch.odb
 
 # Clock tree
-LATE_COMMON = flow/open_corners.tcl flow/report.tcl $(SDC_FILE)
+LATE_COMMON = flow/open_corners.tcl flow/report.tcl $(SDC_FILE) $(wildcard flow/$(LEVEL)/clock_*.tcl)
 
 $(B)/7_cts.key: $(B)/6_stitch.key $(call stage_script,cts) $(LATE_COMMON) FORCE
 	$(write_late_key)
@@ -242,9 +245,29 @@ $(ROUTED_IMAGE): $(B)/10_final.odb flow/routed_image.tcl
 
 routed-image: $(ROUTED_IMAGE)
 
-# Full sign-off run of the level
+# Full sign-off
+# With a level given (make tile-signoff, make top-signoff), the level's own
+# run. Plain 'make signoff' rebuilds both levels to GDS, runs the command on
+# the tile and then on the top, and then the project's own scripts: flat
+# timing, the weight loop, utilization, the scan shift through every chain
+# and the four-state reset checks on the final netlists.
+ifeq ($(origin LEVEL),command line)
 signoff: $(B)/$(LEVEL).gds $(VIEWS)
 	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+else
+signoff:
+	$(MAKE) LEVEL=des_tile gds views
+	$(MAKE) LEVEL=des_tile signoff
+	$(MAKE) LEVEL=des_top gds
+	$(MAKE) LEVEL=des_top signoff
+	$(MAKE) flat-timing
+	$(MAKE) loop-report
+	$(MAKE) utilization
+	$(MAKE) LEVEL=des_tile scan-shift
+	$(MAKE) LEVEL=des_top scan-shift
+	$(MAKE) LEVEL=des_tile reset-xcheck NETLIST=build/des_tile/10_final.v
+	$(MAKE) LEVEL=des_top reset-xcheck NETLIST=build/des_top/10_final.v
+endif
 
 # Picture
 IMAGE = doc/images/$(LEVEL)_place.png

@@ -13,7 +13,28 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 2    des_tile  sign-off (FAIL)  +0.800    0        +0.069    0         0      298,877      ``des_tile_02_first_route.rst``
 3    des_tile  sign-off (FAIL)  +0.906    0        +0.062    0         0      299,663      ``des_tile_03_port_buffers.rst``
 4    des_tile  sign-off (PASS)  +0.975    0        +0.070    0         0      299,933      ``des_tile_03_port_buffers.rst``
+1    des_top   global route     +0.71     0        +0.05     815       n/a    n/a          ``des_top_01_capture_columns.rst``
+2    des_top   clock tree       +1.01     0        +0.09     n/a       n/a    n/a          ``des_top_02_clock_tree.rst``
+3    des_top   sign-off (FAIL)  +0.930    0        +0.032    0         0      483,984      ``des_top_03_first_signoff.rst``
+4    des_top   sign-off (PASS)  +0.741    0        +0.054    0         0      484,120      ``des_top_03_first_signoff.rst``
+5    des_top   flat timing      +0.713    0        -0.000    0         n/a    n/a          ``des_top_04_clock_trim.rst``
+                (skew FAIL)
+6    des_top   flat timing      n/a       n/a      n/a       0         n/a    n/a          ``des_top_04_clock_trim.rst``
+                (skew FAIL)
+7    des_top   flat timing      +0.713    0        -0.139    0         n/a    n/a          ``des_top_04_clock_trim.rst``
+                (hold FAIL)
+8    des_top   sign-off (FAIL)  +1.079    0        +0.062    0         0      492,340      ``des_top_04_clock_trim.rst``
+9    des_top   sign-off         n/a       n/a      n/a       0         n/a    n/a          ``des_top_04_clock_trim.rst``
+                (ERROR)
+10   des_top   sign-off (PASS)  +0.981    0        +0.063    0         0      492,270      ``des_top_04_clock_trim.rst``
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
+Runs 5 to 7 of the top were judged by flat timing across both levels
+(``make flat-timing``); their slack figures come from it, and hold there is
+at the fast corner. Runs 1 and 2 give the flow's own estimates. In the
+top's sign-off rows, hold is the report's figure, the worst of both modes;
+run 10's functional hold at the fast corner is +0.143 ns.
+
+``signoff/`` holds excerpts of the last full sign-off run of each level.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which
 the sign-off command compares every later run against.

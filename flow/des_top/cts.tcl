@@ -5,26 +5,10 @@ source flow/open_corners.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/des_top/clock_common.tcl
 
 # Port buffers
 buffer_ports -inputs -outputs
-
-# Clock arrival at a pin, midway between early and late, at the slow corner
-proc arrival {pin_name} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
-    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no clk arrival at $pin_name: $text"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-proc mean_arrival {pin_names} {
-    set total 0.0
-    foreach pin $pin_names {
-        set total [expr {$total + [arrival $pin]}]
-    }
-    expr {$total / [llength $pin_names]}
-}
 
 proc place_cell {master name x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -167,47 +151,8 @@ clock_tree_synthesis -clk_nets $tree_roots \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 estimate_parasitics -placement
 
-# Tree nets
 # Each net of a tree is listed with the arrival at its driver. Nets at the
-# kit's fanout limit of 8 are passed over, and so are nets behind an odd
-# number of inverters, which carry the falling edge.
-proc fanout_cells {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-            foreach out [[$iterm getInst] getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend found [$out getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc tree_nets {root} {
-    set nets {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [concat [lrange $pending 1 end] [fanout_cells $net]]
-        lappend nets $net
-    }
-    return $nets
-}
-
-proc tree_sinks {root} {
-    set pins {}
-    foreach net [tree_nets $root] {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::env(SCAN_CELL)]} {
-                lappend pins [[$iterm getInst] getName]/CLK
-            }
-        }
-    }
-    return $pins
-}
-
+# kit's fanout limit of 8 are passed over, and so are the delay cells' nets.
 proc net_arrivals {root} {
     set arrivals {}
     foreach net [tree_nets $root] {
@@ -218,6 +163,9 @@ proc net_arrivals {root} {
             }
         }
         if {$driver eq "" || [llength [$net getITerms]] > 8} continue
+        # The delay cells in front of a clock gate or an SRAM stay theirs
+        # alone, so that the trim can take one out, and the taps keep room.
+        if {[regexp {^clock_(gate|sram|tap)_} [[$driver getInst] getName]]} continue
         if {[catch {arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]} time]} continue
         lassign [$driver getAvgXY] found x y
         dict set arrivals [$net getName] [list $time $x $y]
@@ -227,10 +175,11 @@ proc net_arrivals {root} {
 
 # Hang a clock pin on a tree net
 # The twenty nets within reach whose arrival lies nearest the wanted one are
-# tried in turn. The pin stays on the net whose measure comes nearest its
-# target from above, or nearest at all if none reaches it, because a buffer
-# can still take a lead back but nothing can add one.
-proc hang {iterm root wanted measure target reach} {
+# tried in turn. With from_above set, the pin stays on the net whose measure
+# comes nearest its target from above, or nearest at all if none reaches it,
+# because a buffer can still take a lead back but nothing can add one.
+# Otherwise it stays on the net whose measure comes nearest.
+proc hang {iterm root wanted measure target reach from_above} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set ranked {}
     dict for {name entry} [net_arrivals [$::block findNet $root]] {
@@ -251,8 +200,10 @@ proc hang {iterm root wanted measure target reach} {
         $iterm connect $net
         estimate_parasitics -placement
         set error [expr {[uplevel #0 $measure] - $target}]
-        if {$error < -0.02} {
+        if {$from_above && $error < -0.02} {
             set error [expr {10.0 - $error}]
+        } else {
+            set error [expr {abs($error)}]
         }
         if {$error < $best_error} {
             set best $net
@@ -264,25 +215,13 @@ proc hang {iterm root wanted measure target reach} {
     estimate_parasitics -placement
 }
 
-proc register_pins {clock} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {![get_property [$pin instance] is_macro]} {
-            lappend pins [get_full_name $pin]
-        }
-    }
-    return $pins
-}
-
 # Balance tiles against the top
-# A tile's own tree adds about 1.09 ns behind its clock pin at the slow
-# corner, as its sign-off measured. Delay cells go on whichever branch is
-# early until the tiles meet the top's ungated registers within 0.1 ns.
-set tile_latency 1.09
+# A tile's own tree adds tile_latency behind its clock pin. Delay cells go
+# on whichever branch is early until the tiles meet the top's ungated
+# registers within 0.1 ns.
 set top_pins [register_pins clk]
 set free_pins [tree_sinks [$block findNet clock_register_root]]
 set delay_cells {}
-set tile_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}
 set top_mean [mean_arrival $free_pins]
 set tile_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]
 puts [format "clock: top registers %.3f ns, tile registers %.3f ns before balancing" $top_mean $tile_mean]
@@ -304,66 +243,114 @@ if {$tile_mean < $top_mean} {
     delay_branch clock_register_root [lindex $free_pins 0] [expr {$tile_mean - $top_mean}] clock_register
 }
 
+# The head of the register tree is the net that the root buffer drives. A
+# delay cell inserted on a net takes the net's driver side, so the delay
+# cells above stand between the head and clock_register_root, and a clock
+# pin can be hung anywhere along them.
+proc register_head {} {
+    [[$::register_buffer findITerm X] getNet] getName
+}
+
+# Taps
+# The clock gates and the SRAM clocks that move to the head hang on two
+# large buffers beside the root buffer, whichever has fewer loads, so that
+# no net there passes the kit's fanout limit of 8. A trim at the head moves
+# the taps with everything else.
+lassign [[$register_buffer findITerm X] getAvgXY] found tap_x tap_y
+set tap_buffers {}
+foreach index {0 1} {
+    set tap [place_cell sg13g2_buf_16 clock_tap_buffer_$index [expr {double($tap_x) / $dbu + 10.0 * ($index + 1)}] \
+        [expr {double($tap_y) / $dbu}]]
+    [$tap findITerm A] connect [$block findNet [register_head]]
+    drive $tap clock_tap_$index
+    lappend tap_buffers $tap
+    lappend trunk_cells $tap
+}
+proc tap_net {} {
+    set best ""
+    foreach tap $::tap_buffers {
+        set net [[$tap findITerm X] getNet]
+        if {$best eq "" || [llength [$net getITerms]] < [llength [$best getITerms]]} {
+            set best $net
+        }
+    }
+    if {[llength [$best getITerms]] > 8} {
+        error "both clock taps are at the fanout limit"
+    }
+    return $best
+}
+
 # Clock gates
 # The tree builder leaves the trees behind the top's clock gates unbalanced
-# against the rest, about 1.5 ns late. Each gate's clock pin moves up the
-# register tree, delay cells included, until its registers meet the mean
-# of the ungated ones.
-set gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm CLK] getNet] ne [[$block findBTerm s_axil_aclk] getNet]} {
-        lappend gates $inst
-    }
-}
+# against the rest, about 1.5 ns late. Each gate's clock pin moves to a tap
+# at the head of the register tree, and delay cells
+# at the gate then bring its registers to CLOCK_GATE_LEAD ahead of the mean
+# of the ungated ones, coarse steps first. The routed wires from the head
+# to the gates came out up to 0.3 ns slower than estimated here, so the
+# gates are aimed early and trimmed on the routed design. Hung on nets of
+# the register tree, two gates stayed 0.5 ns late, because no net early
+# enough lay within reach.
+set gates [core_clock_gates]
 set gated_pins {}
 foreach gate $gates {
     dict set gated_pins [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]]
 }
 set free_mean [mean_arrival $free_pins]
+set gate_target [expr {$free_mean - $::env(CLOCK_GATE_LEAD)}]
 foreach gate $gates {
     set pins [dict get $gated_pins [$gate getName]]
     set before [mean_arrival $pins]
     set clock_pin [$gate findITerm CLK]
-    set wanted [expr {[arrival [$gate getName]/CLK] - ($before - $free_mean)}]
-    hang $clock_pin clock_register_root $wanted [list mean_arrival $pins] $free_mean 800.0
-    puts [format "clock: %-36s %4d registers from %.3f to %.3f ns, ungated %.3f ns" [$gate getName] \
-        [llength $pins] $before [mean_arrival $pins] $free_mean]
+    $clock_pin disconnect
+    $clock_pin connect [tap_net]
+    estimate_parasitics -placement
+    set count 0
+    while {[set missing [expr {$gate_target - [mean_arrival $pins]}]] > 0.05 && $count < 24} {
+        set cell [expr {$missing > 0.6 ? "sg13g2_dlygate4sd3_1" : $missing > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+        lappend delay_cells [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
+            -buffer_name clock_gate_delay]]
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "clock: %-36s %4d registers from %.3f to %.3f ns, ungated %.3f ns, %d delay cells" [$gate getName] \
+        [llength $pins] $before [mean_arrival $pins] $free_mean $count]
 }
-
 
 # SRAM clocks
-# Each SRAM clock pin hangs on the register tree about 0.3 ns ahead of the
-# registers at its pins, which covers the SRAM's input hold time.
-proc sram_lead {pins sram_pin} {
-    expr {[mean_arrival $pins] - [arrival $sram_pin]}
-}
+# Each SRAM clock pin hangs on the register tree CLOCK_SRAM_LEAD ahead of the
+# registers at its pins. The routed leads came out up to 0.25 ns shorter
+# than estimated here, and the trim on the routed design takes any lead
+# over 0.35 ns back, so the pins are hung about 0.5 ns ahead.
 set sram_registers {}
 foreach iterm $sram_clocks {
     set sram [$iterm getInst]
-    set pins {}
-    foreach pin_iterm [$sram getITerms] {
-        set net [$pin_iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {$inst ne $sram && [$inst getMaster] eq [[ord::get_db] findMaster $::env(SCAN_CELL)]} {
-                lappend pins [$inst getName]/CLK
-            }
-        }
-    }
-    set pins [lsort -unique $pins]
-    if {![llength $pins]} {
-        error "[$sram getName] has no register at its pins"
-    }
+    set pins [sram_register_pins $sram]
     set sram_pin [$sram getName]/A_CLK
-    set wanted [expr {[mean_arrival $pins] - 0.3}]
-    hang $iterm clock_register_root $wanted [list sram_lead $pins $sram_pin] 0.3 400.0
+    set wanted [expr {[mean_arrival $pins] - $::env(CLOCK_SRAM_LEAD)}]
+    hang $iterm [register_head] $wanted [list sram_lead $pins $sram_pin] $::env(CLOCK_SRAM_LEAD) 400.0 1
     dict set sram_registers [$sram getName] $pins
+    # Where no net within reach is early enough, the pin moves to a tap,
+    # like the clock gates, and delay cells at the pin set its lead.
+    if {[sram_lead $pins $sram_pin] < $::env(CLOCK_SRAM_LEAD) - 0.1} {
+        $iterm disconnect
+        $iterm connect [tap_net]
+        estimate_parasitics -placement
+        set count 0
+        while {[set extra [expr {[sram_lead $pins $sram_pin] - $::env(CLOCK_SRAM_LEAD)}]] > 0.05 && $count < 24} {
+            set cell [expr {$extra > 0.6 ? "sg13g2_dlygate4sd3_1" : $extra > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+            lappend delay_cells [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $sram_pin] \
+                -buffer_name clock_sram_delay]]
+            estimate_parasitics -placement
+            incr count
+        }
+        puts [format "clock: %-22s moved to a tap with %d delay cells" [$sram getName] $count]
+    }
 }
 
-# Buffers at the SRAM clock pins take back what lead is left over 0.35 ns.
+# Buffers at the SRAM clock pins take back what lead is left over
+# CLOCK_SRAM_LEAD and 0.05 ns.
 foreach {sram pins} $sram_registers {
-    for {set count 0} {$count < 4 && [sram_lead $pins $sram/A_CLK] > 0.35} {incr count} {
+    for {set count 0} {$count < 4 && [sram_lead $pins $sram/A_CLK] > $::env(CLOCK_SRAM_LEAD) + 0.05} {incr count} {
         lappend delay_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $sram/A_CLK] \
             -buffer_name clock_sram_delay]]
         estimate_parasitics -placement
@@ -374,14 +361,44 @@ foreach {sram pins} $sram_registers {
 }
 
 # Tiles again
-# The gated registers and the SRAM pins move the top's mean, and the tiles
-# follow it in finer steps.
-set top_mean [mean_arrival $top_pins]
-set tile_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]
-if {$tile_mean < $top_mean - 0.1} {
-    delay_branch [$split_net getName] u_tile0/clk [expr {$top_mean - $tile_mean}] clock_tile
+# The gated registers and the SRAM pins move the top's mean. Small buffers
+# then go on whichever side is early, at the head of the register tree or
+# on the tile split, until the two meet within 0.05 ns. The tiles are aimed
+# CLOCK_TILE_LEAD ahead of the top's mean: the placement estimate read
+# here puts the top's registers later against the tiles than the routed,
+# extracted design does (see the flow's README).
+set tile_lead $::env(CLOCK_TILE_LEAD)
+proc tile_gap {} {
+    expr {[mean_arrival $::tile_pins] + $::tile_latency + $::tile_lead - [mean_arrival $::top_pins]}
 }
-puts [format "clock: top registers %.3f ns, tile registers %.3f ns" $top_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]]
+set steps 0
+while {abs([set gap [tile_gap]]) > 0.05 && $steps < 12} {
+    if {$gap > 0} {
+        # The head drives long wires to the clock gates' delay cells, and a
+        # small buffer there added 0.8 ns.
+        set cell sg13g2_buf_16
+        set nets [list [register_head]]
+        set name clock_register
+    } else {
+        # A small buffer on the split would drive both arms. The tiles' pin
+        # nets each take one instead.
+        set cell sg13g2_buf_4
+        set nets {clock_tile_0 clock_tile_1 clock_tile_2 clock_tile_3}
+        set name clock_tile
+    }
+    foreach net $nets {
+        lappend delay_cells [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net] -buffer_name ${name}_trim]]
+    }
+    estimate_parasitics -placement
+    puts [format "clock: gap %+.3f ns, %s on %s" $gap $cell [join $nets {, }]]
+    incr steps
+}
+set top_mean [mean_arrival $top_pins]
+puts [format "clock: top registers %.3f ns, tile registers %.3f ns (aimed %.2f ns ahead), %d trim cells" \
+    $top_mean [expr {[mean_arrival $tile_pins] + $tile_latency}] $tile_lead $steps]
+foreach {sram pins} $sram_registers {
+    puts [format "clock: %-22s %.3f ns ahead of its %d registers after trimming" $sram [sram_lead $pins $sram/A_CLK] [llength $pins]]
+}
 
 # Register clock
 # s_axil_aclk has its own short tree at the corner. Its registers trade data

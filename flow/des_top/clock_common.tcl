@@ -1,0 +1,114 @@
+# des_top clock tree: arrivals and tree walks shared by the clock stage and the trim at global route
+
+# The tiles' clock pins, and the latency that a tile's own tree adds behind
+# its pin at the slow corner. The tile's sign-off, with an ideal clock at
+# its port, measured 1.09 ns; flat timing of the routed top, with the pin
+# driven by its clock buffer, 1.02 to 1.03 ns.
+set tile_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}
+set tile_latency 1.03
+
+# Clock arrival at a pin, midway between early and late, at the slow corner
+proc arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no clk arrival at $pin_name: $text"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pin_names} {
+    set total 0.0
+    foreach pin $pin_names {
+        set total [expr {$total + [arrival $pin]}]
+    }
+    expr {$total / [llength $pin_names]}
+}
+
+# Tree nets
+# A tree is walked from a root net through its buffers, inverters and delay
+# cells down to the flip-flops' clock pins.
+proc fanout_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc tree_nets {root} {
+    set nets {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [concat [lrange $pending 1 end] [fanout_cells $net]]
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc tree_sinks {root} {
+    set pins {}
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::env(SCAN_CELL)]} {
+                lappend pins [[$iterm getInst] getName]/CLK
+            }
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the top's own flip-flops, SRAMs and tiles left out
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![[$inst getMaster] isBlock]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+
+# Clock gates of the core clock
+proc core_clock_gates {} {
+    set gates {}
+    set register_clock [[$::block findBTerm s_axil_aclk] getNet]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm CLK] getNet] ne $register_clock} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# Flip-flops that trade data with an SRAM: those on any of its signal pins
+proc sram_register_pins {sram} {
+    set pins {}
+    foreach pin_iterm [$sram getITerms] {
+        set net [$pin_iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$pin_iterm getMTerm] getName] eq "A_CLK"} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $sram && [$inst getMaster] eq [[ord::get_db] findMaster $::env(SCAN_CELL)]} {
+                lappend pins [$inst getName]/CLK
+            }
+        }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+        error "[$sram getName] has no register at its pins"
+    }
+    return $pins
+}
+
+proc sram_lead {pins sram_pin} {
+    expr {[mean_arrival $pins] - [arrival $sram_pin]}
+}

@@ -1,0 +1,251 @@
+# des_top clock trim on the routed, extracted design
+#
+# The clock stage balances the tree on placement estimates, which miss the
+# routed clock wires by up to 0.3 ns, and not by the same amount on every
+# branch. The clock gates, the tiles and the SRAM clocks are therefore aimed
+# early there, and trimmed here in rounds of an engineering change: extract,
+# measure at the slow corner, add small buffers where a branch is early,
+# place them with every other cell locked, and route the touched nets again.
+#   - each clock gate's registers to within 0.05 ns of the ungated mean,
+#   - the tiles (clock pin plus the tile's own latency) to within 0.07 ns of
+#     the ungated mean, all four alike, since a step there is 0.12 ns,
+#   - each SRAM clock to at most 0.37 ns ahead of the registers at its pins.
+# A late clock gate, or an SRAM clock whose lead is under 0.23 ns, loses one
+# of the delay cells that stand in front of its pin alone (antenna diodes
+# on the net aside).
+
+source flow/des_top/clock_common.tcl
+set block [ord::get_db_block]
+
+set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set trim_spef $::env(OUTPUT_NAME)_trim.spef
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::trim_spef
+    read_spef -corner slow $::trim_spef
+}
+
+proc sram_instances {} {
+    set srams {}
+    foreach inst [$::block getInsts] {
+        if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+            lappend srams $inst
+        }
+    }
+    return $srams
+}
+
+proc gated_groups {} {
+    set groups {}
+    foreach gate [core_clock_gates] {
+        dict set groups [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]]
+    }
+    return $groups
+}
+
+proc free_pins {groups} {
+    set gated [concat {*}[dict values $groups]]
+    set free {}
+    foreach pin [register_pins clk] {
+        if {$pin ni $gated} {
+            lappend free $pin
+        }
+    }
+    return $free
+}
+
+# The measure of every branch against the ungated registers
+proc measure {round} {
+    set groups [gated_groups]
+    set free [free_pins $groups]
+    set free_mean [mean_arrival $free]
+    set arrivals [lsort -real [lmap pin $free {arrival $pin}]]
+    puts [format "clock trim %d: ungated registers %.3f ns mean, %.3f to %.3f ns" $round $free_mean \
+        [lindex $arrivals 0] [lindex $arrivals end]]
+    set offsets {}
+    dict for {gate pins} $groups {
+        dict set offsets gate:$gate [expr {[mean_arrival $pins] - $free_mean}]
+    }
+    dict set offsets tiles [expr {[mean_arrival $::tile_pins] + $::tile_latency - $free_mean}]
+    foreach sram [sram_instances] {
+        dict set offsets sram:[$sram getName] [sram_lead [sram_register_pins $sram] [$sram getName]/A_CLK]
+    }
+    dict for {name value} $offsets {
+        puts [format "clock trim %d: %-46s %+.3f ns" $round $name $value]
+    }
+    return $offsets
+}
+
+# One change: a buffer ahead of the given load pins. The net that fed them
+# and the new net are both routed again.
+proc add_cell {cell load_pins name} {
+    foreach pin $load_pins {
+        lappend ::touched [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -buffer_name $name]
+    lappend ::touched [get_full_name [get_nets -of_objects [get_pins [lindex $load_pins 0]]]]
+    lappend ::trim_cells [get_full_name $inst]
+}
+
+# The delay cells in front of a pin alone, walked up from the pin while each
+# driver is a clock delay or trim cell that feeds nothing else
+proc private_chain {inst_name pin_name} {
+    set chain {}
+    set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [lsearch -all -inline -not -regexp [lmap other [$net getITerms] {[[$other getInst] getMaster] getName}] {antenna}]] != 2} break
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![regexp {^clock_(gate|sram|trim)_} [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return $chain
+}
+
+# Take out the chain cell whose delay comes nearest above what is wanted,
+# or the largest if none reaches it.
+proc remove_delay {chain wanted} {
+    set best ""
+    set best_delay 0.0
+    foreach inst $chain {
+        set delay [expr {[arrival [$inst getName]/X] - [arrival [$inst getName]/A]}]
+        if {$best eq "" || ($delay >= $wanted - 0.03 && ($best_delay < $wanted - 0.03 || $delay < $best_delay))
+                || ($best_delay < $wanted - 0.03 && $delay > $best_delay)} {
+            set best $inst
+            set best_delay $delay
+        }
+    }
+    set in_net [[$best findITerm A] getNet]
+    set out_net [[$best findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $in_net
+            $load setDoNotTouch $kept
+        }
+    }
+    lappend ::touched [$in_net getName]
+    set ::trim_cells [lsearch -all -inline -not -exact $::trim_cells [$best getName]]
+    puts [format "clock trim: %s (%s, %.3f ns) taken out" [$best getName] [[$best getMaster] getName] $best_delay]
+    $best setDoNotTouch 0
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $out_net
+}
+
+set trim_cells {}
+set ways {}
+for {set round 1} {$round <= 8} {incr round} {
+    extract
+    set offsets [measure $round]
+    set changes {}
+    set removals {}
+    dict for {name value} $offsets {
+        lassign [split $name :] kind object
+        # A branch is moved one way only, so that a step larger than its
+        # band cannot swing it back and forth.
+        set way [expr {[dict exists $ways $name] ? [dict get $ways $name] : ""}]
+        if {$kind eq "gate" && $value > 0.05 && $way ne "later" && [llength [set chain [private_chain $object CLK]]]} {
+            lappend removals [list $chain $value]
+            dict set ways $name earlier
+        } elseif {$kind eq "sram" && $value < 0.23 && $way ne "later" && [llength [set chain [private_chain $object A_CLK]]]} {
+            lappend removals [list $chain [expr {0.3 - $value}]]
+            dict set ways $name earlier
+        } elseif {$way eq "earlier"} {
+            continue
+        } elseif {$kind eq "gate" && $value < -0.05} {
+            lappend changes [list [expr {$value < -0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}] [list $object/CLK] clock_trim_gate]
+            dict set ways $name later
+        } elseif {$kind eq "tiles" && $value < -0.07} {
+            foreach pin $::tile_pins {
+                lappend changes [list sg13g2_buf_4 [list $pin] clock_trim_tile]
+            }
+            dict set ways $name later
+        } elseif {$kind eq "sram" && $value > 0.37} {
+            lappend changes [list sg13g2_buf_8 [list $object/A_CLK] clock_trim_sram]
+            dict set ways $name later
+        }
+    }
+    if {![llength $changes] && ![llength $removals]} {
+        puts "clock trim $round: every branch within its bounds, or nothing left to change"
+        break
+    }
+    if {$round == 8} {
+        puts "clock trim: stopped after seven rounds with [expr {[llength $changes] + [llength $removals]}] changes still wanted"
+        break
+    }
+
+    global_route -start_incremental
+    set touched {}
+    foreach removal $removals {
+        remove_delay {*}$removal
+    }
+    # Every placed cell stays where it is.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach change $changes {
+        add_cell {*}$change
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(REPORTS_DIR)/9_route_trim_drc.rpt
+    puts "clock trim $round: [llength $changes] cells added, [llength $removals] taken out"
+}
+foreach name $trim_cells {
+    set_dont_touch [get_cells $name]
+}
+
+# Hold after the trim
+# The trim moves clock arrivals that the hold repair at global route counted
+# on, above all at the SRAMs' inputs, so hold is repaired again on the
+# extracted design at both corners. The incremental global route takes up
+# every net that the repair changed.
+extract
+read_spef -corner fast $trim_spef
+puts [format "clock trim: hold slack %.3f ns before the repair" [worst_slack -min]]
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/9_route_trim_drc.rpt
+extract
+read_spef -corner fast $trim_spef
+puts [format "clock trim: hold slack %.3f ns after the repair" [worst_slack -min]]
+file delete $trim_spef
