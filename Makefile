@@ -135,6 +135,9 @@ export CTS_MAX_SKEW ?= 0.15
 export CLOCK_TILE_LEAD ?= 0
 export CLOCK_GATE_LEAD ?= 0
 export CLOCK_SRAM_LEAD ?= 0.3
+# The kit's resistance per cut in ohms, which the sign-off extraction sets
+# and the top's clock trim sets likewise before it extracts
+export CUT_RESISTANCE ?= Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export SETUP_MARGIN ?= 0.05
 export HOLD_MARGIN ?= 0.05
 export GRT_ADJUST_METAL2 ?= 0.65
@@ -143,7 +146,7 @@ export GRT_ADJUST_UPPER ?= 0.15
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export ANTENNA_MARGIN ?= 10
 export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CLOCK_TILE_LEAD) $(CLOCK_GATE_LEAD) $(CLOCK_SRAM_LEAD) \
+LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CLOCK_TILE_LEAD) $(CLOCK_GATE_LEAD) $(CLOCK_SRAM_LEAD) $(CUT_RESISTANCE) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
 	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)
 

@@ -520,6 +520,15 @@ fast) exceed a flip-flop's clock-to-output. Insertion delay is at most 5.1 ns
 and skew at most 0.6 ns to every flip-flop and SRAM clock pin, tiles
 included.
 
+The four clock gates in ``match_feed`` and any SRAM clock that the register
+tree cannot serve early enough take their clock from tap buffers at the
+head of the register tree, through delay cells of their own. Placement
+estimates miss the routed clock wires by up to 0.3 ns, so the tiles, the
+gated registers and the SRAM clocks are balanced again after detailed
+routing, on the extracted design, by adding or removing single buffers (the
+flow's README describes the trim). Flat timing of both levels then measures
+the result against these limits.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

@@ -27,13 +27,18 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 9    des_top   sign-off         n/a       n/a      n/a       0         n/a    n/a          ``des_top_04_clock_trim.rst``
                 (ERROR)
 10   des_top   sign-off (PASS)  +0.981    0        +0.063    0         0      492,270      ``des_top_04_clock_trim.rst``
+11   des_top   flat timing      +0.707    0        -0.021    0         0      492,270      ``des_top_04_clock_trim.rst``
+                (FAIL)
+12   des_top   sign-off (PASS)  +1.039    0        +0.059    0         0      497,620      ``des_top_04_clock_trim.rst``
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
-Runs 5 to 7 of the top were judged by flat timing across both levels
+Runs 5 to 7 and 11 of the top were judged by flat timing (run 11's
+sign-off passed) across both levels
 (``make flat-timing``); their slack figures come from it, and hold there is
 at the fast corner. Runs 1 and 2 give the flow's own estimates. In the
 top's sign-off rows, hold is the report's figure, the worst of both modes;
-run 10's functional hold at the fast corner is +0.143 ns.
+runs 10 and 12 have +0.143 and +0.142 ns of functional hold at the fast
+corner.
 
 ``signoff/`` holds excerpts of the last full sign-off run of each level.
 ``signoff.csv`` holds the figures of the last recorded sign-off run, which

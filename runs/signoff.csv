@@ -13,17 +13,17 @@ des_tile,synth_cells,12082
 des_tile,timed_endpoints,12716
 des_tile,wire_length_um,615159
 des_top,bench_block_cycles,1103.6
-des_top,cell_area_um2,492270
+des_top,cell_area_um2,497616
 des_top,core_area_um2,5.88866e+06
 des_top,die_area_um2,6.0394e+06
 des_top,excepted_endpoints,4
 des_top,exceptions,6
-des_top,hold_slack_ns,0.062812
+des_top,hold_slack_ns,0.058642
 des_top,max_delays_ns,7
 des_top,pair_ms,32.2843
 des_top,period_ns,7.142
-des_top,power_mw,119.866
-des_top,setup_slack_ns,0.981394
+des_top,power_mw,120.066
+des_top,setup_slack_ns,1.03925
 des_top,synth_cells,21355
 des_top,timed_endpoints,20598
-des_top,wire_length_um,2.0837e+06
+des_top,wire_length_um,2.09224e+06

@@ -20,10 +20,33 @@ set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set trim_spef $::env(OUTPUT_NAME)_trim.spef
 
-proc extract {} {
+# Extraction as the sign-off run does it: the kit's resistance per cut, and
+# the nominal capacitance times 1.12 at the slow corner and 0.88 at the fast
+# one. With the nominal extraction alone, three SRAM leads that met 0.4 ns
+# here came out at 0.40 to 0.44 ns in flat timing on sign-off's parasitics.
+foreach {layer ohms} $::env(CUT_RESISTANCE) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+proc scaled_spef {factor} {
+    set in [open $::trim_spef]
+    set text [read $in]
+    close $in
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" text]} {
+        error "no capacitance unit of 1 PF in $::trim_spef"
+    }
+    set name [file rootname $::trim_spef]_$factor.spef
+    set out [open $name w]
+    puts -nonewline $out $text
+    close $out
+    return $name
+}
+proc extract {{corners slow}} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::trim_spef
-    read_spef -corner slow $::trim_spef
+    read_spef -corner slow [scaled_spef 1.12]
+    if {"fast" in $corners} {
+        read_spef -corner fast [scaled_spef 0.88]
+    }
 }
 
 proc sram_instances {} {
@@ -224,8 +247,7 @@ foreach name $trim_cells {
 # on, above all at the SRAMs' inputs, so hold is repaired again on the
 # extracted design at both corners. The incremental global route takes up
 # every net that the repair changed.
-extract
-read_spef -corner fast $trim_spef
+extract {slow fast}
 puts [format "clock trim: hold slack %.3f ns before the repair" [worst_slack -min]]
 global_route -start_incremental
 set locked {}
@@ -235,7 +257,16 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The core clock's outputs count their budgets from the mean clock arrival
+# of the top's own registers. Seen flat, with the tiles' registers in the
+# mean, that reference lay up to 0.22 ns later at the fast corner, and the
+# stream outputs missed hold by 0.03 ns there. Their hold is therefore
+# repaired with a minimum external delay of minus OUTPUT_HOLD_ALLOWANCE, which
+# asks the data to stay that much longer after the reference edge, and the
+# constraints are read again afterwards.
+set_output_delay {*}$::outside -min [expr {-$::env(OUTPUT_HOLD_ALLOWANCE)}] [get_ports $::core_outputs]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+read_sdc $::env(SDC_FILE)
 detailed_placement
 foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -245,7 +276,6 @@ foreach inst $locked {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/9_route_trim_drc.rpt
-extract
-read_spef -corner fast $trim_spef
+extract {slow fast}
 puts [format "clock trim: hold slack %.3f ns after the repair" [worst_slack -min]]
-file delete $trim_spef
+file delete $trim_spef [file rootname $trim_spef]_1.12.spef [file rootname $trim_spef]_0.88.spef

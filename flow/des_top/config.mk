@@ -65,6 +65,12 @@ export CLOCK_TILE_LEAD = 0.25
 export CLOCK_GATE_LEAD = 0.3
 export CLOCK_SRAM_LEAD = 0.5
 
+# Hold at the core clock's outputs is repaired after the clock trim as if
+# the data had to stay this much longer after the reference edge, since
+# flat timing with the tiles counts their budget from a reference up to
+# 0.22 ns later at the fast corner (see flow/des_top/clock_trim.tcl).
+export OUTPUT_HOLD_ALLOWANCE = 0.2
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
