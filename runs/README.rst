@@ -30,6 +30,7 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 11   des_top   flat timing      +0.707    0        -0.021    0         0      492,270      ``des_top_04_clock_trim.rst``
                 (FAIL)
 12   des_top   sign-off (PASS)  +1.039    0        +0.059    0         0      497,620      ``des_top_04_clock_trim.rst``
+13   des_top   sign-off (PASS)  +1.039    0        +0.059    0         0      497,620      ``des_top_04_clock_trim.rst``
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 Runs 5 to 7 and 11 of the top were judged by flat timing (run 11's

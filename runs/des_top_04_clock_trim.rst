@@ -1,4 +1,4 @@
-Top runs 5 to 12: skew across the hierarchy and the clock trim
+Top runs 5 to 13: skew across the hierarchy and the clock trim
 ==============================================================
 
 Run 5 rebuilt run 4's commit on a new machine, with the same tile, and ran
@@ -92,6 +92,13 @@ asks the core clock's outputs to hold their data 0.2 ns longer than the
 constraints do (``OUTPUT_HOLD_ALLOWANCE``), which took 84 more hold buffers
 than run 10. Flat hold is +0.084 ns, and sign-off passed again:
 ``SIGNOFF PASS des_top: 30 passed``.
+
+Run 13 was ``make signoff`` on a clean checkout of commit ``c89e674``. It
+built the same layout as run 12, and everything passed in 15 minutes:
+``SIGNOFF PASS des_tile: 28 passed``, ``SIGNOFF PASS des_top: 31 passed``
+(the record now compared), flat timing, the weight loop, utilisation, the
+scan shift through both levels' chains and the four-state reset checks on
+both final netlists, all with run 12's figures.
 
 ==================================  ============  ============  ============  ============  ============
 figure                              run 5         run 7         run 10        run 11        run 12

@@ -17,13 +17,12 @@ covering tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **signed off**: the sign-off command gives `SIGNOFF PASS` at
-both levels and the project's own scripts pass, on the layouts that the
-commit after `6961097` builds (tile run 4 rebuilt and top run 12 in
-[runs/README.rst](runs/README.rst), both 2026-12-23; excerpts in
-[runs/signoff/](runs/signoff/)). The runs of the level and the scripts were
-made one by one; `make signoff` as one run on a clean checkout is recorded
-below the tables.
+The design is **signed off**: `make signoff` on a clean checkout of commit
+`c89e674` (2026-12-23, 15 minutes on 8 threads) rebuilt both levels to GDS
+and gave `SIGNOFF PASS des_tile: 28 passed` and `SIGNOFF PASS des_top: 31
+passed`, and every own script after them passed (top run 13 in
+[runs/README.rst](runs/README.rst); excerpts of the same layouts' sign-off
+reports in [runs/signoff/](runs/signoff/)).
 
 The RTL is **frozen** at commit `b45efb5`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -49,9 +48,10 @@ No item stands in `signoff/pending` or `tb/pending`.
 
 ## Targets and results
 
-Figures from the sign-off runs of 2026-12-23 (tile run 4 rebuilt, top run
-12) unless a script is named; the own scripts ran on the same layouts, flat
-timing on both levels' sign-off netlists and parasitics. Slow corner 1.08 V, 125 C; fast 1.32 V, -40 C; 5% OCV and 0.2 ns
+Figures from the sign-off runs of 2026-12-23 (tile run 4 rebuilt, top runs
+12 and 13, which built the same layout) unless a script is named; the own
+scripts ran on the same layouts, flat timing on both levels' sign-off
+netlists and parasitics. Slow corner 1.08 V, 125 C; fast 1.32 V, -40 C; 5% OCV and 0.2 ns
 setup uncertainty in.
 
 | target | limit | measured |
