@@ -39,7 +39,7 @@ from a report, a review or a failing test, named in its commit message.
 | weight loop in one cycle, no exception | closed | `make loop-report`, all PASS |
 | scan shift through every chain | closed | `make tile-scan-shift`, `make top-scan-shift` on the final netlists |
 | four-state reset simulation | closed | `make tile-reset-xcheck`, `make top-reset-xcheck` on the final netlists |
-| mutant survivors | open | 4 at the top, 4 in the tile, within the bars; listed in [tb/README.rst](tb/README.rst) |
+| mutant survivors | within the bars, none killable | 5 at the top (4 of 30, 1 of 20), 4 in the tile; [tb/README.rst](tb/README.rst) gives for each why no input sequence at the ports shows it (one shown by a run, the rest from reading the RTL and the SRAM model) |
 | equivalence of 65 of 15,681 compare points | open | the rtl check rests them on 20,000 random cycles, not a proof (multiplier product bits in `log_convert` and `subtract`) |
 | antennas across the tile and SRAM edges | probed once | a stricter copy of the kit's antenna deck, which counts only diodes as protection, found nothing in top run 10's GDS; it was made at run time and is not part of the flow |
 | layout density; the kit's extra DRC rules at the top | not run | sign-off leaves density out at both levels, and the extra rules out above 10,000 cells, and says so |
