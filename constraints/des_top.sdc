@@ -82,7 +82,11 @@ if {$mode eq "shift"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# A timing view leaves the drivers out, since the model would count the
+# clock port's driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets against the mean clock arrival

@@ -5,6 +5,15 @@ source flow/open.tcl
 set_dont_use [concat $::env(PLATFORM_DONT_USE) sg13g2_dfrbp* sg13g2_sdfrbp_* sg13g2_sdfrbpq_2 sg13g2_sdfbbp* sg13g2_dlh* sg13g2_dll*]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Tie cells
+# Synthesis ties the RESET_B pins of the flip-flops without a reset to one
+# tie-high net of about 2,900 pins, and the design repair would buffer that
+# net for its fanout limit like any other (about 500 buffers). Each load
+# gets its own tie cell instead, and the design repair then merges
+# neighbours onto shared ones.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

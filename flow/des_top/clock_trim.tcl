@@ -265,6 +265,12 @@ foreach inst [$block getInsts] {
 # asks the data to stay that much longer after the reference edge, and the
 # constraints are read again afterwards.
 set_output_delay {*}$::outside -min [expr {-$::env(OUTPUT_HOLD_ALLOWANCE)}] [get_ports $::core_outputs]
+
+# The reset pins' paths into their synchronisers have no hold check in func,
+# but shift times them as inputs with a minimum delay of 0, the same as the
+# func constraints give them. With the exception lifted for this repair,
+# shift keeps the hold margin there too (top run 15 read 0.002 ns).
+unset_path_exceptions -hold -from [get_ports $::reset_ports] -to $::first_stages
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(SDC_FILE)
 detailed_placement

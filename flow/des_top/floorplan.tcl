@@ -202,9 +202,11 @@ foreach port [ports_matching $ports s_axil_*] {
 set stream_pins [concat [ports_matching $ports s_axis_*] [ports_matching $ports m_axis_*]]
 set test_pins [concat scan_en test_mode [ports_matching $ports scan_in*] [ports_matching $ports scan_out*]]
 
+# place_pin centres the pin on its location, so the location sits half a
+# pin length above the edge and the pin stays inside the die.
 set x 20.16
 foreach port $corner_pins {
-    place_pin -pin_name $port -layer $::env(PIN_LAYER_VERTICAL) -location [list $x 0] -pin_size {0.2 0.8}
+    place_pin -pin_name $port -layer $::env(PIN_LAYER_VERTICAL) -location [list $x 0.4] -pin_size {0.2 0.8}
     set x [expr {$x + 4.8}]
 }
 set stream_left [expr {$x + 10}]
