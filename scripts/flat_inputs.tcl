@@ -19,11 +19,13 @@ if {[file exists $tile_signoff/layout/final.v] && [llength $tile_slow] == 1 && [
         && [file mtime $tile_signoff/layout/final.v] >= [file mtime $tile_db]} {
     set tile_netlist $tile_signoff/layout/final.v
     set tile_source "sign-off netlist and parasitics of each corner"
+    set tile_parasitics signoff
 } else {
     set tile_netlist build/des_tile/10_final.v
     set tile_slow build/des_tile/10_final.spef
     set tile_fast $tile_slow
     set tile_source "final netlist, nominal parasitics at both corners"
+    set tile_parasitics nominal
 }
 foreach file [list $tile_netlist $tile_slow $tile_fast] {
     if {![file exists $file]} {
@@ -34,6 +36,7 @@ puts $choice [list set tile_netlist $tile_netlist]
 puts $choice [list set tile_spef(slow) $tile_slow]
 puts $choice [list set tile_spef(fast) $tile_fast]
 puts $choice [list set tile_source "$tile_netlist, $tile_source"]
+puts $choice [list set tile_parasitics $tile_parasitics]
 
 # Top
 # The final database is taken while it exists, and before that the newest
@@ -73,12 +76,14 @@ if {$top_stage == 10 && [file exists $top_signoff/layout/final.v] && [llength $t
         && [llength $top_fast] == 1 && [file mtime $top_signoff/layout/final.v] >= [file mtime $top_db]} {
     set top_netlist $top_signoff/layout/final.v
     set top_source "sign-off netlist and parasitics of each corner"
+    set top_parasitics signoff
     set estimate 0
 } elseif {$top_stage == 10 && [file exists $final_base.v] && [file exists $final_base.spef]} {
     set top_netlist $final_base.v
     set top_slow $final_base.spef
     set top_fast $top_slow
     set top_source "final netlist, nominal parasitics at both corners"
+    set top_parasitics nominal
     set estimate 0
 } else {
     # A Liberty library must be loaded before the estimate is written, or the
@@ -102,6 +107,7 @@ if {$top_stage == 10 && [file exists $top_signoff/layout/final.v] && [llength $t
         estimate_parasitics -placement -spef_file $top_slow
         set top_source "netlist written from it, parasitics estimated from placement"
     }
+    set top_parasitics estimate
     set estimate 1
 }
 
@@ -115,6 +121,7 @@ puts $choice [list set top_netlist $top_netlist]
 puts $choice [list set top_spef(slow) $top_slow]
 puts $choice [list set top_spef(fast) $top_fast]
 puts $choice [list set top_source "$top_db, $top_source"]
+puts $choice [list set top_parasitics $top_parasitics]
 puts $choice [list set estimate $estimate]
 puts $choice [list set tree_built $tree_built]
 puts $choice [list set newer $newer]
