@@ -470,6 +470,7 @@ flat-timing: export INSERTION_LIMIT ?= 5.1
 flat-timing: export SKEW_LIMIT ?= 0.6
 flat-timing: export SRAM_LEAD ?= 0.3
 flat-timing: export SRAM_LEAD_TOLERANCE ?= 0.1
+flat-timing: export TILE_LATENCY_TOLERANCE ?= 0.05
 loop-report: export LOOP_REGISTER ?= u_subtract.u_weight_loop.weight
 loop-report: export LOOP_PARASITICS ?= signoff
 

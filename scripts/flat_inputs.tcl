@@ -4,10 +4,27 @@ set timing_dir $::env(TIMING_DIR)
 file mkdir $timing_dir
 set choice [open $timing_dir/inputs.tcl w]
 
+# Whether the level's last sign-off run judged the final DEF as it is now,
+# by the content hash that its report keeps, since a rebuild that gives the
+# same layout still renews every date
+proc judged_by_signoff {level} {
+    set report build/signoff/$level/report.json
+    set def build/$level/10_final.def
+    if {![file exists $report] || ![file exists $def]} {
+        return 0
+    }
+    set judged [exec python3 -c {
+import json, sys
+print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))
+} $report $def]
+    set current [lindex [exec sha256sum $def] 0]
+    return [expr {$judged eq $current}]
+}
+
 # Tile
 # The sign-off run extracts each corner with its own scaling, so its netlist
-# and parasitics are taken when they are at least as new as the tile's final
-# database. Otherwise both corners read the flow's nominal extraction.
+# and parasitics are taken when that run judged the tile's final layout.
+# Otherwise both corners read the flow's nominal extraction.
 set tile_db build/des_tile/10_final.odb
 if {![file exists $tile_db]} {
     error "the tile is not routed: $tile_db is missing"
@@ -16,7 +33,7 @@ set tile_signoff build/signoff/des_tile
 set tile_slow [glob -nocomplain $tile_signoff/parasitics/slow_*.spef]
 set tile_fast [glob -nocomplain $tile_signoff/parasitics/fast_*.spef]
 if {[file exists $tile_signoff/layout/final.v] && [llength $tile_slow] == 1 && [llength $tile_fast] == 1
-        && [file mtime $tile_signoff/layout/final.v] >= [file mtime $tile_db]} {
+        && [judged_by_signoff des_tile]} {
     set tile_netlist $tile_signoff/layout/final.v
     set tile_source "sign-off netlist and parasitics of each corner"
     set tile_parasitics signoff
@@ -73,7 +90,7 @@ set top_slow [glob -nocomplain $top_signoff/parasitics/slow_*.spef]
 set top_fast [glob -nocomplain $top_signoff/parasitics/fast_*.spef]
 set final_base [file rootname $top_db]
 if {$top_stage == 10 && [file exists $top_signoff/layout/final.v] && [llength $top_slow] == 1
-        && [llength $top_fast] == 1 && [file mtime $top_signoff/layout/final.v] >= [file mtime $top_db]} {
+        && [llength $top_fast] == 1 && [judged_by_signoff des_top]} {
     set top_netlist $top_signoff/layout/final.v
     set top_source "sign-off netlist and parasitics of each corner"
     set top_parasitics signoff

@@ -119,6 +119,28 @@ if {!$tree_built} {
             line info "  $group" [format "%.3f to %.3f ns over %d sinks" \
                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
         }
+
+        # Tile latency against the top's clock scripts
+        # The top's tree and trim aim each tile's clock pin early by the
+        # latency that clock_common.tcl gives, so a tile whose tree has
+        # changed since must fail here.
+        if {$clock eq "clk"} {
+            set common [open flow/des_top/clock_common.tcl]
+            set common_text [read $common]
+            close $common
+            if {![regexp {\nset tile_latency ([0-9.]+)} $common_text -> assumed]} {
+                error "no tile_latency in flow/des_top/clock_common.tcl"
+            }
+            dict for {group times} $groups {
+                if {![string match u_tile* $group]} continue
+                set pin [get_pins $group/clk]
+                set pin_arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+                set latency [expr {[::tcl::mathop::+ {*}$times] / [llength $times] - $pin_arrival}]
+                line [verdict [expr {abs($latency - $assumed) <= $::env(TILE_LATENCY_TOLERANCE)}]] "  $group latency" \
+                    [format "%.3f ns behind its clock pin, the top's clock scripts assume %.2f +/- %.2f ns" \
+                    $latency $assumed $::env(TILE_LATENCY_TOLERANCE)]
+            }
+        }
     }
 
     # SRAM clock offsets

@@ -13,7 +13,7 @@ if {$asked ni {signoff nominal}} {
 foreach level {top tile} {
     set kind [dict get {signoff sign-off nominal nominal estimate estimated} [set ${level}_parasitics]]
     if {$asked eq "signoff" && $kind ne "sign-off"} {
-        error "the $level is timed on $kind parasitics ([set ${level}_spef($corner)]), since its sign-off run's are missing or older than its final database. Run the level's sign-off, or set LOOP_PARASITICS=nominal."
+        error "the $level is timed on $kind parasitics ([set ${level}_spef($corner)]), since its sign-off run is missing or judged another final DEF. Run the level's sign-off, or set LOOP_PARASITICS=nominal."
     }
     set parasitics_line($level) [format "%-16s %s, %s" "[string totitle $level] parasitics:" $kind [set ${level}_spef($corner)]]
 }
