@@ -40,7 +40,8 @@ def commit_text():
     try:
         commit = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], capture_output=True,
                                 text=True, check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+        # The records in runs/ are written from the build, so only the rest counts
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
                                  capture_output=True, text=True, check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError) as error:
         raise ReportError(f"git cannot name the commit: {error}")

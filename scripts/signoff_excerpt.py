@@ -70,8 +70,9 @@ def main():
 
     report = load(args.report)
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                           text=True).stdout.strip()
+    # The records in runs/ are written from the build, so only the rest counts
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs"],
+                           capture_output=True, text=True).stdout.strip()
     verdict, lines = summary(report)
 
     layouts = [f"  {name} sha256 {digest}" for name, digest in sorted(report.get("inputs", {}).items())
