@@ -154,7 +154,7 @@ Block matching
 --------------
 
 For each unit, the engine finds the vector (dy, dx), each from -7 to +7, that
-minimises the sum of absolute differences
+minimises the sum of absolute differences::
 
     SAD(dy, dx) = sum over i, j of |C(i, j) - W(i + dy + 7, j + dx + 7)|
 
@@ -163,7 +163,7 @@ over the candidates whose displaced block stays inside the frame::
     0 <= 16 bx + dx,   16 bx + 15 + dx <= W - 1
     0 <= 16 by + dy,   16 by + 15 + dy <= H - 1
 
-Ties go to the smaller |dx| + |dy|, then to the smaller candidate number
+Ties go to the smaller ``|dx| + |dy|``, then to the smaller candidate number
 c = 15 (dy + 7) + (dx + 7), so flat areas give (0, 0). The zero vector is
 always allowed. SAD takes 24 bits.
 
@@ -218,7 +218,7 @@ Running minimum
 ~~~~~~~~~~~~~~~
 
 After each pass every tile reads its elements' SADs serially and keeps the
-least by (SAD, |dx| + |dy|, c), skipping idle and masked candidates. The
+least by (SAD, ``|dx| + |dy|``, c), skipping idle and masked candidates. The
 ``min_merge`` unit at the top combines the four tiles' results over the
 passes with the same order, and writes the block's vector into the vector
 store.
@@ -246,7 +246,7 @@ the range given):
 * p = sat[0, 65535](rne(w * L / 2^14));
 * r = sat[-32768, 32767](H - p), the residual that is sent;
 * g = sat[-32768, 32767](rne(r * L / 2^10)) >> step, an arithmetic shift;
-* the energy term is |r| >> 8.
+* the energy term is ``|r| >> 8``.
 
 The weight register changes by w = sat[0, 65535](w + g(n)) exactly D = 6
 pixel steps after step n, so the weight used at step n includes the
@@ -455,6 +455,83 @@ With the top's own cells at the plan's 238,000 um2 and the SRAMs at
 60% is 192 rows, 735.36 um. The top's outline is recomputed from its own
 counted cells by the floorplan script, and the tile row (four tiles, three
 channels and 30 um at each end) sets its least width.
+
+Placed size
+~~~~~~~~~~~
+
+Layout adds cells at both levels, and at the top it adds far more than the
+plan allowed for. ``make cell-counts`` counts the instances of every
+checkpoint by class (fill cells and macros left out), and
+``runs/cell_counts.txt`` keeps its output for the released layouts (tile
+run 5, top run 19). In short:
+
+===================================  ============  ============
+step                                 ``des_tile``  ``des_top``
+===================================  ============  ============
+synthesis                            12,082        21,335
+scan replacement                     0             0
+tie cells, placement                 +406          +2,118
+design repair, placement             +672          +4,021
+scan stitching                       0             0
+clock tree and port buffers          +693          +1,028
+design and setup repair after tree   -65           -1,413
+hold repair after the tree           +128          +743
+repair at global route               +91           +396
+antenna diodes                       0             +56
+clock trim and its hold repair       0             +1,238
+placed and routed                    14,007        29,522
+===================================  ============  ============
+
+The large classes and their causes:
+
+* Scan replacement swaps each flip-flop for its scan twin in place, so it
+  adds area (44,300 um2 in a tile, 61,100 at the top) but no cells.
+* Every flip-flop of the kit has a reset pin, so the 2,913 flip-flops of a
+  tile and the 3,778 at the top that have no reset tie theirs high. The
+  placement gives each such pin its own tie cell and the design repair
+  merges neighbours, up to eight a cell, which leaves 406 tie cells in a
+  tile and 821 at the top. The top also ties about 130 test and delay
+  pins of each SRAM, and there the repair keeps one tie cell a pin: it gives
+  every tie net into a block its own cell, and splits a shared one again (a
+  run that shared them by eight got all 1,338 back). That accounts for the
+  top's 1,298 tie-low cells.
+* The kit's fanout limit of 8 turns every wide net into a buffer tree.
+  ``scan_en`` alone takes 524 buffers in a tile and 734 at the top. At the
+  top, the logic at the southwest corner drives the vector banks, the
+  feeders and the tile row across up to 2 mm, and 596 of the repair's
+  buffers drive a single load, which makes them repeaters on long wires.
+  The design repair also replaces the buffers that synthesis put in (about
+  490 in a tile, 1,220 at the top).
+* After the tree, the design and setup repair at the top take out about
+  1,940 cells (synthesis logic and placement buffers) and add 527 (518
+  split loads and gate copies, 9 design repair buffers). This class moves
+  most from run to run: 569, 852, 839 and 518 split loads and gate copies
+  in top runs 15, 17, 18 and 19, with the constraints unchanged.
+* Hold repair adds 151 cells in a tile and 2,212 at the top. At the top,
+  1,016 of them pad SRAM inputs, whose hold times at the fast corner are
+  0.41 ns (data and bit mask) and 0.34 ns (address) against the 0.3 ns by
+  which each SRAM clock leads its registers, and 450 pad the scan data
+  inputs of the chains, whose flip-flop to flip-flop paths are a single
+  wire. The top keeps a hold margin of 0.1 ns for the SRAMs' coarse timing
+  views, and the stream outputs get 0.2 ns more (138 cells), because flat
+  timing counts their budget from a reference up to 0.22 ns later than the
+  top's own. The repair after the clock trim (1,200 cells) works on the
+  routed, extracted design, so it also pads the paths that the estimates
+  at global route still passed.
+* The clock trees take 526 buffers in a tile and 856 at the top, including
+  the delay cells that set the tiles, the clock gates and the SRAMs on their
+  offsets.
+
+The tile's tie cells were first a tree of 498 buffers and inverters on one
+tie-high net. Tying each pin at placement, as the top does, took the tile
+from 14,157 to 14,007 cells and 299,933 to 298,694 um2 (the tile's record in
+``runs/``). No other class has a cause that a target does not need, so the
+planned size is corrected here: 14,000 cells a tile, about 30,000 at the
+top, and 86,000 placed cells in all, against the 15,000, 16,000 and 76,000 of
+the first estimate. The top's count moved by 900 cells between runs 17 and
+18 on a change of four pin positions, and by 200 more in run 19, so it is
+given to the nearest thousand. Cells are counted without fill cells, as the sign-off
+command counts them.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

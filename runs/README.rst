@@ -13,6 +13,7 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 2    des_tile  sign-off (FAIL)  +0.800    0        +0.069    0         0      298,877      ``des_tile_02_first_route.rst``
 3    des_tile  sign-off (FAIL)  +0.906    0        +0.062    0         0      299,663      ``des_tile_03_port_buffers.rst``
 4    des_tile  sign-off (PASS)  +0.975    0        +0.070    0         0      299,933      ``des_tile_03_port_buffers.rst``
+5    des_tile  sign-off (PASS)  +0.797    0        +0.083    0         0      298,694      ``des_tile_04_tie_cells.rst``
 1    des_top   global route     +0.71     0        +0.05     815       n/a    n/a          ``des_top_01_capture_columns.rst``
 2    des_top   clock tree       +1.01     0        +0.09     n/a       n/a    n/a          ``des_top_02_clock_tree.rst``
 3    des_top   sign-off (FAIL)  +0.930    0        +0.032    0         0      483,984      ``des_top_03_first_signoff.rst``
@@ -31,6 +32,16 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 (FAIL)
 12   des_top   sign-off (PASS)  +1.039    0        +0.059    0         0      497,620      ``des_top_04_clock_trim.rst``
 13   des_top   sign-off (PASS)  +1.039    0        +0.059    0         0      497,620      ``des_top_04_clock_trim.rst``
+14   des_top   placement        n/a       n/a      n/a       n/a       n/a    n/a          ``des_top_05_release.rst``
+                (stopped)
+15   des_top   sign-off (FAIL)  +1.084    0        +0.002    0         0      497,851      ``des_top_05_release.rst``
+16   des_top   sign-off         n/a       n/a      n/a       0         n/a    n/a          ``des_top_05_release.rst``
+                (stopped)
+17   des_top   sign-off (PASS)  +0.874    0        +0.148    0         0      507,382      ``des_top_05_release.rst``
+18   des_top   sign-off and     +1.089    0        +0.072    0         0      500,216      ``des_top_05_release.rst``
+                release (PASS)
+19   des_top   sign-off and     +1.142    0        +0.128    0         0      498,069      ``des_top_05_release.rst``
+                release (PASS)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 Runs 5 to 7 and 11 of the top were judged by flat timing (run 11's
@@ -39,8 +50,13 @@ sign-off passed) across both levels
 at the fast corner. Runs 1 and 2 give the flow's own estimates. In the
 top's sign-off rows, hold is the report's figure, the worst of both modes;
 runs 10 and 12 have +0.143 and +0.142 ns of functional hold at the fast
-corner.
+corner, and run 19 has +0.135 ns. Tile run 5 and top runs 18 and 19 also passed the
+sign-off command's release bars, each in a run of its own.
 
-``signoff/`` holds excerpts of the last full sign-off run of each level.
-``signoff.csv`` holds the figures of the last recorded sign-off run, which
-the sign-off command compares every later run against.
+``signoff/`` holds excerpts of the last full and release runs of each
+level, written by ``make signoff-excerpt``. ``signoff.csv`` holds the
+figures of the last recorded sign-off run, which the sign-off command
+compares every later run against. ``cell_counts.txt`` (``make
+cell-counts``) counts each level's cells by class at every checkpoint, and
+``weight_loop.txt`` (``make loop-excerpt``) is the weight loop's report at
+both corners.

@@ -1,0 +1,403 @@
+Pongola-DES integration notes
+=============================
+
+The engine reaches the chip as one hardened block, ``des_top``, on a single
+1.2 V supply. It contains four placements of the matching tile (``u_tile0``
+to ``u_tile3``, west to east along the north half), ten SRAMs standing along
+the south edge and the top's own logic between them. Every signal pin lies
+on the south or west edge near the southwest corner, and the supply is
+joined on TopMetal2 straps that cross the whole block. What the ports and
+registers do is given in the Pongola-DES interface, and how the engine works
+in the Pongola-DES specification.
+
+Unless another source is named, the figures come from top run 19 and tile
+run 5 of the run list, the layouts of release 1.0 (the README names its
+commit). A figure that rests on an abstract view or on the typical corner
+alone is marked as an estimate.
+
+Outline and pins
+----------------
+
+==================  ==========================================================
+item                value
+==================  ==========================================================
+die                 2,899.20 x 2,082.78 um (6.038 mm2)
+core                2,868.48 x 2,052.54 um, with margins of 15.36 um east and
+                    west and 15.12 um north and south
+orientation         R0 only, since the abstract declares no symmetry
+signal routing      Metal2 to Metal5
+supply              TopMetal1 straps north-south, TopMetal2 straps east-west
+blockage            every layer from Metal1 to TopMetal2 over the whole
+                    outline, so no chip wire may cross the block
+==================  ==========================================================
+
+The pins were read from the final DEF of top run 19 and agree with its
+LEF. Positions are the pin centres along the edge, from the block's lower
+left corner. Every pin starts at the die edge (y = 0 for the south pins,
+x = 0 for the west pins) and reaches 0.72 um into the die, or 0.8 um for the
+four clock and reset pins. The north and east edges carry no signal pin.
+
+==============================  =====  =========  ===========================  =====
+pins                            edge   layer      position (um)                count
+==============================  =====  =========  ===========================  =====
+``clk``, ``s_axil_aclk``,       south  Metal2     x = 20.16, 24.96, 29.76 and  4
+``rst_n``, ``s_axil_aresetn``                     34.56, in that order
+``s_axis_*``, ``m_axis_*``      south  Metal2     x = 141.12 to 474.72         140
+register port (``s_axil_*``     west   Metal3     y = 20.58 to 337.68          106
+but the clock and reset)
+``scan_en``, ``test_mode``,     west   Metal3     y = 820.68 to 1,349.88       50
+``scan_in``, ``scan_out``
+``VDD``, ``VSS``                both   TopMetal2  27 straps each, across the   2
+                                                  full width (see Power)
+==============================  =====  =========  ===========================  =====
+
+The stream pins of both directions are mixed along their stretch in the
+order the pin placer chose, so the LEF is the reference for each one.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner, 20.16 um from the west edge. A
+buffered trunk takes it to a split under the tile row, which feeds the four
+tiles, the top's registers and the SRAM clocks (see the specification,
+Clock structure). ``s_axil_aclk`` enters beside it and has a small tree of
+its own for the 156 flip-flops of the register port.
+
+The arrival ranges below come from flat timing (``make flat-timing``) of
+both levels' sign-off netlists and parasitics of top run 19 and tile run 5,
+over every flip-flop and SRAM clock pin, tiles included. Flat timing covers
+the slow and fast corners only. The means at the port registers, and the
+largest distance of a port register from its mean, come from the top's
+sign-off run in the functional mode.
+
+=====================================  ==============  ==============  ==============
+figure                                 slow            typical         fast
+=====================================  ==============  ==============  ==============
+``clk`` insertion delay, every sink    3.344 to        not measured    1.429 to
+                                       3.808 ns                        1.675 ns
+``clk`` skew                           0.464 ns        not measured    0.246 ns
+``clk`` mean at the port registers     3.686 ns        2.315 ns        1.565 ns
+``clk`` port register farthest from    0.114 ns        0.082 ns        0.071 ns
+the mean
+``s_axil_aclk`` insertion delay        3.749 to        not measured    1.598 to
+                                       3.756 ns                        1.604 ns
+``s_axil_aclk`` mean at the port       3.752 ns        2.359 ns        1.600 ns
+registers
+``s_axil_aclk`` port register          0.003 ns        0.002 ns        0.002 ns
+farthest from the mean
+=====================================  ==============  ==============  ==============
+
+The limits are 5.1 ns of insertion delay and 0.6 ns of skew at the slow
+corner. The skew lies between the SRAM clocks, which lead their own
+registers by about 0.3 ns by design, and the latest registers of the top and
+the tiles (up to 3.81 ns at the slow corner). Every port budget below counts
+from the mean arrival at the port registers, so the chip's tree should clock
+its own flip-flops at the engine's ports about that long after the edge at
+the ``clk`` pin (3.69 ns at the slow corner). Any difference comes off the
+budgets.
+
+The register clock
+~~~~~~~~~~~~~~~~~~
+
+The constraints define ``s_axil_aclk`` at exactly twice the period of
+``clk``, with both rising edges at time 0 on their pins, and the sign-off
+configuration declares the two clocks related. Every path between the
+domains is therefore timed as an ordinary synchronous path, and nothing
+synchronises them. The chip must divide both from one source so that each
+rising edge of ``s_axil_aclk`` coincides at the pins with a rising edge of
+``clk``. Which of the two ``clk`` edges it picks does not matter, because the
+request and acknowledge between the domains are levels that hold until the
+other side has taken them.
+
+We timed the crossing paths alone on the same flat netlists and parasitics.
+The least hold slack is +0.310 ns from ``clk`` to ``s_axil_aclk`` and
++0.313 ns the other way, both at the fast corner, and the least setup slack
+is +0.993 ns (``s_axil_aclk`` to ``clk``, slow corner). An offset between the
+two pins of up to about 0.31 ns either way, beyond the 0.05 ns of hold
+uncertainty already counted, is therefore still met.
+
+A register clock from an unrelated source, or one whose phase drifts, breaks
+the register port. The handshake flip-flops would then sample signals that
+change near their own clock edge, with no synchroniser behind them, and an
+access can be lost, executed with part of its address or data, or leave the
+port waiting for ever. A chip that cannot keep the clocks related must put
+its own clock-domain bridge in front of the register port and clock
+``s_axil_aclk`` from the source of ``clk``.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes
+through a two-flip-flop synchroniser of its own domain, so the chip may
+assert and release them at any time, alone or together and in either order
+(Pongola-DES specification, Clocks and resets). Both clocks must run during
+reset. A reset takes effect at the second rising edge of its clock after
+the pin falls, and the ready outputs may rise from the fourth rising edge
+after the pin rises.
+
+====================  ========================  =============================================
+reset                 minimum length            effect of this reset alone
+====================  ========================  =============================================
+``rst_n``             8 ``clk`` cycles          clears the engine, its counters, registers
+                                                and both handshake ends, and holds
+                                                ``s_axis_tready``, ``m_axis_tvalid`` and the
+                                                register port's ready outputs low. A register
+                                                transfer already accepted is answered with
+                                                SLVERR.
+``s_axil_aresetn``    4 ``s_axil_aclk`` cycles  abandons the register transfer in flight, which
+                                                is then done completely or not at all, and its
+                                                response is lost. The engine runs on.
+====================  ========================  =============================================
+
+Outputs are defined only after a reset of at least the minimum length, and
+SRAM contents are never reset. An access in the first cycle after a reset is
+held off by the ready outputs until the logic behind them is out of reset
+(Pongola-DES interface, Concurrent requests). Each first stage samples its
+pin on every clock edge, so a glitch that it catches starts a reset, and
+the reset wires must be free of glitches. Inside the block the path from
+each pin to its first stage is bounded at 7.0 ns, and no clock relation is
+asked of the chip's reset wiring.
+
+In test mode the synchronisers are bypassed and the reset pins reach the
+flip-flops directly (see Test).
+
+Port budgets
+------------
+
+Every stream and register port is registered inside the block, and
+sign-off found no port that meets logic without a buffer in between. The
+chip side in the table is the external delay in the constraints, counted
+from the mean arrival at the port registers. The engine side is what is left
+of the period after the 0.2 ns of setup uncertainty. Every minimum delay is
+0 ns.
+
+========================================  ===============  ==========  ===========
+ports                                     clock            chip side   engine side
+========================================  ===============  ==========  ===========
+stream inputs (``s_axis_*`` inputs and    ``clk``          3.2 ns      3.742 ns
+``m_axis_tready``)
+stream outputs (``m_axis_*`` outputs      ``clk``          2.9 ns      4.042 ns
+and ``s_axis_tready``)
+register port inputs and outputs          ``s_axil_aclk``  7.1 ns      6.984 ns
+``scan_in``, ``scan_en``, ``test_mode``   ``clk``          3.2 ns      3.742 ns
+in function
+``scan_out`` in function                  ``clk``          2.9 ns      4.042 ns
+``scan_in[23]``, ``scan_out[23]`` in      ``s_axil_aclk``  7.1 ns      6.984 ns
+function
+every port in shift (20 ns)               both clocks      8.0 ns      11.8 ns
+========================================  ===============  ==========  ===========
+
+For an input, the chip must present the new value at the pin no later than
+its budget after the reference edge, at the slow corner, and must hold the
+old value until that edge, at the fast corner. For an output, the chip has
+its budget from the pin to its capturing flip-flop, setup included. The
+engine's outputs change no earlier than the reference edge, so a chip
+flip-flop clocked at that edge needs its hold met by its own wire. The
+reset pins have no clock budget in function (see Resets).
+
+Inputs were timed as driven by an ``sg13g2_buf_2`` and outputs with a load
+of 20 fF. A chip wire heavier than 20 fF at an output, or an input driven
+through a weaker or longer path than that buffer, needs a buffer placed
+near the engine's pin.
+
+The engine met its side with room left in the sign-off run of top run 19.
+The worst setup slack at the slow corner is +1.142 ns, on a path from
+``m_axis_tready``. The worst output has +1.289 ns of setup slack at the slow
+corner (``scan_out[5]``), and the worst output hold slack at the fast corner
+is +0.187 ns (``s_axil_rdata[23]``). That room belongs to the engine and is
+not offered to the chip.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with ``VSS``. The SRAMs' ``VDDARRAY!``
+pins are tied to ``VDD`` inside. The grid that the chip drops onto is the
+top's own, built as follows:
+
+* Metal1 rails under the top's standard cells
+* TopMetal1 straps running north-south and TopMetal2 straps running
+  east-west, 4.0 um wide, 75.6 um apart for each net, with ``VDD`` and
+  ``VSS`` alternating 37.8 um apart
+* TopMetal1 straps dropping onto each tile's Metal5 supply pins
+* for each upright SRAM, 8.0 um TopMetal1 straps over its ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` bands, joined by stacked vias to its Metal4
+  stripes
+
+The supply pins are the TopMetal2 straps themselves, 27 for each net, each
+running from the west edge to the east edge. ``VDD`` straps are centred at
+y = 71.82 + 75.6 k um and ``VSS`` straps at y = 34.02 + 75.6 k um, for k
+from 0 to 26. TopMetal2 is the kit's top metal, so the chip joins them on
+TopMetal2 itself, for example by edge straps or a ring that meets their ends
+at the west and east edges. The LEF also gives the ends of the TopMetal1
+straps at the north and south edges as pin shapes, but the drop below was
+measured with the supply entering on the TopMetal2 straps alone.
+
+The engine takes 119.97 mW at the typical corner (1.2 V, 25 C) with the
+workload run's activity, 100 mA from ``VDD``, of which the four tiles take
+4 x 19.98 mW. This is an estimate, because it was taken at the typical
+corner only, the activity comes from a simulation without cell delays (so
+glitch power is left out) and each tile counts with its own run's figure.
+No figure was taken at the slow or fast corner, and no peak current was
+measured.
+
+The static drop limit of 3% per rail is shared between the block's levels in
+the limits files, 2.0% for the top and 1.0% for the tile, since their drops
+add. The drop was measured from ideal supplies on the pins, so the chip's
+grid up to those pins is not inside the block's 3% and needs a share of the
+chip's own. The figures below are estimates, since they rest on the
+typical-corner power above.
+
+=======  =======  ====================  ====================
+level    limit    ``VDD``               ``VSS``
+=======  =======  ====================  ====================
+top      2.0%     0.087% (1.04 mV)      0.081% (0.98 mV)
+tile     1.0%     0.049% (0.59 mV)      0.045% (0.53 mV)
+=======  =======  ====================  ====================
+
+Added up, the engine uses about 0.14% of its 3%, which leaves room if the
+chip's budget counts from the cells rather than from the engine's pins.
+
+Test
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1`` flip-flops on 24 chains, each within one
+clock domain and at most 1,000 flip-flops long. The lengths below were
+traced in the final netlists of top run 19 and tile run 5 by the chain
+tracer of the scan shift check. No chain has an inverting link, and all
+16,432 flip-flops are on a chain.
+
+==========  ===================  =================  ===================================
+chains      flip-flops           clock              where
+==========  ===================  =================  ===================================
+0 to 15     763 or 764 each      ``clk``            chains 4t to 4t+3 in ``u_tile<t>``
+16 to 22    579 or 580 each      ``clk``            the top's core-clock flip-flops
+23          156                  ``s_axil_aclk``    the register port
+==========  ===================  =================  ===================================
+
+A shift runs as follows:
+
+#. Set ``test_mode`` and ``scan_en`` to 1 and hold them for the whole shift.
+   Both are 0 in function.
+#. Hold ``rst_n`` and ``s_axil_aresetn`` at 1. In test mode the reset
+   synchronisers and the tiles' reset copies pass the pin straight through,
+   so a low level clears the flip-flops with a reset at once and the chains
+   lose their contents.
+#. Run both clocks at 50 MHz (20 ns) in phase, from one tester clock.
+#. Drive ``scan_in`` and read ``scan_out`` within the 8.0 ns budgets above.
+   The longest chain takes 764 cycles, 15.3 us a load.
+
+``test_mode`` also drives the test enable of every clock gate, so the gated
+registers shift as well. The scan shift check simulates exactly this on the
+final netlists of both levels, and sign-off times the shift mode at every
+corner. In top run 19 the setup slack is +6.125 ns at the slow corner. The
+least hold slack at the fast corner is +0.128 ns, on a removal check from
+``s_axil_aresetn`` to the register port's flip-flops, which test mode resets
+straight from the pin. Capture cycles (``test_mode`` at 1 with ``scan_en`` at
+0) are neither timed nor simulated, and no test patterns were generated.
+
+The SRAMs are not on the chains. Their BIST inputs (``A_BIST_EN``,
+``A_BIST_CLK`` and the rest) are tied to 0 and ``A_DLY`` to 1 inside the
+wrappers, as the macro's datasheet asks, so no BIST pin reaches the block's
+edge. The log and region tables can be written and read back through the
+register port while the engine is idle. The other eight SRAMs (block,
+window and vector buffers) have no test access from outside.
+
+Left to the chip
+----------------
+
+===============================  ==============================================  ===========================================
+item                             why it was not checked in the block             what the chip does
+===============================  ==============================================  ===========================================
+metal fill and density           sign-off leaves density out at both levels,     fills and checks density over the
+                                 and the GDS holds no fill                       whole chip
+the kit's extra DRC rules at     sign-off leaves them out over 10,000 cells,     runs them on the merged chip GDS
+the top                          as at a release (they ran at the tile)
+DRC and LVS across the tile and  the top's runs treat the tiles and SRAMs as     runs DRC and LVS flat
+SRAM edges                       black boxes, each checked on its own
+antennas on nets that cross a    sign-off sees only the gate area and ratio      runs a strict antenna check on the
+tile or SRAM edge                that each abstract gives per pin, and the       merged chip GDS, since little room is
+                                 kit's deck takes a diffusion that only a        left
+                                 higher metal joins as protection. ``make
+                                 signoff`` runs a stricter copy of the deck on
+                                 the merged top GDS (``make antenna-check``),
+                                 which passed with a highest ratio of 199.85
+                                 against the limit of 200. 86 of its gates lie
+                                 between 190 and 200
+duplicate shapes in the top's    the merge takes the 46 standard cells and 7     expects them in its own merge of the
+GDS                              vias that the tile's GDS also holds from the    block's GDS
+                                 kit and again from the tile, so these cells
+                                 hold every shape twice. DRC and LVS passed on
+                                 this GDS
+dynamic drop, current density    sign-off judges static drop only                analyses both with the chip's grid
+and electromigration
+power at the slow and fast       sign-off takes power at the typical corner      budgets from its own analysis
+corners, peak current            only
+capture mode and test patterns   neither timed nor simulated (see Test)          times capture and generates patterns
+SRAM test                        BIST pins tied off, eight SRAMs unreachable     covers them by functional test
+flat timing at the typical       flat timing runs setup at the slow corner and   times the netlists with the sign-off SPEF
+corner and in shift              hold at the fast corner, functional mode only
+equivalence of 65 of 15,681      they rest on 20,000 random cycles, not a proof  no action
+compare points                   (multiplier product bits in ``log_convert``
+                                 and ``subtract``)
+===============================  ==============================================  ===========================================
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of each level under
+``build/handoff/LEVEL/``, with a ``MANIFEST.csv`` that lists every file with
+its corner, mode, source, SHA-256 and the level's sign-off verdict. It then
+reads every file back the way the level above reads it, and each view must
+print its ``PASS`` line (Tests, Hand-off views). Both levels' hand-offs of
+top run 19 and tile run 5 were read back in this way. The tile's own views
+are there too, for flat timing at the chip.
+
+======================================  =====================================================
+file                                    source
+======================================  =====================================================
+``des_top.gds``                         final layout merged with the kit's cells, the
+                                        tile's GDS and the SRAMs' GDS, without metal fill
+``des_top.lef``                         abstract of the final database, pins as placed,
+                                        every layer blocked over the outline
+``des_top_slow.lib``, ``_typ.lib``,     written by OpenROAD's ``write_timing_model`` from
+``_fast.lib``                           the routed database, one corner a session, in the
+                                        functional mode, with an extraction made as
+                                        sign-off makes it and without input drivers
+                                        (see below)
+``des_top.v``                           final netlist without supply pins or filler cells
+``des_top_power.v``                     final netlist with supply pins
+``des_top_slow_1p08V_125C.spef``,       sign-off's extraction of each corner, with the
+``des_top_typ_1p20V_25C.spef``,         kit's resistance per cut and the nominal
+``des_top_fast_1p32V_m40C.spef``        capacitance times 1.12 (slow), 1.0 (typical) and
+                                        0.88 (fast)
+``des_top_func.sdc``,                   ``constraints/des_top.sdc`` in each mode, written out
+``des_top_shift.sdc``                   as the timer holds it with the layout and all three
+                                        corners' parasitics read, so that each port budget
+                                        names its reference register
+======================================  =====================================================
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C, with the SRAMs' -55 C views). Each Liberty view rests on an
+extraction of the routed database made as sign-off makes it (see the SPEF
+files above), read before the constraints so that the port budgets find
+their reference register. The constraints leave the ``sg13g2_buf_2`` input
+drivers out of a view, because the model would otherwise count the clock
+port's driver in every arc. The views are still abstracts, and a figure
+taken from them is an estimate next to flat timing of the netlists with the
+sign-off SPEF and the constraints above. Those should be used for
+sign-off-grade timing of the engine inside the chip.
+
+Every arc of a view counts from the clock edge at the block's pin and
+includes the block's own clock tree, about 3.7 ns at the slow corner (see
+Clocks). The top's clock to output delays therefore reach about 8.0 ns in
+the slow view (``scan_out[5]`` at the largest clock slew and load of its
+table), more than the 7.142 ns period. That is no violation. The chip must
+time the views with propagated clocks on both sides, so that its capturing
+flip-flop is clocked late by its own tree as well, and the budgets above
+then apply. For example, at 20 fF and a sharp clock edge the slow view gives
+5.0 to 6.2 ns for the stream outputs and ``scan_out``, inside the 7.7 ns
+after the edge at the ``clk`` pin (3.69 + 4.042 ns) that the engine side of
+the output budget allows. Read against a capture clock without its insertion
+delay, the same arcs would show failures on paths that work. The inputs need
+the same reading, since the slow view gives them hold times of up to 3.7 ns
+and setup times that are all negative.

@@ -12,17 +12,19 @@ smoothing, the subtraction pipeline, the register file and ten SRAMs.
 ![des_top routed](doc/images/des_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings with their
-covering tests are in [doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the review findings with their
+covering tests are in [doc/design_review.rst](doc/design_review.rst), and what
+chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **signed off**: `make signoff` on a clean checkout of commit
-`c89e674` (2026-12-23, 15 minutes on 8 threads) rebuilt both levels to GDS
-and gave `SIGNOFF PASS des_tile: 28 passed` and `SIGNOFF PASS des_top: 31
-passed`, and every own script after them passed (top run 13 in
-[runs/README.rst](runs/README.rst); excerpts of the same layouts' sign-off
-reports in [runs/signoff/](runs/signoff/)).
+The design is **signed off** and meets the release bars. Tile run 5 and
+top run 19 of [runs/README.rst](runs/README.rst) gave `SIGNOFF PASS des_tile:
+28 passed` and `SIGNOFF PASS des_top: 30 passed`, and with the release bars
+(`make release`) `29 passed` and `31 passed`. Every own script passed on the
+same layouts, and `make handoff` built and read back every hand-off view.
+The excerpts of the sign-off and release reports are in
+[runs/signoff/](runs/signoff/).
 
 The RTL is **frozen** at commit `b45efb5`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -33,49 +35,55 @@ from a report, a review or a failing test, named in its commit message.
 | reference model and cases | closed | `make check-model` (pytest), `tests/cases/` with their generator |
 | RTL, full size (four tiles of 30 elements, ten SRAMs) | closed, frozen at `b45efb5` | sign-off design, rtl and equiv checks |
 | testbench, 12 runs against the model | closed | sign-off bench 16 of 16 |
-| `des_tile` to GDS and views | closed | `SIGNOFF PASS des_tile: 28 passed` |
-| `des_top` to GDS and views | closed | `SIGNOFF PASS des_top: 30 passed` |
-| flat timing, skew and SRAM clock offsets | closed | `make flat-timing`, all PASS |
-| weight loop in one cycle, no exception | closed | `make loop-report`, all PASS |
+| `des_tile` to GDS, views and release | closed | `SIGNOFF PASS des_tile: 28 passed`, release `29 passed` (tile run 5) |
+| `des_top` to GDS, views and release | closed | `SIGNOFF PASS des_top: 30 passed`, release `31 passed` (top run 19) |
+| outline goals | closed | die 6.038e6 um2 (goal at most 6.05e6) and 4.843e5 um2 (at most 4.86e5), sign-off goals check |
+| flat timing, skew, SRAM clock offsets, tile latency | closed | `make flat-timing`, all PASS |
+| weight loop in one cycle, no exception | closed | `make loop-report`, setup and hold at both corners, [runs/weight_loop.txt](runs/weight_loop.txt) |
+| antennas across the tile and SRAM edges | closed | `make antenna-check`: a stricter copy of the kit's KLayout antenna deck on the merged top GDS, no marker, highest ratio 199.85 against 200 |
 | scan shift through every chain | closed | `make tile-scan-shift`, `make top-scan-shift` on the final netlists |
 | four-state reset simulation | closed | `make tile-reset-xcheck`, `make top-reset-xcheck` on the final netlists |
-| mutant survivors | within the bars, none killable | 5 at the top (4 of 30, 1 of 20), 4 in the tile; [tb/README.rst](tb/README.rst) gives for each why no input sequence at the ports shows it (one shown by a run, the rest from reading the RTL and the SRAM model) |
+| hand-off views | closed | `make handoff`: every view of both levels read back, manifest with SHA-256 |
+| cell counts by stage | closed | [runs/cell_counts.txt](runs/cell_counts.txt), explained in the specification's Size section |
+| mutant survivors | within the bars, none killable | 4 at the top (of 30) and 1 (of 20 in control), 4 or 5 in the tile; [tb/README.rst](tb/README.rst) gives for each why no input sequence at the ports shows it (one shown by a run, the rest from reading the RTL and the SRAM model). One tile mutant is reported caught in three runs of four with the same RTL |
 | equivalence of 65 of 15,681 compare points | open | the rtl check rests them on 20,000 random cycles, not a proof (multiplier product bits in `log_convert` and `subtract`) |
-| antennas across the tile and SRAM edges | probed once | a stricter copy of the kit's antenna deck, which counts only diodes as protection, found nothing in top run 10's GDS; it was made at run time and is not part of the flow |
-| layout density; the kit's extra DRC rules at the top | not run | sign-off leaves density out at both levels, and the extra rules out above 10,000 cells, and says so |
+| layout density; the kit's extra DRC rules at the top | not run | sign-off leaves density out at both levels, and the extra rules out above 10,000 cells, also at a release, and says so |
 
-No item stands in `signoff/pending` or `tb/pending`.
+No item stands in `signoff/pending` or `tb/pending`. Thin margins that a
+chip team should know: the top's flat clock skew is 0.464 ns against 0.6 ns,
+and the strict antenna reading finds 237 gates at a ratio of 150 or more
+against its limit of 200, the highest at 199.85.
 
 ## Targets and results
 
-Figures from the sign-off runs of 2026-12-23 (tile run 4 rebuilt, top runs
-12 and 13, which built the same layout) unless a script is named; the own
-scripts ran on the same layouts, flat timing on both levels' sign-off
-netlists and parasitics. Slow corner 1.08 V, 125 C; fast 1.32 V, -40 C; 5% OCV and 0.2 ns
-setup uncertainty in.
+Figures from the runs of the release (tile run 5, top run 19) unless a
+script is named. The own scripts ran on the same layouts, flat timing and
+the weight loop on both levels' sign-off netlists and parasitics. Slow
+corner 1.08 V, 125 C; fast 1.32 V, -40 C; 5% OCV and 0.2 ns setup
+uncertainty in.
 
 | target | limit | measured |
 |---|---|---|
-| core clock | 140 MHz (7.142 ns) | setup slack +1.039 ns (top), +0.975 ns (tile), slow, func |
+| core clock | 140 MHz (7.142 ns) | setup slack +1.142 ns (top), +0.797 ns (tile), slow, func |
 | AXI4-Lite clock | 70 MHz | included in the above |
-| scan shift | 50 MHz | setup slack +6.07 ns, slow, shift |
-| hold, every mode and corner | at least 0 | +0.059 ns (top, shift, fast), +0.142 ns (top, func, fast), +0.070 ns (tile) |
+| scan shift | 50 MHz | setup slack +6.125 ns, slow, shift |
+| hold, every mode and corner | at least 0 | +0.128 ns (top, worst check: removal in shift), +0.135 ns (top, func, fast), +0.083 ns (tile) |
 | pair of 1,024 x 1,024 frames | at most 33.3 ms | 32.28 ms (1,103.6 cycles a block, workload run) |
-| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.17 to 3.64 ns, slow (`make flat-timing`) |
-| skew, same | at most 0.6 ns | 0.462 ns, slow (`make flat-timing`) |
-| SRAM clocks ahead of their registers | 0.3 +/- 0.1 ns | 0.28 to 0.37 ns, slow (`make flat-timing`) |
-| flat timing across the hierarchy | no violation | setup +0.707 ns slow, hold +0.084 ns fast (`make flat-timing`) |
-| weight loop | one cycle, no exception | +1.344 ns slow, hold +0.330 ns fast (`make loop-report`) |
-| top outline | 1.4:1, 53% at the start | 2,867 x 2,049 um core, 52.9% at the start, 54.2% routed (`make utilization`) |
-| tile utilization | 60% at the start | 60.2% at the start, 64.0% routed (`make utilization`) |
+| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.344 to 3.808 ns, slow (`make flat-timing`) |
+| skew, same | at most 0.6 ns | 0.464 ns, slow (`make flat-timing`) |
+| SRAM clocks ahead of their registers | 0.3 +/- 0.1 ns | 0.269 to 0.333 ns, slow (`make flat-timing`) |
+| flat timing across the hierarchy | no violation | setup +0.499 ns slow, hold +0.086 ns fast (`make flat-timing`) |
+| weight loop | one cycle, no exception | setup +1.340 ns slow, +4.605 ns fast; hold +0.876 ns slow, +0.319 ns fast (`make loop-report`) |
+| top outline | 1.4:1, 53% at the start; die at most 6.05e6 um2 | 2,868 x 2,053 um core, 6.038e6 um2 die, 52.9% at the start, 54.3% routed (`make utilization`) |
+| tile outline | 60% at the start; die at most 4.86e5 um2 | 649 x 722 um core, 4.843e5 um2 die, 60.2% at the start, 63.8% routed |
 | channels between tiles | at most 30 um | 30 um |
-| top's own cells | at most 32,000 | 21,355 at synthesis; 29,724 placed with the tree, repair and antenna cells |
-| placed cells, all | about 76,000 | 86,352 (4 x 14,157 in the tiles, 29,724 at the top) and ten SRAMs |
-| static IR drop | 3% per rail; the top's share 2% | 0.09% VDD, 0.10% VSS at the top; 0.06% in the tile |
+| top's own cells | at most 32,000 | 21,335 at synthesis; 29,522 placed with the tree, repair and antenna cells |
+| placed cells, all | about 76,000 | 85,550 (4 x 14,007 in the tiles, 29,522 at the top) and ten SRAMs; the specification's Size section explains the growth and corrects the estimate |
+| static IR drop | 3% per rail; the top's share 2% | 0.09% VDD, 0.08% VSS at the top; 0.05% in the tile |
 | DRC and LVS | clean, no waiver | clean at both levels |
 | coverage | 90% of lines and branches | 99.5% lines, 98.9% branches |
 | mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) at the top |
-| power, workload, typical corner | none set | 120.1 mW, of which 4 x 19.9 mW in the tiles |
+| power, workload, typical corner | none set | 120.0 mW, of which 4 x 20.0 mW in the tiles |
 
 ## Building and testing
 
@@ -94,13 +102,22 @@ simulation. Other targets:
 |---|---|
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-gds tile-views` | the tile's GDS, LEF and Liberty views (slow, typical, fast) |
-| `make top-gds` | the top's GDS, with the tile merged |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then flat timing, the weight loop, utilisation, scan shift and the four-state reset checks on the final netlists |
+| `make top-gds` | the top's GDS, with the tiles and SRAMs merged |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the strict antenna reading, flat timing, the weight loop, utilisation, scan shift and the four-state reset checks on the final netlists |
+| `make release` | the sign-off command with its release bars on both levels, after `make signoff` |
+| `make handoff` | the hand-off views of both levels under `build/handoff/`, each read back |
 | `make tile-signoff`, `make top-signoff` | a full sign-off run of one level |
-| `make flat-timing` | timing across the hierarchy, insertion delay, skew and SRAM clock offsets |
-| `make loop-report` | the weight loop's timing at both corners |
+| `make flat-timing` | timing across the hierarchy, insertion delay, skew, SRAM clock offsets and tile latency |
+| `make loop-report`, `make loop-excerpt` | the weight loop's timing at both corners, and its copy in `runs/` |
+| `make antenna-check` | the strict antenna reading of the top's GDS |
 | `make utilization` | each level's utilisation |
+| `make cell-counts` | each level's cells by class at every checkpoint, into `runs/` |
+| `make signoff-excerpt` | excerpts of the last full and release runs into `runs/signoff/` |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+
+A stage runs again when the content of its inputs changes, and `THREADS` is
+one of them: give every call on one build the same value (8 here), or every
+stage is built again.
 
 `build/` is ignored. Point it at a cache folder (`ln -s /var/cache/NAME/build
 build`) before the first build. The flow is described in
@@ -115,6 +132,7 @@ The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at both levels signs the design off. Synthesis, layout,
 simulation and equivalence run on the team's tools, which are named only in
 [tools/](tools/README.rst) with their versions. OpenROAD, Verilator, Yosys and
-KLayout from the machine, the IHP SG13G2 kit under `$PDK_ROOT` and
+KLayout from the machine (the strict antenna reading derives its deck from
+the kit's KLayout antenna deck at run time), the IHP SG13G2 kit under `$PDK_ROOT` and
 OpenROAD-flow-scripts' IHP platform under `$FLOW_HOME` are used where they
 lie. Python 3 needs NumPy and pytest.
