@@ -144,6 +144,11 @@ class Level:
         for mode in self.modes:
             rows.append((f"{name}_{mode}.sdc", "sdc", "constraints as read", "", mode,
                          Path(environment("SDC_FILE")[0])))
+        if name == "des_top":
+            rows.append(("des_top_weight_loop.rpt", "loop", "weight loop at both corners, worst paths in full",
+                         "slow fast", self.modes[0], Path("build/reports/weight_loop.rpt")))
+            rows.append(("des_top_weight_loop.txt", "loop", "weight loop summary, 16 bits and exceptions",
+                         "slow fast", self.modes[0], Path("build/reports/weight_loop.txt")))
         return rows
 
 
@@ -216,6 +221,16 @@ def collect(level, logs):
             raise Failure(f"{spef} is missing: run make signoff first")
         if spef.stat().st_mtime > report_path.stat().st_mtime:
             raise Failure(f"{spef} is newer than {report_path}: wait for the sign-off run to finish")
+
+    # The weight loop's report must come from the layout at hand, whose DEF
+    # hash its summary names.
+    summary = Path("build/reports/weight_loop.txt")
+    if any(view == "loop" for _, view, *_ in level.files()):
+        if not summary.exists():
+            raise Failure(f"{summary} is missing: run make loop-report")
+        digest = sha256(level.build / "10_final.def")[:12]
+        if f"judged {level.build / '10_final.def'} {digest}" not in summary.read_text():
+            raise Failure(f"{summary} is not of the present {level.build / '10_final.def'}: run make loop-report")
 
     final = level.build / "10_final.odb"
     for name, view, _, _, _, source in level.files():
@@ -683,6 +698,18 @@ class Check:
         return (f"no warning, check_setup clean, clocks {' '.join(clocks)}, {len(ours)} statements as sign-off's at "
                 f"{len(self.level.corners)} corners but for the reference register")
 
+    def loop(self, name):
+        text = self.need(name).read_text()
+        if name.endswith(".txt"):
+            passed = len(re.findall(r"^PASS ", text, re.M))
+            if re.search(r"^FAIL", text, re.M) or passed == 0:
+                raise Failure(f"the summary holds a FAIL line or no PASS line")
+            return f"{passed} PASS lines, no FAIL"
+        paths = text.count("Startpoint:")
+        if paths == 0 or "slack" not in text:
+            raise Failure("no timing path in the report")
+        return f"{paths} paths"
+
     def run(self):
         self.logs.mkdir(parents=True, exist_ok=True)
         self.latest = {}
@@ -693,6 +720,8 @@ class Check:
         work += [("liberty", view, lambda view=view: self.liberty(view)) for view in LIBERTY_VIEWS]
         work += [("spef", corner, lambda corner=corner: self.spef(corner)) for corner in self.level.corners]
         work += [("sdc", mode, lambda mode=mode: self.sdc(mode)) for mode in self.level.modes]
+        work += [("loop", name.rsplit(".", 1)[1], lambda name=name: self.loop(name))
+                 for name, view, *_ in self.level.files() if view == "loop"]
         with ThreadPoolExecutor(self.jobs) as pool:
             list(pool.map(lambda item: self.record(*item), work))
         self.record("liberty", "corners", self.corner_order)
