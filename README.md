@@ -18,13 +18,18 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **signed off** and meets the release bars. Tile run 5 and
-top run 19 of [runs/README.rst](runs/README.rst) gave `SIGNOFF PASS des_tile:
-28 passed` and `SIGNOFF PASS des_top: 30 passed`, and with the release bars
-(`make release`) `29 passed` and `31 passed`. Every own script passed on the
-same layouts, and `make handoff` built and read back every hand-off view.
-The excerpts of the sign-off and release reports are in
-[runs/signoff/](runs/signoff/).
+**Release 1.0** is commit `18b4033`, signed off. On a clean checkout,
+`make signoff release handoff THREADS=8` (2026-12-23, 38 minutes) rebuilt
+both levels to GDS and gave `SIGNOFF PASS des_tile: 29 passed` and `SIGNOFF
+PASS des_top: 31 passed`, and every own script after them passed. The
+release bars (`make release`) gave `SIGNOFF PASS des_tile: 29 passed` and
+`SIGNOFF PASS des_top: 31 passed`, and `make handoff` built and read back
+every hand-off view of both levels (15 and 17 views). The checkout was
+cloned at `550293f`, whose files differ from `18b4033` only in the hand-off
+script and `tests/README.rst`, and moved to `18b4033` before the hand-off.
+Its layouts equal those of tile run 5 and top run 19 of
+[runs/README.rst](runs/README.rst), DEF for DEF, and the excerpts of its
+sign-off and release reports are in [runs/signoff/](runs/signoff/).
 
 The RTL is **frozen** at commit `b45efb5`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -35,8 +40,8 @@ from a report, a review or a failing test, named in its commit message.
 | reference model and cases | closed | `make check-model` (pytest), `tests/cases/` with their generator |
 | RTL, full size (four tiles of 30 elements, ten SRAMs) | closed, frozen at `b45efb5` | sign-off design, rtl and equiv checks |
 | testbench, 12 runs against the model | closed | sign-off bench 16 of 16 |
-| `des_tile` to GDS, views and release | closed | `SIGNOFF PASS des_tile: 28 passed`, release `29 passed` (tile run 5) |
-| `des_top` to GDS, views and release | closed | `SIGNOFF PASS des_top: 30 passed`, release `31 passed` (top run 19) |
+| `des_tile` to GDS, views and release | closed | `SIGNOFF PASS des_tile: 29 passed`, release `29 passed` (tile run 5) |
+| `des_top` to GDS, views and release | closed | `SIGNOFF PASS des_top: 31 passed`, release `31 passed` (top run 19) |
 | outline goals | closed | die 6.038e6 um2 (goal at most 6.05e6) and 4.843e5 um2 (at most 4.86e5), sign-off goals check |
 | flat timing, skew, SRAM clock offsets, tile latency | closed | `make flat-timing`, all PASS |
 | weight loop in one cycle, no exception | closed | `make loop-report`, setup and hold at both corners, [runs/weight_loop.txt](runs/weight_loop.txt) |
@@ -56,7 +61,7 @@ against its limit of 200, the highest at 199.85.
 
 ## Targets and results
 
-Figures from the runs of the release (tile run 5, top run 19) unless a
+Figures from the runs of release 1.0 (tile run 5, top run 19) unless a
 script is named. The own scripts ran on the same layouts, flat timing and
 the weight loop on both levels' sign-off netlists and parasitics. Slow
 corner 1.08 V, 125 C; fast 1.32 V, -40 C; 5% OCV and 0.2 ns setup
@@ -114,6 +119,9 @@ simulation. Other targets:
 | `make cell-counts` | each level's cells by class at every checkpoint, into `runs/` |
 | `make signoff-excerpt` | excerpts of the last full and release runs into `runs/signoff/` |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
+
+A release is rebuilt and judged from a clean checkout by `make signoff
+release handoff THREADS=8`, in about 40 minutes on 15 cores.
 
 A stage runs again when the content of its inputs changes, and `THREADS` is
 one of them: give every call on one build the same value (8 here), or every
