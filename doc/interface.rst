@@ -68,7 +68,10 @@ address    name              access  contents
 0x000      ``CTRL``          RW      bit 0 ``enable``, bit 1 ``restart`` (write
                                      1 while idle, reads 0), bit 2
                                      ``vector_raw`` (send unsmoothed vectors;
-                                     written only while idle, kept otherwise)
+                                     written only while idle, kept otherwise),
+                                     bit 3 ``weight_hold`` (release 1.1: the
+                                     weight loop takes no correction; written
+                                     only while idle, kept otherwise)
 0x004      ``STATUS``        RO/W1C  bit 0 ``idle`` (read only), bit 1
                                      ``length_error``, bit 2 ``order_error``
                                      (sticky, write 1 to clear)
@@ -82,7 +85,9 @@ address    name              access  contents
 =========  ================  ======  ==========================================
 
 All registers reset to 0 except ``STATUS.idle``, which reads 1 after reset.
-The tables are not reset.
+The ``CTRL`` bits are reset by ``rst_n`` alone, so ``s_axil_aresetn`` leaves
+them as they are. The tables are not reset. Release 1.0 reads
+``CTRL.weight_hold`` as 0 and ignores writes to it.
 
 Field meanings
 ~~~~~~~~~~~~~~
@@ -116,6 +121,16 @@ a second write or read while one is pending    waits; ``awready``, ``wready``
 table or ``FRAME`` access while not idle       SLVERR, nothing changes, reads
                                                return 0
 ``CTRL.restart`` written while not idle        SLVERR, ``CTRL`` is unchanged
+``CTRL.vector_raw`` or ``CTRL.weight_hold``    OKAY; ``enable`` is written,
+written while not idle                         ``vector_raw`` and
+                                               ``weight_hold`` keep their
+                                               values, and a later write
+                                               while idle changes them
+``CTRL.weight_hold`` written while a visit     the rest of the visit, after
+is interrupted (``enable`` cleared, idle)      the next enable, starts from
+                                               the table entry as written
+                                               back and follows the new
+                                               value
 clearing ``enable`` during a packet            the packet and all work on it
                                                finish, then ``idle`` reads 1
 a transfer accepted, then ``rst_n`` alone      the transfer is answered with

@@ -262,6 +262,18 @@ with w(0) the weight at the packet's start::
 
 Pixel step n uses w(n), and the packet ends with w(256 + D).
 
+Weight hold (release 1.1). While ``CTRL.weight_hold`` is 1 the weight
+register takes no correction: w(s + 1) = w(s) for every step of every
+packet, drain steps included. Each packet therefore uses the weight that
+its visit loaded: the table entry, or the holding register's bypass value
+in a frame one region wide. The residual, the energy accumulation and the
+write-back go on as below, and the write-back writes the unchanged weight.
+The bit is written only while the engine is idle and is kept otherwise, so
+it never changes within a packet or a visit, and it is reset to 0 by
+``rst_n``. Calibration frames, taken with a phantom, use it to measure each
+region's residual and energy at a weight that software has written into the
+region table.
+
 The energy accumulator adds each step's term, saturating at 4,095.
 
 Each region's weight, step and energy live in its region table entry
@@ -276,7 +288,9 @@ the table entry, with its energy. A table write by software between two
 visits, or while the engine is disabled, therefore always takes effect.
 
 Implementation. The loop is one cycle: the weight register, one 16-bit adder
-with saturation, and the reload multiplexer. Both multipliers have two
+with saturation, and the reload multiplexer. The weight hold is one more
+term of the register's enable, so the loop stays one cycle with no timing
+exception. Both multipliers have two
 pipeline stages and registered outputs, which gives D = 6, within the limit
 of 8 steps. The next region's entry is read ahead into a holding register,
 which the loop loads at the visit boundary. When the next visit is to the
@@ -413,7 +427,7 @@ idle.
 row), ``vec_frame_last`` (the block ends its frame) and ``vec_data[15:0]``.
 
 *Control* from ``reg_file``: ``enable``, ``restart`` (a one-cycle pulse),
-``vector_raw``, ``width_regions[3:0]`` and ``height_regions[3:0]`` (W/64 - 1
+``vector_raw``, ``weight_hold`` (release 1.1), ``width_regions[3:0]`` and ``height_regions[3:0]`` (W/64 - 1
 and H/64 - 1). Each unit returns ``idle``. ``stream_in`` pulses
 ``length_error``, and the units that keep a frame counter (``log_convert``,
 ``match_feed``, ``subtract``) pulse ``order_error``.
