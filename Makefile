@@ -7,7 +7,7 @@ export LEVEL THREADS
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan pdn place image equiv early check-constraints check-layout ci clean \
-	stitch cts groute route final gds views routed-image signoff
+	stitch cts groute route final gds views routed-image signoff eco
 
 # Level short names
 tile-%:
@@ -36,7 +36,11 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp
 export SCAN_CELL = sg13g2_sdfrbpq_1
 
 # Level
-DESIGN_FILE = designs/$(LEVEL).json
+# ECO=NAME takes the level's ECO of that name: its design file, build folder
+# and layout stages.
+ECO ?=
+ECO_SUFFIX = $(if $(ECO),_$(ECO))
+DESIGN_FILE = designs/$(LEVEL)$(ECO_SUFFIX).json
 LEVEL_CONFIG = flow/$(LEVEL)/config.mk
 include $(LEVEL_CONFIG)
 
@@ -54,7 +58,7 @@ export SYNTH_PARAMETERS ?=
 include tools/tools.mk
 
 # Build folders
-B = build/$(LEVEL)
+B = build/$(LEVEL)$(ECO_SUFFIX)
 LOGS = $(B)/logs
 export RESULTS_DIR = $(B)
 export REPORTS_DIR = $(B)/reports
@@ -202,15 +206,54 @@ $(B)/9_route.odb: $(B)/9_route.key | $(B)/8_groute.odb
 route: $(B)/9_route.odb
 
 # Final database, netlist and parasitics
-$(B)/10_final.key: $(B)/9_route.key $(call stage_script,finish) $(LATE_COMMON) FORCE
+# An ECO's final database comes from its own routed stage.
+ROUTED = $(if $(ECO),11_eco,9_route)
+
+$(B)/10_final.key: $(B)/$(ROUTED).key $(call stage_script,finish) $(LATE_COMMON) FORCE
 	$(write_late_key)
 
-$(B)/10_final.odb: export INPUT_DB = $(B)/9_route.odb
+$(B)/10_final.odb: export INPUT_DB = $(B)/$(ROUTED).odb
 $(B)/10_final.odb: export OUTPUT_NAME = $(B)/10_final
-$(B)/10_final.odb: $(B)/10_final.key | $(B)/9_route.odb
+$(B)/10_final.odb: $(B)/10_final.key | $(B)/$(ROUTED).odb
 	$(call run_pnr,$(call stage_script,finish),10_final)
 
 final: $(B)/10_final.odb
+
+# Functional ECO of a released layout
+# The patched RTL is synthesized as the level's own RTL is. The plan lists
+# what the released routed netlist lacks, and the ECO stage edits, places
+# and routes that on the released database, which the level's own make call
+# builds. Stage keys hold the released final key, so a new release layout
+# redoes the ECO.
+ifneq ($(ECO),)
+RELEASED = build/$(LEVEL)
+ECO_STAMP = build/eco/$(ECO)/.stamp
+
+$(ECO_STAMP): $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv model/*.py tb/*.sv)
+	$(MAKE) eco-sources
+	touch $@
+
+$(filter build/eco/%,$(RTL_FILES)): $(ECO_STAMP)
+
+$(B)/11_eco_plan.txt: $(NETLIST) $(RELEASED)/10_final.key scripts/eco_plan.py
+	$(call need_files,$(RELEASED)/10_final.v)
+	python3 scripts/eco_plan.py plan --layout $(RELEASED)/10_final.v --patched $(NETLIST) \
+		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --inserted 'scan_out*' \
+		--prefix eco_$(ECO)_ --out $@ > $(LOGS)/11_eco_plan.log 2>&1 || { tail -20 $(LOGS)/11_eco_plan.log; exit 1; }
+	tail -1 $(LOGS)/11_eco_plan.log
+
+$(B)/11_eco.key: $(B)/11_eco_plan.txt $(RELEASED)/10_final.key $(call stage_script,eco) $(LATE_COMMON) FORCE
+	$(write_late_key)
+
+$(B)/11_eco.odb: export INPUT_DB = $(RELEASED)/10_final.odb
+$(B)/11_eco.odb: export OUTPUT_NAME = $(B)/11_eco
+$(B)/11_eco.odb: export ECO_PLAN = $(B)/11_eco_plan.txt
+$(B)/11_eco.odb: export ECO_PREFIX = eco_$(ECO)_
+$(B)/11_eco.odb: $(B)/11_eco.key
+	$(call run_pnr,$(call stage_script,eco),11_eco)
+
+eco: $(B)/11_eco.odb
+endif
 
 # Layout stream with the kit's cells
 $(B)/$(LEVEL).gds: $(B)/10_final.odb flow/gds.py
@@ -293,6 +336,24 @@ signoff-excerpt:
 		python3 scripts/signoff_excerpt.py --report build/signoff/$$level/report.json \
 			$$(test -f build/signoff/$$level.release/report.json && echo --release build/signoff/$$level.release/report.json) \
 			--out runs/signoff/$$level.txt || exit 1; \
+	done
+
+# ECO sources
+# Each ECO's RTL, model and testbench changes are patches in eco/NAME/,
+# applied to copies of rtl/, model/ and tb/ under build/eco/NAME/, so that
+# the released sources stay as they are. The stage keys hash the copies'
+# content, so a fresh copy starts no stage again.
+ECO_NAMES = weight_hold
+.PHONY: eco-sources
+
+eco-sources:
+	for name in $(ECO_NAMES); do \
+		rm -rf build/eco/$$name.new && mkdir -p build/eco/$$name.new && cp -r rtl model tb build/eco/$$name.new/ && \
+		for patch in $$(ls eco/$$name/*.patch 2>/dev/null); do \
+			patch -s -p1 -d build/eco/$$name.new < $$patch || exit 1; \
+		done && \
+		find build/eco/$$name.new -name '*.orig' -delete && \
+		rm -rf build/eco/$$name && mv build/eco/$$name.new build/eco/$$name || exit 1; \
 	done
 
 # Picture
