@@ -292,15 +292,19 @@ routed-image: $(ROUTED_IMAGE)
 
 # Full sign-off
 # With a level given (make tile-signoff, make top-signoff), the level's own
-# run. Plain 'make signoff' rebuilds both levels to GDS, runs the command on
-# the tile and then on the top, and then the project's own scripts: the
-# strict antenna reading, flat timing, the weight loop, utilization, the
-# scan shift through every chain and the four-state reset checks on the
-# final netlists. The top's run must follow the tile's, which judges the
-# GDS that the top merges.
+# run, and with an ECO as well (make LEVEL=des_top ECO=weight_hold signoff),
+# the ECO's. Plain 'make signoff' rebuilds both levels to GDS, runs the
+# command on the tile and then on the top, and then the project's own
+# scripts: the strict antenna reading, flat timing, the weight loop,
+# utilization, the scan shift through every chain and the four-state reset
+# checks on the final netlists. The top's run must follow the tile's, which
+# judges the GDS that the top merges. Each ECO of the top then follows
+# (signoff-eco-NAME), since it starts from the released top's layout.
+SIGNOFF_NAME = $(LEVEL)$(ECO_SUFFIX)
+
 ifeq ($(origin LEVEL),command line)
 signoff: $(B)/$(LEVEL).gds $(VIEWS)
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME)
 else
 signoff:
 	$(MAKE) LEVEL=des_tile gds views
@@ -315,27 +319,44 @@ signoff:
 	$(MAKE) LEVEL=des_top scan-shift
 	$(MAKE) LEVEL=des_tile reset-xcheck NETLIST=build/des_tile/10_final.v
 	$(MAKE) LEVEL=des_top reset-xcheck NETLIST=build/des_top/10_final.v
+	$(MAKE) $(addprefix signoff-eco-,$(ECO_NAMES))
 endif
+
+# An ECO of the top, its sign-off run and the own scripts on its layout. The
+# results go to folders and files named after the ECO, next to the release's.
+signoff-eco-%:
+	$(MAKE) LEVEL=des_top ECO=$* gds views
+	$(MAKE) LEVEL=des_top ECO=$* signoff
+	$(MAKE) LEVEL=des_top ECO=$* antenna-check
+	$(MAKE) LEVEL=des_top ECO=$* flat-timing
+	$(MAKE) LEVEL=des_top ECO=$* loop-report
+	$(MAKE) LEVEL=des_top ECO=$* utilization
+	$(MAKE) LEVEL=des_top ECO=$* scan-shift
+	$(MAKE) LEVEL=des_top ECO=$* reset-xcheck NETLIST=build/des_top_$*/10_final.v
 
 # Release
 # The sign-off command with its release bars, on the layouts that the last
 # make signoff built: make signoff release rebuilds and judges in one call.
-# Each level gets its own folder, so the full runs' reports stay.
+# Each level and ECO gets its own folder, so the full runs' reports stay.
 .PHONY: release
 
 release:
-	$(call need_files,build/des_tile/des_tile.gds build/des_top/des_top.gds)
+	$(call need_files,build/des_tile/des_tile.gds build/des_top/des_top.gds \
+		$(foreach eco,$(ECO_NAMES),build/des_top_$(eco)/des_top.gds))
 	signoff run signoff/des_tile.toml --release --out build/signoff/des_tile.release
 	signoff run signoff/des_top.toml --release --out build/signoff/des_top.release
+	for eco in $(ECO_NAMES); do \
+		signoff run signoff/des_top_$$eco.toml --release --out build/signoff/des_top_$$eco.release || exit 1; \
+	done
 
 # Excerpts of the last full and release runs for runs/signoff/
 .PHONY: signoff-excerpt
 
 signoff-excerpt:
-	for level in des_tile des_top; do \
-		python3 scripts/signoff_excerpt.py --report build/signoff/$$level/report.json \
-			$$(test -f build/signoff/$$level.release/report.json && echo --release build/signoff/$$level.release/report.json) \
-			--out runs/signoff/$$level.txt || exit 1; \
+	for name in des_tile des_top $(addprefix des_top_,$(ECO_NAMES)); do \
+		python3 scripts/signoff_excerpt.py --report build/signoff/$$name/report.json \
+			$$(test -f build/signoff/$$name.release/report.json && echo --release build/signoff/$$name.release/report.json) \
+			--out runs/signoff/$$name.txt || exit 1; \
 	done
 
 # ECO sources
@@ -473,17 +494,24 @@ reset-xcheck:
 		tests/reset_xcheck/$(SHORT_LEVEL)_reset_xcheck.sv,$(if $(GIVEN_NETLIST),$(SIM_NETLIST_OPTIONS)))
 
 # Scan shift through every chain
+# An ECO's chains are also held to those of the released netlist that it
+# started from. Only the flops that its plan adds may be new there, and
+# every other flop must keep its chain and its place in it.
 SCAN_DIR = $(B)/scan_shift
 SCAN_NETLIST = $(or $(GIVEN_NETLIST),$(firstword $(wildcard $(B)/10_final.v $(B)/6_stitch.v)))
 SCAN_LIBERTY = $(LIB_SLOW) $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(macro)_slow_1p08V_125C.lib)
+SCAN_REFERENCE ?= $(if $(ECO),build/$(LEVEL)/10_final.v)
+SCAN_ECO_PLAN ?= $(if $(ECO),$(B)/11_eco_plan.txt)
 
 scan-shift:
 	@test -n "$(SCAN_NETLIST)" || { echo "$@: $(LEVEL) has no stitched netlist; build it or give NETLIST=..."; exit 1; }
 	mkdir -p $(SCAN_DIR)
-	$(call need_files,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)))
+	$(call need_files,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)) $(if $(SCAN_REFERENCE),$(call LEVEL_NETLISTS,$(SCAN_REFERENCE)) $(SCAN_ECO_PLAN)))
 	python3 scripts/chains.py --top $(DESIGN_TOP) $(foreach file,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)),--netlist $(file)) \
 		$(foreach file,$(SCAN_LIBERTY),--liberty $(file)) --resets $(RESET_PORTS) --limit $(SCAN_CHAIN_LIMIT) \
-		--header $(SCAN_DIR)/chains.svh
+		$(if $(SCAN_REFERENCE),$(foreach file,$(call LEVEL_NETLISTS,$(SCAN_REFERENCE)),--reference $(file)) --eco-plan $(SCAN_ECO_PLAN)) \
+		--header $(SCAN_DIR)/chains.svh > $(SCAN_DIR)/chains.txt; \
+		status=$$?; cat $(SCAN_DIR)/chains.txt; exit $$status
 	$(call run_check,$(SCAN_DIR),$(SHORT_LEVEL)_scan_shift,$(call LEVEL_NETLISTS,$(SCAN_NETLIST)) \
 		tests/scan_shift/scan_shift_check.sv tests/scan_shift/$(SHORT_LEVEL)_scan_shift.sv,$(SIM_NETLIST_OPTIONS))
 
@@ -519,11 +547,14 @@ check: check-model check-bench
 # Own timing and utilization checks
 # Flat timing and the weight loop report link both levels, so they always
 # run with the top's settings. TOP_DB=build/des_top/7_cts.odb times that
-# checkpoint in place of the newest one.
+# checkpoint in place of the newest one. With ECO=NAME they time the ECO's
+# top with the released tile, in build/timing_NAME, and their reports in
+# build/reports end in _NAME.
 .PHONY: flat-inputs flat-timing loop-report utilization utilization-level
 
-TIMING_DIR = build/timing
+TIMING_DIR = build/timing$(ECO_SUFFIX)
 REPORT_DIR = build/reports
+LOOP_REPORT = $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)
 export TIMING_DIR
 
 flat-inputs flat-timing loop-report: export TOP_DB ?=
@@ -539,6 +570,8 @@ ifeq ($(LEVEL),des_top)
 # The tile's own Liberty view is left out, so that it links from its netlist.
 flat-timing loop-report: export SRAM_LIBS_SLOW = $(filter-out $(TILE_LIB_SLOW),$(MACRO_LIBS_SLOW))
 flat-timing loop-report: export SRAM_LIBS_FAST = $(filter-out $(TILE_LIB_FAST),$(MACRO_LIBS_FAST))
+flat-inputs flat-timing loop-report: export TOP_BUILD = $(B)
+flat-inputs flat-timing loop-report: export TOP_SIGNOFF = build/signoff/$(SIGNOFF_NAME)
 
 flat-inputs:
 	mkdir -p $(TIMING_DIR) $(REPORT_DIR)
@@ -548,26 +581,30 @@ flat-timing: flat-inputs
 	rm -f $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt
 	CORNER=slow $(call run_pnr,scripts/flat_timing.tcl,flat_timing_slow)
 	CORNER=fast $(call run_pnr,scripts/flat_timing.tcl,flat_timing_fast)
-	cat $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt > $(REPORT_DIR)/flat_timing.txt
-	@cat $(REPORT_DIR)/flat_timing.txt
-	@! grep -q '^FAIL' $(REPORT_DIR)/flat_timing.txt || { echo "$@: limits missed"; exit 1; }
+	cat $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt > $(REPORT_DIR)/flat_timing$(ECO_SUFFIX).txt
+	@cat $(REPORT_DIR)/flat_timing$(ECO_SUFFIX).txt
+	@! grep -q '^FAIL' $(REPORT_DIR)/flat_timing$(ECO_SUFFIX).txt || { echo "$@: limits missed"; exit 1; }
 
 loop-report: flat-inputs
-	rm -f $(TIMING_DIR)/weight_loop_*.txt $(TIMING_DIR)/weight_loop_*.rpt $(REPORT_DIR)/weight_loop.*
+	rm -f $(TIMING_DIR)/weight_loop_*.txt $(TIMING_DIR)/weight_loop_*.rpt $(LOOP_REPORT).txt $(LOOP_REPORT).rpt
 	CORNER=slow $(call run_pnr,scripts/weight_loop.tcl,weight_loop_slow)
 	CORNER=fast $(call run_pnr,scripts/weight_loop.tcl,weight_loop_fast)
-	python3 scripts/loop_excerpt.py report $(TIMING_DIR) $(REPORT_DIR)
-	@! grep -q '^FAIL' $(REPORT_DIR)/weight_loop.txt || { echo "$@: the weight loop fails"; exit 1; }
+	python3 scripts/loop_excerpt.py report $(TIMING_DIR) $(LOOP_REPORT) \
+		--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF) \
+		--tile-build build/des_tile --tile-signoff build/signoff/des_tile
+	@! grep -q '^FAIL' $(LOOP_REPORT).txt || { echo "$@: the weight loop fails"; exit 1; }
 else
 flat-inputs flat-timing loop-report:
 	$(MAKE) LEVEL=des_top $@
 endif
 
-# Copy of the weight loop summary for runs/
+# Copies of the weight loop summaries of the release and each ECO for runs/
 .PHONY: loop-excerpt
 
 loop-excerpt:
-	python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop.txt runs/weight_loop.txt
+	for name in "" $(addprefix _,$(ECO_NAMES)); do \
+		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop$$name.txt runs/weight_loop$$name.txt || exit 1; \
+	done
 
 # Cells by class at each checkpoint, both levels, kept in runs/
 .PHONY: cell-counts cell-counts-level
@@ -593,20 +630,25 @@ cell-counts-level:
 	done
 
 # Utilization against the starting targets of both levels
+# An ECO places its few cells on the released layout, whose start it keeps,
+# so only its own level is measured, from the release's scan DEF to the
+# ECO's final one.
 UTILIZATION_TARGET_des_tile = 60
 UTILIZATION_TARGET_des_top = 53
+UTILIZATION_LEVELS = $(if $(ECO),$(LEVEL),des_tile des_top)
+UTILIZATION_REPORT = $(REPORT_DIR)/utilization$(ECO_SUFFIX).txt
 export UTILIZATION_TOLERANCE ?= 1
 
 utilization:
 	mkdir -p $(TIMING_DIR) $(REPORT_DIR)
-	$(MAKE) LEVEL=des_tile utilization-level
-	$(MAKE) LEVEL=des_top utilization-level
-	cat $(TIMING_DIR)/utilization_des_tile.txt $(TIMING_DIR)/utilization_des_top.txt > $(REPORT_DIR)/utilization.txt
-	@cat $(REPORT_DIR)/utilization.txt
-	@! grep -q '^FAIL' $(REPORT_DIR)/utilization.txt || { echo "$@: utilization off target"; exit 1; }
+	for level in $(UTILIZATION_LEVELS); do $(MAKE) LEVEL=$$level utilization-level || exit 1; done
+	cat $(foreach level,$(UTILIZATION_LEVELS),$(TIMING_DIR)/utilization_$(level).txt) > $(UTILIZATION_REPORT)
+	@cat $(UTILIZATION_REPORT)
+	@! grep -q '^FAIL' $(UTILIZATION_REPORT) || { echo "$@: utilization off target"; exit 1; }
 
 utilization-level: export UTILIZATION_TARGET = $(UTILIZATION_TARGET_$(LEVEL))
 utilization-level: export UTILIZATION_FILE = $(TIMING_DIR)/utilization_$(LEVEL).txt
+utilization-level: export START_DEF ?= build/$(LEVEL)/3_scan.def
 utilization-level:
 	rm -f $(UTILIZATION_FILE)
 	$(call run_pnr,scripts/utilization.tcl,utilization)
@@ -617,26 +659,31 @@ utilization-level:
 # sign-off read, never streamed again here. The stage keys are held old (-o),
 # so that no stage runs again, not even for another THREADS, which the keys
 # hold, and a view older than the final database is written again by its own
-# rule.
+# rule. An ECO of the top goes to build/handoff/des_top_NAME, under the top's
+# file names, and reads the tile's own hand-off as the release's top does.
 HANDOFF_DIR = build/handoff
 HANDOFF_INPUTS = 10_final.odb 10_final.def 10_final.v 10_final_power.v
+HANDOFF_LEVEL = --level $(LEVEL) --build $(B) --signoff build/signoff/$(SIGNOFF_NAME) --config signoff/$(SIGNOFF_NAME).toml \
+	$(if $(filter des_top,$(LEVEL)),--loop-report $(LOOP_REPORT))
 .PHONY: handoff handoff-level handoff-check handoff-check-level
 
 handoff:
 	$(MAKE) LEVEL=des_tile handoff-level
 	$(MAKE) LEVEL=des_top handoff-level
+	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco handoff-level || exit 1; done
 	$(MAKE) handoff-check
 
 handoff-level:
 	$(call need_files,$(addprefix $(B)/,$(HANDOFF_INPUTS)))
 	$(MAKE) $(addprefix -o ,$(wildcard $(B)/*.key)) views
-	python3 scripts/handoff.py collect --level $(LEVEL) --dir $(HANDOFF_DIR)/$(LEVEL) --logs $(LOGS)/handoff
+	python3 scripts/handoff.py collect $(HANDOFF_LEVEL) --dir $(HANDOFF_DIR)/$(SIGNOFF_NAME) --logs $(LOGS)/handoff
 
-# Both levels are read back, also when the first fails.
+# Every level and ECO is read back, also when an earlier one fails.
 handoff-check:
 	$(MAKE) LEVEL=des_tile handoff-check-level; tile=$$?; \
 		$(MAKE) LEVEL=des_top handoff-check-level; top=$$?; \
-		test $$tile -eq 0 -a $$top -eq 0
+		ecos=0; for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco handoff-check-level || ecos=1; done; \
+		test $$tile -eq 0 -a $$top -eq 0 -a $$ecos -eq 0
 
 # The top reads the tile's views from the tile's own hand-off.
 handoff-check-level: TILE_LEF = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile.lef
@@ -644,7 +691,7 @@ handoff-check-level: TILE_LIB_SLOW = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile_
 handoff-check-level: TILE_LIB_TYP = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile_typ.lib
 handoff-check-level: TILE_LIB_FAST = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile_fast.lib
 handoff-check-level:
-	python3 scripts/handoff.py check --level $(LEVEL) --dir $(or $(HANDOFF_CHECK_DIR),$(HANDOFF_DIR)/$(LEVEL)) \
+	python3 scripts/handoff.py check $(HANDOFF_LEVEL) --dir $(or $(HANDOFF_CHECK_DIR),$(HANDOFF_DIR)/$(SIGNOFF_NAME)) \
 		--logs $(LOGS)/handoff --jobs $(THREADS) --macros $(HANDOFF_DIR)
 
 # Strict antenna reading of the top
@@ -675,7 +722,7 @@ antenna_check = python3 scripts/antenna_strict.py --top $(1) $(foreach macro,$(2
 # The script fails when the GDS is missing or older than its DEF.
 ifeq ($(LEVEL),des_top)
 antenna-check:
-	$(call antenna_check,$(DESIGN_TOP),$(MACRO_NAMES),$(B)/$(LEVEL).gds,$(B)/10_final.def,build/antenna_strict,$(REPORT_DIR)/antenna_strict.txt)
+	$(call antenna_check,$(DESIGN_TOP),$(MACRO_NAMES),$(B)/$(LEVEL).gds,$(B)/10_final.def,build/antenna_strict$(ECO_SUFFIX),$(REPORT_DIR)/antenna_strict$(ECO_SUFFIX).txt)
 
 antenna-check-bad:
 	mkdir -p $(PROBE_DIR)

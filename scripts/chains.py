@@ -399,6 +399,62 @@ def clock_root(design, path):
     raise ValueError(f'the clock of {path} passes more than 256 cells')
 
 
+def plain(path):
+    return path.replace('\\', '')
+
+
+def eco_registers(plan):
+    """The flops that an ECO plan adds, from its register lines."""
+    names = []
+    for line in Path(plan).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ['register'] and len(words) > 1:
+            names.append(words[1])
+    return names
+
+
+def compare_chains(chains, reference, added):
+    """Each chain must be the reference's chain with only the ECO's own flops
+    put in. Gives the failures and a line for each chain that changed."""
+    if len(chains) != len(reference):
+        return [f'{len(chains)} chains, the reference has {len(reference)}'], []
+    failures = []
+    changes = []
+    for chain, (order, before) in enumerate(zip(chains, reference)):
+        names = [plain(path) for path in order]
+        before = [plain(path) for path in before]
+        kept = [name for name in names if name not in added]
+        if kept != before:
+            known = set(before)
+            remaining = set(kept)
+            strange = [name for name in kept if name not in known]
+            lost = [name for name in before if name not in remaining]
+            if strange:
+                failures.append(f'chain {chain} holds {strange[0]}, which neither the reference nor the ECO plan has')
+            elif lost:
+                failures.append(f'chain {chain} lost {lost[0]} of the reference')
+            else:
+                index = next(index for index, (new, old) in enumerate(zip(kept, before)) if new != old)
+                failures.append(f'chain {chain} differs from the reference at flop {index}: {kept[index]} where '
+                                f'the reference has {before[index]}')
+            continue
+        if len(names) == len(before):
+            continue
+        inserted = []
+        for index, name in enumerate(names):
+            if name in added:
+                previous = names[index - 1] if index > 0 else f'scan_in[{chain}]'
+                following = names[index + 1] if index + 1 < len(names) else f'scan_out[{chain}]'
+                inserted.append(f'{name} at place {index + 1} from scan_in[{chain}], between {previous} and {following}')
+        changes.append(f'chain {chain:2d}: {len(before)} flops in the reference, {len(names)} now, '
+                       + '; '.join(inserted))
+    on_chains = {plain(path) for order in chains for path in order}
+    for name in added:
+        if name not in on_chains:
+            failures.append(f'{name} of the ECO plan is on no chain')
+    return failures, changes
+
+
 def bit_literal(bits):
     value = sum(1 << index for index, bit in enumerate(bits) if bit)
     return f"{len(bits)}'h{value:x}"
@@ -412,6 +468,9 @@ def main():
     parser.add_argument('--limit', type=int, default=1000, help='most flops a chain may hold')
     parser.add_argument('--resets', nargs='+', default=['rst_n'], help='reset ports that the bench pulses')
     parser.add_argument('--header', help='SystemVerilog parameters for the bench')
+    parser.add_argument('--reference', action='append', help='netlist files of the layout that an ECO started from, '
+                        'the top level first')
+    parser.add_argument('--eco-plan', help='the ECO plan, whose register lines name the flops that the ECO adds')
     args = parser.parse_args()
 
     cells = {}
@@ -477,6 +536,28 @@ def main():
         failures.append(f'{path} ({design.leaves[path]}) is on no chain')
     if len(missing) > 10:
         failures.append(f'and {len(missing) - 10} more registers on no chain')
+
+    # Chains against the layout that the ECO started from
+    if args.reference:
+        reference_modules = {}
+        for path in args.reference:
+            reference_modules.update(Parser(Path(path).read_text()).modules())
+        reference = Design(reference_modules, cells, args.top)
+        reference.build_drivers()
+        reference_chains = []
+        for chain in range(len(reference.top.bits('scan_out'))):
+            try:
+                reference_chains.append(trace_chain(reference, chain)[0])
+            except ValueError as error:
+                failures.append(f'reference: {error}')
+        added = eco_registers(args.eco_plan) if args.eco_plan else []
+        if not failures:
+            found, changes = compare_chains([entry[0] for entry in chains], reference_chains, set(added))
+            failures += found
+            print(f'against {args.reference[0]}: {len(changes)} chains changed, '
+                  f'{len(added)} flops added by the ECO plan')
+            for change in changes:
+                print(change)
 
     for failure in failures:
         print(f'error: {failure}')

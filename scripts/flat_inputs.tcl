@@ -7,9 +7,8 @@ set choice [open $timing_dir/inputs.tcl w]
 # Whether the level's last sign-off run judged the final DEF as it is now,
 # by the content hash that its report keeps, since a rebuild that gives the
 # same layout still renews every date
-proc judged_by_signoff {level} {
-    set report build/signoff/$level/report.json
-    set def build/$level/10_final.def
+proc judged_by_signoff {signoff def} {
+    set report $signoff/report.json
     if {![file exists $report] || ![file exists $def]} {
         return 0
     }
@@ -33,7 +32,7 @@ set tile_signoff build/signoff/des_tile
 set tile_slow [glob -nocomplain $tile_signoff/parasitics/slow_*.spef]
 set tile_fast [glob -nocomplain $tile_signoff/parasitics/fast_*.spef]
 if {[file exists $tile_signoff/layout/final.v] && [llength $tile_slow] == 1 && [llength $tile_fast] == 1
-        && [judged_by_signoff des_tile]} {
+        && [judged_by_signoff $tile_signoff build/des_tile/10_final.def]} {
     set tile_netlist $tile_signoff/layout/final.v
     set tile_source "sign-off netlist and parasitics of each corner"
     set tile_parasitics signoff
@@ -58,9 +57,11 @@ puts $choice [list set tile_parasitics $tile_parasitics]
 # Top
 # The final database is taken while it exists, and before that the newest
 # checkpoint from placement on, the later stage where two are equally new.
-# TOP_DB names one instead.
+# TOP_DB names one instead. An ECO of the top has a build folder and a
+# sign-off run of its own (TOP_BUILD, TOP_SIGNOFF).
+set top_build $::env(TOP_BUILD)
 set candidates {}
-foreach db [glob -nocomplain build/des_top/*.odb] {
+foreach db [glob -nocomplain $top_build/*.odb] {
     if {[regexp {^(\d+)_} [file tail $db] -> stage] && $stage >= 5} {
         lappend candidates [list $db $stage [file mtime $db]]
     }
@@ -68,8 +69,8 @@ foreach db [glob -nocomplain build/des_top/*.odb] {
 set ranked [lsort -integer -decreasing -index 2 [lsort -integer -decreasing -index 1 $candidates]]
 if {[info exists ::env(TOP_DB)] && $::env(TOP_DB) ne ""} {
     set top_db $::env(TOP_DB)
-} elseif {[file exists build/des_top/10_final.odb]} {
-    set top_db build/des_top/10_final.odb
+} elseif {[file exists $top_build/10_final.odb]} {
+    set top_db $top_build/10_final.odb
 } else {
     set top_db [lindex $ranked 0 0]
 }
@@ -85,12 +86,12 @@ foreach candidate $ranked {
 }
 regexp {^(\d+)_(\w+)} [file tail $top_db] -> top_stage top_stage_name
 
-set top_signoff build/signoff/des_top
+set top_signoff $::env(TOP_SIGNOFF)
 set top_slow [glob -nocomplain $top_signoff/parasitics/slow_*.spef]
 set top_fast [glob -nocomplain $top_signoff/parasitics/fast_*.spef]
 set final_base [file rootname $top_db]
 if {$top_stage == 10 && [file exists $top_signoff/layout/final.v] && [llength $top_slow] == 1
-        && [llength $top_fast] == 1 && [judged_by_signoff des_top]} {
+        && [llength $top_fast] == 1 && [judged_by_signoff $top_signoff $top_build/10_final.def]} {
     set top_netlist $top_signoff/layout/final.v
     set top_source "sign-off netlist and parasitics of each corner"
     set top_parasitics signoff

@@ -79,18 +79,24 @@ def same_layout(outer, macro, own):
 
 
 class Level:
-    """A level's build, its sign-off run and its hand-off folder."""
+    """A level's build, its sign-off run and its hand-off folder.
 
-    def __init__(self, name, folder):
+    An ECO of a level keeps the level's name, which its files and top cell
+    carry, and has a build folder, a configuration and a sign-off run of its
+    own."""
+
+    def __init__(self, name, folder, build, signoff, config, loop_report):
         self.name = name
         self.folder = Path(folder)
-        self.build = Path("build") / name
-        self.signoff = Path("build/signoff") / name
-        with open(Path("signoff") / f"{name}.toml", "rb") as handle:
+        self.build = Path(build)
+        self.signoff = Path(signoff)
+        self.config_path = Path(config)
+        self.loop_report = Path(loop_report) if loop_report else None
+        with open(self.config_path, "rb") as handle:
             self.config = tomllib.load(handle)
         self.modes = [mode["name"] for mode in self.config.get("mode", [])]
         if not self.modes:
-            raise Failure(f"signoff/{name}.toml names no mode")
+            raise Failure(f"{self.config_path} names no mode")
         self.corners = self.signoff_corners()
 
     def signoff_corners(self):
@@ -144,11 +150,11 @@ class Level:
         for mode in self.modes:
             rows.append((f"{name}_{mode}.sdc", "sdc", "constraints as read", "", mode,
                          Path(environment("SDC_FILE")[0])))
-        if name == "des_top":
-            rows.append(("des_top_weight_loop.rpt", "loop", "weight loop at both corners, worst paths in full",
-                         "slow fast", self.modes[0], Path("build/reports/weight_loop.rpt")))
-            rows.append(("des_top_weight_loop.txt", "loop", "weight loop summary, 16 bits and exceptions",
-                         "slow fast", self.modes[0], Path("build/reports/weight_loop.txt")))
+        if self.loop_report:
+            rows.append((f"{name}_weight_loop.rpt", "loop", "weight loop at both corners, worst paths in full",
+                         "slow fast", self.modes[0], Path(f"{self.loop_report}.rpt")))
+            rows.append((f"{name}_weight_loop.txt", "loop", "weight loop summary, 16 bits and exceptions",
+                         "slow fast", self.modes[0], Path(f"{self.loop_report}.txt")))
         return rows
 
 
@@ -224,8 +230,8 @@ def collect(level, logs):
 
     # The weight loop's report must come from the layout at hand, whose DEF
     # hash its summary names.
-    summary = Path("build/reports/weight_loop.txt")
-    if any(view == "loop" for _, view, *_ in level.files()):
+    if level.loop_report:
+        summary = Path(f"{level.loop_report}.txt")
         if not summary.exists():
             raise Failure(f"{summary} is missing: run make loop-report")
         digest = sha256(level.build / "10_final.def")[:12]
@@ -738,9 +744,15 @@ def main():
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--macros", default="build/handoff", help="the hand-off folders of hardened macros")
+    parser.add_argument("--build", help="the level's build folder, build/LEVEL by default")
+    parser.add_argument("--signoff", help="its sign-off run, build/signoff/LEVEL by default")
+    parser.add_argument("--config", help="its sign-off configuration, signoff/LEVEL.toml by default")
+    parser.add_argument("--loop-report", help="the weight loop's report without .txt and .rpt, handed off with the level")
     args = parser.parse_args()
     try:
-        level = Level(args.level, args.dir)
+        level = Level(args.level, args.dir, args.build or f"build/{args.level}",
+                      args.signoff or f"build/signoff/{args.level}", args.config or f"signoff/{args.level}.toml",
+                      args.loop_report)
         Path(args.logs).mkdir(parents=True, exist_ok=True)
         if args.action == "collect":
             collect(level, args.logs)

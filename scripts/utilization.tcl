@@ -1,6 +1,6 @@
 # Utilization of one level at the start of placement and in its last DEF
 
-set level $::env(LEVEL)
+set level [file tail $::env(RESULTS_DIR)]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 
@@ -13,8 +13,9 @@ foreach lef $::env(MACRO_LEFS) {
 # Checkpoints
 # The starting figure is taken once the flip-flops are replaced by their scan
 # cells, which are larger, and before placement adds buffers. The other is
-# the final DEF, or before it exists the newest from placement on.
-set start $::env(RESULTS_DIR)/3_scan.def
+# the final DEF, or before it exists the newest from placement on. An ECO
+# starts from the released layout, so START_DEF is the release's scan DEF.
+set start $::env(START_DEF)
 set candidates {}
 foreach def [glob -nocomplain $::env(RESULTS_DIR)/*.def] {
     if {[regexp {^(\d+)_} [file tail $def] -> stage] && $stage >= 5} {
@@ -47,7 +48,7 @@ foreach def [list $start $latest] {
     lappend figures [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area
     odb::dbChip_destroy [[ord::get_db] getChip]
 }
-lassign $figures start_percent start_cells core_area latest_percent latest_cells
+lassign $figures start_percent start_cells core_area latest_percent latest_cells latest_core_area
 
 # Only the starting figure has a target. The latest one shows what clock
 # tree, repair and hold padding added.
@@ -56,4 +57,11 @@ set passed [expr {abs($start_percent - $target) <= $tolerance}]
 puts $summary [format "%-5s %-9s %5.1f%% at the start, target %.0f%% +/- %g (%.0f of %.0f um2)" \
     [expr {$passed ? "PASS" : "FAIL"}] $level $start_percent $target $tolerance $start_cells $core_area]
 puts $summary [format "%-5s %-9s %5.1f%% in %s (%.0f um2)" info $level $latest_percent [file tail $latest] $latest_cells]
+
+# Both figures must share one core, or the start no longer describes the
+# layout, as when an ECO's start is another outline.
+if {abs($latest_core_area - $core_area) > 0.01} {
+    puts $summary [format "%-5s %-9s core of %.0f um2 in %s, %.0f um2 at the start (%s)" \
+        FAIL $level $latest_core_area [file tail $latest] $core_area $start]
+}
 close $summary
