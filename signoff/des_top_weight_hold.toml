@@ -139,4 +139,13 @@ reason = "scan replacement and stitching are layout steps; the RTL ties the top'
 [[extra_bench]]
 top = "des_tb"
 files = ["build/eco/weight_hold/tb/des_tb.sv"]
-plusargs = ["+test=hold_frame"]
+plusargs = [
+  "+test=hold_frame",
+  "+test=hold_stalls +seed=11",
+  "+test=hold_writes +seed=7",
+  "+test=hold_pause",
+  "+test=hold_switch",
+  "+test=hold_release",
+  "+test=hold_narrow +seed=9",
+  "+test=hold_resets +seed=8",
+]
