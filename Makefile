@@ -227,6 +227,8 @@ final: $(B)/10_final.odb
 # redoes the ECO.
 ifneq ($(ECO),)
 RELEASED = build/$(LEVEL)
+# The standard cells' default_max_fanout, which new loads must keep to
+export ECO_MAX_FANOUT = 8
 ECO_STAMP = build/eco/$(ECO)/.stamp
 
 $(ECO_STAMP): $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv model/*.py tb/*.sv)
@@ -239,7 +241,7 @@ $(B)/11_eco_plan.txt: $(NETLIST) $(RELEASED)/10_final.key scripts/eco_plan.py
 	$(call need_files,$(RELEASED)/10_final.v)
 	python3 scripts/eco_plan.py plan --layout $(RELEASED)/10_final.v --patched $(NETLIST) \
 		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --inserted 'scan_out*' \
-		--prefix eco_$(ECO)_ --out $@ > $(LOGS)/11_eco_plan.log 2>&1 || { tail -20 $(LOGS)/11_eco_plan.log; exit 1; }
+		--max-fanout $(ECO_MAX_FANOUT) --prefix eco_$(ECO)_ --out $@ > $(LOGS)/11_eco_plan.log 2>&1 || { tail -20 $(LOGS)/11_eco_plan.log; exit 1; }
 	tail -1 $(LOGS)/11_eco_plan.log
 
 $(B)/11_eco.key: $(B)/11_eco_plan.txt $(RELEASED)/10_final.key $(call stage_script,eco) $(LATE_COMMON) FORCE

@@ -647,3 +647,64 @@ scan ports, and every port in shift    8.0 ns both ways at 20 ns
 
 Every port is registered inside the engine, so the stream budgets leave
 about 3.7 ns and 4.0 ns for the wire and the port register.
+
+Engineering changes
+-------------------
+
+A release is a commit whose layouts passed sign-off with the release bars.
+Release 1.0 is commit 18b4033. A functional change after a release is made
+as an engineering change order (ECO) on the released top's routed database,
+so the tile, the floorplan and every placed cell stay as they are. The
+released RTL, model, testbench and layout scripts are never edited, so
+``make`` still rebuilds the released databases. The RTL, model and
+testbench changes of an ECO are patches in ``eco/NAME/``, which ``make
+eco-sources`` applies to copies under ``build/eco/NAME/``. Release 1.1 is
+release 1.0 with ECO 1, the weight hold (``eco/weight_hold``).
+
+An ECO is built in these steps (``make LEVEL=des_top ECO=weight_hold``):
+
+1. The patched RTL is synthesized by the flow's own synthesis script.
+2. ``scripts/eco_plan.py`` compares the patched netlist with the released
+   routed netlist. Both are simulated on the same 4,096 drawn values of
+   every register output, macro output and port. A register or macro input
+   has changed when its values differ, or when its cone reads a register
+   that the released layout lacks. For ECO 1 these are the 16 bits of
+   ``u_subtract.u_weight_loop.weight``, ``u_reg_file.link_rdata[3]`` (the
+   read-back) and the new register ``u_reg_file.weight_hold``.
+3. The fan-in cone of each changed input is copied from the patched netlist
+   gate by gate, back to the nets that the layout already holds. A net that
+   reads no new register and whose drawn values equal those of a layout net
+   is taken from the layout and ends the cone, so the ECO reuses the
+   released adder and multiplexer inputs. Among layout nets of equal value
+   the one with the most room under the fan-out limit of 8 is taken. The
+   drawn values come in blocks with shares of ones from 1/128 to 31/32, so
+   that wide decodes see both values. ECO 1 copies 59 gates.
+4. A net that the new gates would load past the fan-out limit gets buffers
+   for its new loads, and where its released loads leave no room for the
+   buffers, some of those move onto the buffers too (4 buffers and 3 moved
+   loads for ECO 1).
+5. The ECO stage (``flow/des_top/eco.tcl``) opens the released routed
+   database, takes out the fill and locks every cell. It adds the gates as
+   ``eco_weight_hold_N`` and the register under the patched netlist's name,
+   moves the changed inputs onto the new logic, and removes the gates that
+   are left driving nothing (79 for ECO 1, with their antenna diodes). The
+   new cells start at the middle of the pins they reach and detailed
+   placement puts them in free sites. The touched nets lose their wires and
+   are routed again by an incremental global route and detailed route, the
+   antennas are checked and the fill goes back in.
+6. A new register is a scan flip-flop. It takes the reset and scan enable
+   of a register of the same clock and reset in the patched netlist
+   (``u_reg_file.width_regions[0]`` for ECO 1), and the nearest leaf of that
+   register's clock tree with room for one more sink. It is stitched into
+   that register's chain just ahead of it, so full scan stays full and the
+   chain is one flip-flop longer.
+7. The finish, stream and view stages then run as for any layout.
+
+Drawn values can take two nets for equal when they differ on very few
+inputs. Sign-off's equivalence check proves the ECO's netlist against the
+patched synthesis, so such a miss fails there. The ECO's sign-off
+configuration (``signoff/des_top_weight_hold.toml``) holds the top's locked
+limits and freezes the ports, pins, pin order, outline, placement and clock
+tree of the released database, except for the ECO's own register and the
+removed gates, with bounds on the cells added, cells moved and nets routed
+again.

@@ -46,7 +46,8 @@ what a new placement moves it. The cells saved are 150 a tile, 600 over the
 four.
 
 A mutant of ``tile_minimum`` (``pass_row_index[2]`` stuck at 0) survived in
-the recorded run but was reported caught in the two runs before it and in
-the release run after it, all on the same RTL. The bit cannot change an
-output, as ``tb/README.rst`` explains, so the catches are the odd ones out.
-The draw stays above both bars either way.
+the recorded run. In the release run after it the mutant was not caught but
+proved equivalent and replaced by a spare, which was caught, so the score
+read 29 of 30. Whether the proof ends inside the prover's processor limit
+decides between the two verdicts (``tb/README.rst`` has the runs). The bit
+cannot change an output, and the draw stays above both bars either way.

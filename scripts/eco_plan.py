@@ -34,6 +34,7 @@ The plan has one item a line, with names written in full and unescaped:
 import argparse
 import fnmatch
 import hashlib
+import random
 import re
 import sys
 from collections import defaultdict
@@ -191,17 +192,28 @@ class Netlist:
                 i += 1
 
 
-PATTERNS = 4096
+# Drawn values come in blocks of 1,024 patterns, each with its own share of
+# ones (1/2, 1/4, 3/4, 1/8, 7/8, 1/32, 31/32, 1/128), so that decodes and
+# compares of many bits see both values too.
+BLOCK = 1024
+SHARES = [(1, "and"), (2, "and"), (2, "or"), (3, "and"), (3, "or"), (5, "and"), (5, "or"), (7, "and")]
+PATTERNS = BLOCK * len(SHARES)
 
 
 def leaf_value(key):
     """The same drawn word for the same leaf in both netlists."""
-    digest = b""
-    counter = 0
-    while len(digest) * 8 < PATTERNS:
-        digest += hashlib.sha256(f"{key}/{counter}".encode()).digest()
-        counter += 1
-    return int.from_bytes(digest, "big") & ((1 << PATTERNS) - 1)
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "big")
+    draw = random.Random(seed)
+    value = 0
+    for words, kind in SHARES:
+        block = draw.getrandbits(BLOCK)
+        for _ in range(words - 1):
+            if kind == "and":
+                block &= draw.getrandbits(BLOCK)
+            else:
+                block |= draw.getrandbits(BLOCK)
+        value = (value << BLOCK) | block
+    return value
 
 
 def compile_function(text):
@@ -368,27 +380,38 @@ def changed_inputs(layout, patched, l_val, p_val, new_leaves):
 class Plan:
     """The gates to add, walking the patched netlist back to layout nets."""
 
-    def __init__(self, layout, patched, l_val, p_val, new_leaves, prefix):
+    def __init__(self, layout, patched, l_val, p_val, new_leaves, prefix, max_fanout):
         self.layout = layout
         self.patched = patched
         self.l_val = l_val
         self.p_val = p_val
         self.new_leaves = new_leaves
         self.prefix = prefix
+        self.max_fanout = max_fanout
         self.cells = {}
         self.nets = {}
         self.lines = []
+        self.new_loads = defaultdict(list)
         mask = (1 << PATTERNS) - 1
-        self.by_value = {}
+
+        # Room on each layout net under the fan-out limit
+        self.room = defaultdict(lambda: max_fanout)
+        for name, (master, pins) in layout.cells.items():
+            if ANTENNA.match(master):
+                continue
+            for pin, net in pins.items():
+                if l_val.is_gate_input(master, pin):
+                    self.room[net] -= 1
+        for port in layout.outputs:
+            self.room[port] -= 1
+
+        # Layout nets by value; a port's own net feeds only its buffer
+        self.by_value = defaultdict(list)
         for net in sorted(self.layout_nets()):
             value = l_val.of(net)
-            if value in (0, mask):
+            if value in (0, mask) or net in layout.inputs:
                 continue
-            # a port's own net feeds only its buffer, so take the buffer's
-            if net in layout.inputs and value in self.by_value:
-                continue
-            if value not in self.by_value or self.by_value[value] in layout.inputs:
-                self.by_value[value] = net
+            self.by_value[value].append(net)
 
     def layout_nets(self):
         nets = set(self.l_val.driver) | self.layout.inputs
@@ -401,10 +424,15 @@ class Plan:
             return f"const {leaf[1]}"
         if leaf is not None and leaf[0] == "reg" and leaf[1] in self.new_leaves:
             return self.new_net(net)
+        if net in self.nets:
+            return self.nets[net]
         if not self.p_val.depends(net, self.new_leaves):
-            value = self.p_val.of(net)
-            if value in self.by_value:
-                return f"net {self.by_value[value]}"
+            # the layout net of this value with the most room left
+            candidates = self.by_value.get(self.p_val.of(net), [])
+            if candidates:
+                best = max(candidates, key=lambda n: (self.room[n], n))
+                self.room[best] -= 1
+                return f"net {best}"
         if leaf is not None:
             raise ValueError(f"no layout net for the leaf {' '.join(leaf)}")
         name, _ = self.p_val.driver[net]
@@ -422,15 +450,17 @@ class Plan:
         new_name = f"{self.prefix}{len(self.cells)}"
         self.cells[name] = new_name
         master, pins = self.patched.cells[name]
-        lines = [f"cell {new_name} {master}"]
+        targets = {pin: self.ref(net) for pin, net in sorted(pins.items())
+                   if self.p_val.is_gate_input(master, pin)}
+        self.lines.append(f"cell {new_name} {master}")
         for pin, net in sorted(pins.items()):
-            if self.p_val.is_gate_input(master, pin):
-                target = self.ref(net)
+            if pin in targets:
+                target = targets[pin]
                 kind = "pin" if target.startswith(self.prefix) else "leaf"
-                lines.append(f"{kind} {new_name} {pin} {target}")
+                self.lines.append(f"{kind} {new_name} {pin} {target}")
+                self.new_loads[target].append(len(self.lines) - 1)
             else:
-                lines.append(f"pin {new_name} {pin} {self.new_net(net)}")
-        self.lines.extend(lines)
+                self.lines.append(f"pin {new_name} {pin} {self.new_net(net)}")
 
     def reused(self):
         return [line.split()[4] for line in self.lines if line.startswith("leaf") and line.split()[3] == "net"] \
@@ -439,6 +469,58 @@ class Plan:
     def input(self, instance, pin, net):
         target = self.ref(net)
         self.lines.append(f"input {instance} {pin} {target}")
+        self.new_loads[target].append(len(self.lines) - 1)
+
+    def split_fanout(self, buffer_master, dead):
+        """Buffers for the nets that the ECO loads over the fan-out limit.
+        The ECO's loads of such a net move to buffers, a group of at most
+        max_fanout each. Where the released loads that stay leave no room for
+        the buffers, some of them move to the buffers too."""
+        released = defaultdict(list)
+        for name, (master, pins) in self.layout.cells.items():
+            if ANTENNA.match(master) or name in dead:
+                continue
+            for pin, net in pins.items():
+                if self.l_val.is_gate_input(master, pin):
+                    released[net].append(f"{name} {pin}")
+        count = 0
+        for target, loads in sorted(self.new_loads.items()):
+            if target.startswith("net "):
+                net = target[4:]
+                stay = sorted(released[net]) + (["port"] if net in self.layout.outputs else [])
+            else:
+                net = target
+                stay = []
+            if len(stay) + len(loads) <= self.max_fanout:
+                continue
+            moved = 0
+            while len(stay) - moved + -(-(len(loads) + moved) // self.max_fanout) > self.max_fanout:
+                moved += 1
+            moving = [load for load in stay if load != "port"][:moved]
+            if len(moving) < moved:
+                raise ValueError(f"{net}: no room for buffers")
+            entries = [("line", index) for index in loads] + [("released", load) for load in moving]
+            groups = [entries[i:i + self.max_fanout] for i in range(0, len(entries), self.max_fanout)]
+            for group in groups:
+                name = f"{self.prefix}buffer_{count}"
+                out = f"{self.prefix}buffer_net_{count}"
+                count += 1
+                self.lines.append(f"cell {name} {buffer_master}")
+                self.lines.append(f"{'pin' if target == net else 'leaf'} {name} A {target}")
+                self.lines.append(f"pin {name} X {out}")
+                for kind, entry in group:
+                    if kind == "line":
+                        words = self.lines[entry].split(" ")
+                        if words[0] == "leaf":
+                            words = ["pin"] + words[1:3] + [out]
+                        elif words[0] == "input":
+                            words = words[:3] + [out]
+                        else:
+                            words[-1] = out
+                        self.lines[entry] = " ".join(words)
+                    else:
+                        self.lines.append(f"input {entry} {out}")
+        return count
 
 
 def released_cone(layout, l_val, changes, reused):
@@ -497,6 +579,8 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="start of the added gates' and nets' names")
     parser.add_argument("--inserted", action="append", default=[],
                         help="ports that layout adds or rewires (scan), not compared; * is a wildcard")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the libraries' fan-out limit")
+    parser.add_argument("--buffer", default="sg13g2_buf_2", help="buffer for new nets over the limit")
     parser.add_argument("--out", help="plan file")
     args = parser.parse_args()
 
@@ -513,7 +597,7 @@ def main():
     for name, pin, why in changes:
         print(f"changed {name} {pin or '-'} {why}")
 
-    plan = Plan(layout, patched, l_val, p_val, new_leaves, args.prefix)
+    plan = Plan(layout, patched, l_val, p_val, new_leaves, args.prefix, args.max_fanout)
     registers = []
     for name, pin, why in changes:
         master, pins = patched.cells.get(name, (None, {}))
@@ -527,6 +611,8 @@ def main():
             raise ValueError(f"the plan cannot hold a change of kind '{why}' at {name}")
 
     dead, dead_nets, trimmed = released_cone(layout, l_val, changes, set(plan.reused()))
+    buffers = plan.split_fanout(args.buffer, dead)
+    print(f"fan-out: {buffers} buffers on nets over {args.max_fanout} loads")
     print(f"released cone left dead: {len(dead)} gates with {len(dead_nets)} nets; "
           f"{len(trimmed)} nets lose a load")
 

@@ -62,12 +62,12 @@ gds = "build/des_top_weight_hold/des_top.gds"
 
 # ECO 1 on release 1.0's routed top
 # The ECO edits the released database and places only its own cells. The
-# plan's cone is 65 gates and the new register, on 66 new nets, 75 layout
-# nets and the register's clock, reset, scan enable and chain nets. The
-# released cone that it replaces leaves 80 gates with their 80 nets dead,
-# and 25 nets lose a load. Cells may grow by a fifth for ties, diodes and
-# repair. Of the 250 nets that the ECO must route or remove, a fifth more
-# may be moved aside by the router.
+# plan's cone is at most 65 gates and the new register, with fan-out
+# buffers where a reused net is full, on as many new nets, about 80 layout
+# nets and the register's clock, reset, scan enable and chain nets. The released cone that it replaces leaves about 80 gates with
+# their nets dead, and some 25 nets lose a load. Cells may grow by a fifth
+# for fan-out buffers, ties and diodes. Of the 250 or so nets that the ECO
+# must route or remove, a fifth more may be moved aside by the router.
 [frozen]
 start = "build/des_top/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -86,9 +86,9 @@ except = [
     "_19887_", "_19889_", "_19891_", "_19892_", "_19893_", "_19894_",
     "_19896_", "_19897_", "_19898_", "_19899_", "_19900_", "_19901_",
     "_19902_", "_19903_", "_19904_", "_19905_", "rebuffer10640", "rebuffer10643",
-    "rebuffer12287", "rebuffer12596",
+    "rebuffer12596",
 ]
-reason = "u_reg_file.weight_hold is the ECO's new register, a new sink of the existing clock tree; the other 80 are the gates of release 1.0's weight-loop and read-back cones that the ECO leaves driving nothing and removes (the ECO stage's log lists them)"
+reason = "u_reg_file.weight_hold is the ECO's new register, a new sink of the existing clock tree; the other 79 are the gates of release 1.0's weight-loop and read-back cones that the ECO leaves driving nothing and removes (the ECO stage's log lists them)"
 
 [[goal]]
 figure = "cells_added"

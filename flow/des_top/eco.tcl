@@ -113,6 +113,48 @@ foreach item $plan {
     }
 }
 
+# Loads of a net, antenna diodes aside
+proc loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return [expr {$count + [llength [$net getBTerms]]}]
+}
+
+# A clock leaf of the sibling's tree with room for one more sink under the
+# fan-out limit, the nearest to the sibling
+proc clock_leaf {net location} {
+    if {[loads $net] < $::env(ECO_MAX_FANOUT)} {
+        return $net
+    }
+    regsub {_leaf_[0-9]+_} [$net getName] {_leaf_*_} pattern
+    lassign $location x y
+    set best NULL
+    foreach other [$::block getNets] {
+        if {![string match $pattern [$other getName]] || [loads $other] >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        error "no clock leaf like [$net getName] has room for another sink"
+    }
+    puts "eco: clock leaf [$best getName] in place of the full [$net getName]"
+    return $best
+}
+
 # Registers
 # A new register is the scan cell, with the clock, reset and scan enable of
 # its sibling in the patched synthesis, and goes into the sibling's chain
@@ -128,6 +170,9 @@ foreach item $plan {
     lappend new_cells $register
     foreach pin {CLK RESET_B SCE} {
         set net [pin_net $sibling $pin]
+        if {$pin eq "CLK"} {
+            set net [clock_leaf $net [$sibling getLocation]]
+        }
         [$register findITerm $pin] connect $net
         lappend touched [$net getName]
     }
@@ -158,15 +203,6 @@ foreach item $plan {
 # Gates left dead
 # A gate whose outputs drive nothing is removed with the antenna diodes on
 # its nets, and so on back to the registers.
-proc loads {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-            incr count
-        }
-    }
-    return [expr {$count + [llength [$net getBTerms]]}]
-}
 set removed {}
 set dead_nets 0
 while {[llength $old_nets]} {
