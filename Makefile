@@ -523,16 +523,21 @@ scan-shift:
 # tile's flow through placement with its design checks, equivalence, early
 # sign-off and layout checks, the tile's back end to a stitched netlist for
 # the scan shift, the top's synthesis with its early sign-off, and the
-# four-state reset checks of both levels.
+# four-state reset checks of both levels. Each ECO adds its model's tests,
+# its bench and its reset check on the patched RTL.
 SIGNOFF_JOBS ?= 8
 .PHONY: check check-model check-bench check-top-early
 
-check-model:
+check-model: eco-sources
 	python3 -m pytest -q model
+	for name in $(ECO_NAMES); do python3 -m pytest -q build/eco/$$name/model || exit 1; done
 
 check-bench:
 	signoff run signoff/des_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/des_top.bench
 	signoff run signoff/des_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_tile.bench
+	for name in $(ECO_NAMES); do \
+		signoff run signoff/des_top_$$name.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$$name.bench || exit 1; \
+	done
 
 check-top-early:
 	$(MAKE) LEVEL=des_tile views
@@ -543,6 +548,7 @@ check: check-model check-bench
 	$(MAKE) tile-ci
 	$(MAKE) tile-reset-xcheck
 	$(MAKE) top-reset-xcheck
+	for name in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$name reset-xcheck || exit 1; done
 	$(MAKE) check-top-early
 	$(MAKE) tile-scan-shift
 

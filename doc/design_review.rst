@@ -103,3 +103,38 @@ LC-2   minor     The script's closing write of ``CTRL`` cleared  ``CTRL.vector_r
                  were still due, so they were sent smoothed and
                  the output depended on timing.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+ECO 1, the weight hold
+----------------------
+
+These are the cases of the weight hold (``CTRL.weight_hold``, release 1.1)
+that the specification settles, each with its test or run. The hold's runs
+form the ECO configuration's second bench, and ``tb/README.rst`` says what
+each one checks.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+EC-1   serious   The bit is written while a packet runs, so      The bit is written only while idle and kept     ``test=hold_writes``: writes while
+                 part of a packet adapts and part does not, and  otherwise, as ``vector_raw`` is. A write while  running (OKAY, no effect), while idle,
+                 the result depends on the register port's       running answers OKAY and changes ``enable``     with and without byte 0's strobe, read
+                 timing.                                         alone.                                          back.
+EC-2   serious   A held visit is interrupted by a disable. The   Going idle writes back the loaded weight,       ``test=hold_pause`` and
+                 write-back must not store a corrected weight,   unchanged under the hold, and the rest of the   ``test=hold_switch`` (the bit changed
+                 and the rest of the visit must start from the   visit starts from the entry. A bit changed      while the engine is paused in a visit).
+                 entry as written back.                          during the pause acts on the rest of the
+                                                                 visit.
+EC-3   serious   In a frame one region wide the next visit       The bypass passes the written-back weight,      ``test=hold_narrow``.
+                 takes the holding register's bypass value,      which the hold keeps unchanged, so every
+                 not the table.                                  visit of the frame uses the software's weight.
+EC-4   minor     A register-port reset alone clears the bit      The bit is in the core domain and is reset by   ``test=hold_resets``: each reset alone and
+                 while the engine goes on, so a calibration      ``rst_n`` alone, as the other ``CTRL`` bits     both together, the bit read after each.
+                 frame adapts halfway.                           are.
+EC-5   minor     The ECO's register is left out of scan, or a    The register is the scan cell, stitched into    ``make signoff`` (scan shift through all
+                 chain breaks where it is stitched in.           chain 18 ahead of its sibling                   24 chains of the ECO's netlist, compared
+                                                                 ``u_reg_file.width_regions[0]``, which is now   with the released chains).
+                                                                 581 flip-flops long.
+EC-6   minor     The hold adds a term to the weight register's   The term is one more input of the register's    The weight-loop report at both corners on
+                 enable, and the loop must stay one cycle with   enable cone, with no exception.                 the ECO's layout.
+                 no exception.
+=====  ========  ==============================================  ==============================================  ==========================================
