@@ -401,3 +401,30 @@ the output budget allows. Read against a capture clock without its insertion
 delay, the same arcs would show failures on paths that work. The inputs need
 the same reading, since the slow view gives them hold times of up to 3.7 ns
 and setup times that are all negative.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's top with ECO 1, the weight hold
+(``CTRL.weight_hold``, see the Pongola-DES interface). The ECO was made on
+the released routed database, so the outline, the pins and their order, the
+supply grid, the tile and every released cell's place and the clock tree
+are those of release 1.0, which the ECO's sign-off run checks (its frozen
+check). What changed for the chip:
+
+* ``CTRL`` bit 3 reads back and holds the weight loop. Software that wrote
+  1s to reserved bits of ``CTRL`` under release 1.0 must write 0 there now.
+* Chain 18 is 581 flip-flops long (580 before). The ECO's register
+  ``u_reg_file.weight_hold`` sits at place 169 from ``scan_in[18]``, ahead
+  of ``u_reg_file.width_regions[0]``. No other chain changed, and all
+  16,433 flip-flops are on a chain. The longest chain is still 764.
+* The worst setup path at the slow corner is in the weight loop, +0.824 ns
+  in the ECO's sign-off run against +1.142 ns elsewhere in release 1.0.
+  Port budgets, hold (+0.128 ns, the same removal check in shift), flat skew
+  (0.464 ns), insertion delay (3.344 to 3.808 ns), SRAM leads (0.269 to
+  0.333 ns) and power (120.0 mW) are unchanged.
+
+``make handoff`` writes the views of release 1.1's top under
+``build/handoff/des_top_weight_hold/`` with the same file names, sources
+and read-back as the table above, and release 1.0's views still build
+beside them. The tile's views are those of release 1.0.

@@ -42,7 +42,18 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 release (PASS)
 19   des_top   sign-off and     +1.142    0        +0.128    0         0      498,069      ``des_top_05_release.rst``
                 release (PASS)
+1    ECO 1     sign-off (FAIL)  +0.566    0        +0.128    n/a       0      498,100      ``des_top_weight_hold_01_eco.rst``
+2    ECO 1     sign-off checks  +0.732    0        +0.128    n/a       n/a    n/a          ``des_top_weight_hold_01_eco.rst``
+                (FAIL)
+3    ECO 1     sign-off and     +0.824    0        +0.128    n/a       0      498,093      ``des_top_weight_hold_01_eco.rst``
+                release (PASS)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
+
+The ECO 1 rows are the weight hold on top run 19 (``make LEVEL=des_top
+ECO=weight_hold``), judged by ``signoff/des_top_weight_hold.toml``. The
+ECO places only its own cells and routes only its touched nets, so it has
+no global route of its own. Run 2 ran only the frozen, goals, equivalence,
+electrical and slack checks.
 
 Runs 5 to 7 and 11 of the top were judged by flat timing (run 11's
 sign-off passed) across both levels
