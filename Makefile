@@ -7,7 +7,7 @@ export LEVEL THREADS
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan pdn place image equiv early check-constraints check-layout ci clean \
-	stitch cts groute route final gds views routed-image signoff eco
+	stitch cts groute route final gds views routed-image signoff eco eco-picture
 
 # Level short names
 tile-%:
@@ -255,6 +255,16 @@ $(B)/11_eco.odb: $(B)/11_eco.key
 	$(call run_pnr,$(call stage_script,eco),11_eco)
 
 eco: $(B)/11_eco.odb
+
+# Picture of the ECO's cells among the released ones
+ECO_PICTURE = doc/images/$(LEVEL)_$(ECO)_cells.png
+
+$(ECO_PICTURE): $(B)/10_final.odb scripts/eco_picture.py
+	registers=$$(awk '/^register/ {printf " --register %s", $$2}' $(B)/11_eco_plan.txt); \
+		$(PYTHON_EXE) scripts/eco_picture.py --def $(B)/10_final.def --lef $(SC_LEF) --cells 'eco_$(ECO)_*' \
+		$$registers --out $@
+
+eco-picture: $(ECO_PICTURE)
 endif
 
 # Layout stream with the kit's cells
