@@ -256,6 +256,31 @@ $(B)/11_eco.odb: $(B)/11_eco.key
 
 eco: $(B)/11_eco.odb
 
+# The ECO's second bench
+# The sign-off command plays a second bench only in its mutant and coverage
+# checks, so this target runs each of its runs on the patched RTL and wants
+# BENCH PASS as the last line. ECO_BENCH_FILES=... runs it on other sources,
+# such as release 1.0's RTL, where every hold run must fail.
+ECO_BENCH_DIR = $(B)/eco_bench
+ECO_BENCH_FILES ?= $(RTL_FILES)
+ECO_BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+.PHONY: eco-bench
+
+eco-bench: $(ECO_STAMP)
+	mkdir -p $(ECO_BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(ECO_BENCH_FILES) \
+		$$(python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))') \
+		> $(ECO_BENCH_DIR)/files.f
+	python3 -c 'import tomllib; [print(args) for bench in tomllib.load(open("signoff/$(LEVEL)_$(ECO).toml", "rb"))["extra_bench"] for args in bench["plusargs"]]' \
+		> $(ECO_BENCH_DIR)/runs.txt
+	@test -s $(ECO_BENCH_DIR)/runs.txt || { echo "$@: the configuration lists no second bench"; exit 1; }
+	@failed=0; count=0; while read -r args; do \
+		count=$$((count + 1)); log=$(ECO_BENCH_DIR)/run_$$count.log; \
+		timeout $(SIM_SECONDS) $(call run_sim,$(ECO_BENCH_DIR)/files.f,des_tb) $$args +period_ns=$(ECO_BENCH_PERIOD) > $$log 2>&1; \
+		if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  $$args"; else echo "FAIL  $$args ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(ECO_BENCH_DIR)/runs.txt; \
+	echo "$@: $$((count - failed)) of $$count runs passed"; test $$failed -eq 0
+
 # Picture of the ECO's cells among the released ones
 ECO_PICTURE = doc/images/$(LEVEL)_$(ECO)_cells.png
 
@@ -339,6 +364,7 @@ endif
 signoff-eco-%:
 	$(MAKE) LEVEL=des_top ECO=$* gds views
 	$(MAKE) LEVEL=des_top ECO=$* signoff
+	$(MAKE) LEVEL=des_top ECO=$* eco-bench
 	$(MAKE) LEVEL=des_top ECO=$* antenna-check
 	$(MAKE) LEVEL=des_top ECO=$* flat-timing
 	$(MAKE) LEVEL=des_top ECO=$* loop-report
@@ -534,7 +560,7 @@ scan-shift:
 # sign-off and layout checks, the tile's back end to a stitched netlist for
 # the scan shift, the top's synthesis with its early sign-off, and the
 # four-state reset checks of both levels. Each ECO adds its model's tests,
-# its bench and its reset check on the patched RTL.
+# its bench, its second bench and its reset check on the patched RTL.
 SIGNOFF_JOBS ?= 8
 .PHONY: check check-model check-bench check-top-early
 
@@ -558,7 +584,7 @@ check: check-model check-bench
 	$(MAKE) tile-ci
 	$(MAKE) tile-reset-xcheck
 	$(MAKE) top-reset-xcheck
-	for name in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$name reset-xcheck || exit 1; done
+	for name in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$name reset-xcheck eco-bench || exit 1; done
 	$(MAKE) check-top-early
 	$(MAKE) tile-scan-shift
 
