@@ -64,8 +64,10 @@ runs 10 and 12 have +0.143 and +0.142 ns of functional hold at the fast
 corner, and run 19 has +0.135 ns. Tile run 5 and top runs 18 and 19 also passed the
 sign-off command's release bars, each in a run of its own. A clean checkout
 of release 1.0 rebuilt tile run 5 and top run 19 to the same DEFs and
-passed ``make signoff``, ``make release`` and ``make handoff`` on them,
-which the excerpts in ``signoff/`` come from.
+passed ``make signoff``, ``make release`` and ``make handoff`` on them. A
+clean checkout of release 1.1 rebuilt tile run 5, top run 19 and ECO run 3
+to the same DEFs and passed the same three targets, and the excerpts in
+``signoff/`` come from it.
 
 ``signoff/`` holds excerpts of the last full and release runs of each
 level, written by ``make signoff-excerpt``. ``signoff.csv`` holds the

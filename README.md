@@ -18,6 +18,29 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 1.1** is release 1.0 with ECO 1, the weight hold
+(`CTRL.weight_hold`, which holds every region's weight for calibration
+frames), made on release 1.0's routed top. It is commit `fb893df` (tag
+`v1.1`), signed off. On a clean checkout, `make signoff release handoff
+THREADS=8` (2026-12-23, 78 minutes) rebuilt release 1.0's tile and top and
+the ECO on them, and gave `SIGNOFF PASS des_tile: 29 passed`, `SIGNOFF PASS
+des_top: 31 passed` and `SIGNOFF PASS des_top_weight_hold: 32 passed`.
+Every own script passed on all three layouts, the release bars gave the
+same three verdicts (29, 31 and 32 passed), and `make handoff` read back
+15, 17 and 17 views. The checkout was cloned at `068bd2f`, whose files
+differ from `fb893df` only in the `eco-bench` and `eco-picture` targets, the
+picture script and documents, and moved to `fb893df`, where `make
+LEVEL=des_top ECO=weight_hold eco-bench` passed all 8 runs. Its layouts equal
+tile run 5, top run 19 and ECO run 3 of [runs/README.rst](runs/README.rst),
+DEF for DEF, and the excerpts in [runs/signoff/](runs/signoff/) come from
+it. The tile is release 1.0's. The release notes are below.
+
+![ECO cells](doc/images/des_top_weight_hold_cells.png)
+
+*The ECO's 63 gates and buffers (red) and its register (blue) among the
+released cells, in about 540 x 310 um of the top's southwest quarter (`make
+LEVEL=des_top ECO=weight_hold eco-picture`).*
+
 **Release 1.0** is commit `18b4033`, signed off. On a clean checkout,
 `make signoff release handoff THREADS=8` (2026-12-23, 38 minutes) rebuilt
 both levels to GDS and gave `SIGNOFF PASS des_tile: 29 passed` and `SIGNOFF
@@ -28,8 +51,9 @@ every hand-off view of both levels (15 and 17 views). The checkout was
 cloned at `550293f`, whose files differ from `18b4033` only in the hand-off
 script and `tests/README.rst`, and moved to `18b4033` before the hand-off.
 Its layouts equal those of tile run 5 and top run 19 of
-[runs/README.rst](runs/README.rst), DEF for DEF, and the excerpts of its
-sign-off and release reports are in [runs/signoff/](runs/signoff/).
+[runs/README.rst](runs/README.rst), DEF for DEF. The excerpts in
+[runs/signoff/](runs/signoff/) now come from release 1.1's clean checkout,
+which rebuilt the same two DEFs.
 
 The RTL is **frozen** at commit `b45efb5`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -50,14 +74,83 @@ from a report, a review or a failing test, named in its commit message.
 | four-state reset simulation | closed | `make tile-reset-xcheck`, `make top-reset-xcheck` on the final netlists |
 | hand-off views | closed | `make handoff`: every view of both levels read back, manifest with SHA-256 |
 | cell counts by stage | closed | [runs/cell_counts.txt](runs/cell_counts.txt), explained in the specification's Size section |
-| mutant survivors | within the bars, none killable | 4 at the top (of 30) and 1 (of 20 in control), 4 or 5 in the tile; [tb/README.rst](tb/README.rst) gives for each why no input sequence at the ports shows it (one shown by a run, the rest from reading the RTL and the SRAM model). One tile mutant is reported caught in three runs of four with the same RTL |
+| mutant survivors | within the bars, none killable | 4 at the top (of 30) and 1 (of 20 in control), the same with ECO 1, and 4 or 5 in the tile; [tb/README.rst](tb/README.rst) gives for each why no input sequence at the ports shows it (one shown by a run, the rest from reading the RTL and the SRAM model). The tile's row index mutant is proved equivalent in some runs and left a survivor in others, as the sign-off command's prover ends within its 20 s processor limit or not; it is never caught |
 | equivalence of 65 of 15,681 compare points | open | the rtl check rests them on 20,000 random cycles, not a proof (multiplier product bits in `log_convert` and `subtract`) |
 | layout density; the kit's extra DRC rules at the top | not run | sign-off leaves density out at both levels, and the extra rules out above 10,000 cells, also at a release, and says so |
+| ECO 1: specification, model, testbench | closed | interface register table and request rows, the weight loop's hold and the Engineering changes section; patches in `eco/weight_hold/`; review cases EC-1 to EC-6 |
+| ECO 1: layout on release 1.0's routed top | closed | `SIGNOFF PASS des_top_weight_hold: 32 passed`, release `32 passed` (ECO run 3): frozen ports, pins, pin order, outline, placement and clock tree; 64 cells added, 79 removed, 0 moved, 268 nets routed again |
+| ECO 1: own scripts on its layout | closed | flat timing, weight loop at both corners, strict antenna reading, scan shift (chain 18 now 581), reset check, utilization: all PASS |
+| ECO 1: hold runs | closed | eight runs in the ECO's second bench, each seen failing on release 1.0's RTL; the sign-off command plays them in its mutant and coverage checks, and `eco-bench` runs them on their own (8 of 8 pass) |
+| ECO 1: hand-off of release 1.1's top | closed | `make handoff`: 17 of 17 views of `build/handoff/des_top_weight_hold/` read back, release 1.0's 15 and 17 still build |
 
 No item stands in `signoff/pending` or `tb/pending`. Thin margins that a
 chip team should know: the top's flat clock skew is 0.464 ns against 0.6 ns,
 and the strict antenna reading finds 237 gates at a ratio of 150 or more
 against its limit of 200, the highest at 199.85.
+
+## Release notes
+
+### Release 1.1
+
+What changed:
+
+- `CTRL` bit 3, `weight_hold`, written only while idle and kept otherwise,
+  read back, reset by `rst_n`. While it is 1 the weight register takes no
+  correction, so every packet uses the weight that its visit loaded, and
+  the write-back writes it unchanged. Residuals and energies go on as in
+  release 1.0. The specification, the interface and the model describe it.
+- The RTL, model and testbench changes are patches in `eco/weight_hold/`
+  (`rtl.patch`, `model.patch`, `tb.patch`), applied to copies under
+  `build/eco/weight_hold/` by `make eco-sources`. Release 1.0's `rtl/`,
+  `model/`, `tb/` and layout scripts are unchanged. The hold's seven cases
+  are new folders in `tests/cases/`.
+- The top's layout is an ECO of release 1.0's routed database
+  (`flow/des_top/eco.tcl`, planned by `scripts/eco_plan.py`): 59 gates, 4
+  fan-out buffers and the scan register `u_reg_file.weight_hold` added, 79
+  gates of the old weight-loop and read-back cones removed, no cell moved,
+  268 nets routed again, no new floorplan or placement. The register is
+  stitched into chain 18 (581 flip-flops), on a leaf of the existing clock
+  tree. The record is [runs/des_top_weight_hold_01_eco.rst](runs/des_top_weight_hold_01_eco.rst).
+- Timing: the worst setup path is now in the weight loop (+0.824 ns in the
+  sign-off run, +0.564 ns in the loop report, against +1.340 ns there in
+  release 1.0), still one cycle with no exception. Everything else is as in
+  release 1.0.
+- `make check` (CI) adds the ECO's model tests, its main bench, its second
+  bench (`eco-bench`) and its reset check on the patched RTL.
+
+What stays open, besides release 1.0's items above:
+
+- The hold's eight runs are a second bench (`[[extra_bench]]`), because the
+  main bench already holds release 1.0's twelve runs, the most that the
+  sign-off command allows. The command plays a second bench only in its
+  mutant and coverage checks, so its bench check leaves the hold's runs
+  out. `make LEVEL=des_top ECO=weight_hold eco-bench` runs them on their
+  own, in `make check` (CI) and `make signoff`. Mutants and coverage with
+  them pass the release 1.0 bars (26 of 30, 19 of 20; 99.5% lines, 98.9%
+  branches). The draw has no mutant in the new logic, and nine hand-made
+  ones there were all caught.
+- The ECO's gates are drive strength 1 and were not repaired, which costs
+  the loop 0.78 ns of its slow-corner margin.
+- The bound on nets routed again was first set at 220 from the new cells'
+  nets alone and missed at 291 in ECO run 1. It is now 300, from the cone's
+  about 250 nets plus a fifth for wires that the router moves aside. The
+  router moved 24 untouched nets' wires in run 3, and holding them did not
+  stop it.
+- `test=registers` of the ECO's main bench plays the case `hold_registers`,
+  which differs from `registers` only in the one read of `CTRL` that
+  release 1.0 answers with 0 and release 1.1 with 8.
+
+How to rebuild:
+
+- Release 1.1: `make signoff release handoff THREADS=8` at its commit. It
+  rebuilds release 1.0's tile and top first, then the ECO on them, and
+  judges all three. Release 1.1's top views are in
+  `build/handoff/des_top_weight_hold/`, the tile's in
+  `build/handoff/des_tile/`.
+- Release 1.0: the same command builds its databases unchanged, since the
+  released sources and layout scripts are untouched. Its views are in
+  `build/handoff/des_tile/` and `build/handoff/des_top/`. `git checkout
+  v1.0` gives its files exactly.
 
 ## Targets and results
 
@@ -90,6 +183,20 @@ uncertainty in.
 | mutants | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) at the top |
 | power, workload, typical corner | none set | 120.0 mW, of which 4 x 20.0 mW in the tiles |
 
+Release 1.1's top (ECO run 3), where it differs from the above or is new:
+
+| target | limit | measured |
+|---|---|---|
+| core clock | 140 MHz (7.142 ns) | setup slack +0.824 ns (top), slow, func, in the weight loop; +6.105 ns in shift |
+| hold, every mode and corner | at least 0 | +0.128 ns (removal in shift), +0.136 ns (func, fast) |
+| weight loop | one cycle, no exception | setup +0.564 ns slow, +4.329 ns fast; hold +0.897 ns slow, +0.320 ns fast ([runs/weight_loop_weight_hold.txt](runs/weight_loop_weight_hold.txt)) |
+| flat timing, skew, insertion, SRAM leads, tile latency | as above | setup +0.499 ns, hold +0.086 ns, skew 0.464 ns, 3.344 to 3.808 ns, 0.269 to 0.333 ns, 1.163 ns: all PASS |
+| ECO: cells added, moved; nets routed again | at most 80, 0; at most 300 | 64, 0; 268 (79 removed, 0 resized) |
+| top's own cells | at most 32,000 | 21,286 at synthesis of the patched RTL; 29,507 placed |
+| strict antenna reading | no marker over 200 | none, highest ratio 199.85 |
+| coverage, mutants | as above | 99.5% lines, 98.9% branches; 86.7%, 95% |
+| power | none set | 119.98 mW |
+
 ## Building and testing
 
 The test command, which `.ci/run` calls on every landing:
@@ -101,16 +208,21 @@ It runs the model's unit tests, the testbench with mutants and coverage
 tested where it stands, the tile's flow through placement with its design
 checks, equivalence, early sign-off and layout checks, the top's synthesis
 with its early sign-off, the four-state reset checks and the scan shift
-simulation. Other targets:
+simulation. For ECO 1 it adds the patched model's tests, the ECO
+configuration's main bench (`--only lock,design,bench`), its second bench
+(`eco-bench`) and the reset check on the patched RTL. Other targets:
 
 | target | result |
 |---|---|
 | `make tile-place`, `make top-place` | a level through placement |
 | `make tile-gds tile-views` | the tile's GDS, LEF and Liberty views (slow, typical, fast) |
 | `make top-gds` | the top's GDS, with the tiles and SRAMs merged |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the strict antenna reading, flat timing, the weight loop, utilisation, scan shift and the four-state reset checks on the final netlists |
-| `make release` | the sign-off command with its release bars on both levels, after `make signoff` |
-| `make handoff` | the hand-off views of both levels under `build/handoff/`, each read back |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, then the strict antenna reading, flat timing, the weight loop, utilisation, scan shift and the four-state reset checks on the final netlists; then the same for each ECO of the top |
+| `make release` | the sign-off command with its release bars on both levels and each ECO, after `make signoff` |
+| `make handoff` | the hand-off views of both levels and each ECO's top under `build/handoff/`, each read back |
+| `make eco-sources` | each ECO's patched RTL, model and testbench under `build/eco/` |
+| `make LEVEL=des_top ECO=weight_hold gds` | ECO 1 on the released top: patched synthesis, plan, ECO stage, final database and GDS in `build/des_top_weight_hold/` |
+| `make LEVEL=des_top ECO=weight_hold eco-picture` | the picture of the ECO's cells in `doc/images/` |
 | `make tile-signoff`, `make top-signoff` | a full sign-off run of one level |
 | `make flat-timing` | timing across the hierarchy, insertion delay, skew, SRAM clock offsets and tile latency |
 | `make loop-report`, `make loop-excerpt` | the weight loop's timing at both corners, and its copy in `runs/` |
@@ -137,7 +249,8 @@ build`) before the first build. The flow is described in
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` at both levels signs the design off. Synthesis, layout,
+only `SIGNOFF PASS` at both levels, and for release 1.1 also at the ECO
+configuration, signs the design off. Synthesis, layout,
 simulation and equivalence run on the team's tools, which are named only in
 [tools/](tools/README.rst) with their versions. OpenROAD, Verilator, Yosys and
 KLayout from the machine (the strict antenna reading derives its deck from
