@@ -150,7 +150,7 @@ How to rebuild:
 - Release 1.0: the same command builds its databases unchanged, since the
   released sources and layout scripts are untouched. Its views are in
   `build/handoff/des_tile/` and `build/handoff/des_top/`. `git checkout
-  v1.0` gives its files exactly.
+  18b4033` gives its files exactly.
 
 ## Targets and results
 
