@@ -167,10 +167,11 @@ def smooth_vector(vectors, bx, by):
 
 # Subtraction and the weight loop
 
-def subtract_packet(high, low, valid, weight, energy, step, delay=DELAY):
+def subtract_packet(high, low, valid, weight, energy, step, delay=DELAY, hold=False):
     """One pair packet, per pixel step, with the drain.
 
     Returns the 256 residuals and the weight and energy after the drain.
+    With hold set the weight takes no correction.
     """
     residuals = []
     corrections = []
@@ -187,7 +188,7 @@ def subtract_packet(high, low, valid, weight, energy, step, delay=DELAY):
             corrections.append(correction)
 
         k = s + 1 - delay
-        if 0 <= k <= 255 and valid[k]:
+        if 0 <= k <= 255 and valid[k] and not hold:
             weight = saturate(weight + corrections[k], 0, 65535)
     return residuals, weight, energy
 
@@ -219,13 +220,17 @@ def decode_output(word):
 
 
 class Engine:
-    def __init__(self, delay=DELAY, tie="length"):
+    def __init__(self, delay=DELAY, tie="length", release="1.1"):
+        if release not in ("1.0", "1.1"):
+            raise ValueError(release)
         self.delay = delay
         self.tie = tie
+        self.release = release
         self.log_words = [0] * 256
         self.region_words = [0] * 256
         self.enable = 0
         self.vector_raw = 0
+        self.weight_hold = 0
         self.frame = 0
         self.length_error = 0
         self.order_error = 0
@@ -284,6 +289,8 @@ class Engine:
                 self.order_error = 0
             if self.idle:
                 self.vector_raw = data >> 2 & 1
+                if self.release != "1.0":
+                    self.weight_hold = data >> 3 & 1
             self.set_enable(data & 1)
             return False
 
@@ -319,7 +326,7 @@ class Engine:
         """Returns (data, SLVERR)."""
         address &= 0xFFC
         if address == CTRL:
-            return self.enable | self.vector_raw << 2, False
+            return self.enable | self.vector_raw << 2 | self.weight_hold << 3, False
         if address == STATUS:
             return int(self.idle) | self.length_error << 1 | self.order_error << 2, False
         if address == ID:
@@ -480,7 +487,7 @@ class Engine:
             self.loaded = True
 
         residuals, self.weight, self.energy = subtract_packet(
-            high, low, valid, self.weight, self.energy, self.step, self.delay)
+            high, low, valid, self.weight, self.energy, self.step, self.delay, self.weight_hold)
         self.emit(1, pack(residuals), self.pair == 0)
 
         if bx % 4 == 3:

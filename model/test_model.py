@@ -15,17 +15,21 @@ from des_model import CTRL, FRAME, ID, LOG_TABLE, REGION_TABLE, STATUS  # noqa: 
 
 HERE = pathlib.Path(__file__).resolve().parent
 
+# The patched copy under build/eco/NAME is checked against the cases of the
+# checkout that runs it.
+ROOT = HERE.parent if (HERE.parent / "tests" / "cases").is_dir() else pathlib.Path.cwd()
+
 
 # Helpers
 
-def enabled_engine(width=64, height=64, regions=None, **options):
+def enabled_engine(width=64, height=64, regions=None, control=1, **options):
     engine = model.Engine(**options)
     for index, word in enumerate(model.log_table()):
         engine.write(LOG_TABLE + 4 * index, word)
     for index, word in enumerate(regions or [10 << 16 | 16384] * 256):
         engine.write(REGION_TABLE + 4 * index, word)
     engine.write(FRAME, ((height // 64 - 1) << 16) | (width // 64 - 1))
-    engine.write(CTRL, 1)
+    engine.write(CTRL, control)
     return engine
 
 
@@ -268,6 +272,139 @@ def test_mid_visit_disable_reloads_entry():
     assert out[0] == 8192 - model.rne_shift(1000 * 4096, 14)
 
 
+# Weight hold
+
+def held_residuals(high, low, weight):
+    """Residuals and energy terms at a fixed weight, from the formulas alone."""
+    out = []
+    for h, l in zip(high, low):
+        product = min(65535, max(0, round(weight * l / 16384)))
+        out.append(min(32767, max(-32768, h - product)))
+    return out, [abs(r) >> 8 for r in out]
+
+
+def random_pair(rng):
+    high = [int(v) for v in rng.integers(40000, 52000, 256)]
+    low = [int(v) for v in rng.integers(40000, 52000, 256)]
+    return high, low
+
+
+@pytest.mark.parametrize("step", [0, 4, 11])
+def test_hold_keeps_weight(step):
+    rng = np.random.default_rng(20 + step)
+    high, low = random_pair(rng)
+    out, weight, energy = model.subtract_packet(high, low, [True] * 256, 17000, 100, step, hold=True)
+    expected, terms = held_residuals(high, low, 17000)
+    assert out == expected
+    assert weight == 17000
+    assert energy == min(4095, 100 + sum(terms))
+
+    # the same packet without the hold moves the weight
+    _, free_weight, _ = model.subtract_packet(high, low, [True] * 256, 17000, 100, step)
+    assert free_weight != 17000
+
+
+def test_hold_over_a_frame_of_four_regions():
+    rng = np.random.default_rng(31)
+    regions = [int(v) for v in rng.integers(0, 1 << 32, 256)]
+    for index, step in zip((0, 1, 16, 17), (4, 6, 8, 5)):
+        regions[index] = int(rng.integers(0, 4096)) << 20 | step << 16 | int(rng.integers(15000, 17500))
+    engine = enabled_engine(128, 128, regions, control=9)
+    energies = {}
+    for block in range(64):
+        by, bx = divmod(block, 8)
+        high, low = random_pair(rng)
+        send(engine, 3, pair_beats(high, low), first=block == 0)
+        region = 16 * (by // 4) + bx // 4
+        expected, terms = held_residuals(high, low, regions[region] & 0xFFFF)
+        assert residuals(engine, block) == expected
+        energies[region] = energies.get(region, 0) + sum(terms)
+    engine.sync()
+    assert engine.read(CTRL) == (8, False)
+    for index in range(256):
+        word = engine.region_words[index]
+        if index in energies:
+            assert word & 0xFFFFF == regions[index] & 0xFFFFF
+            assert word >> 20 == min(4095, energies[index])
+        else:
+            assert word == regions[index]
+
+
+def test_hold_one_region_wide():
+    # four visits in a row to region 0 keep its weight and carry its energy
+    rng = np.random.default_rng(32)
+    engine = enabled_engine(64, 128, [0xFFF << 20 | 7 << 16 | 16000] * 256, control=9)
+    energy = 0
+    for block in range(16):
+        low = [int(v) for v in rng.integers(40000, 52000, 256)]
+        high = [round(l * 16100 / 16384) + int(rng.integers(-300, 301)) for l in low]
+        send(engine, 3, pair_beats(high, low), first=block == 0)
+        expected, terms = held_residuals(high, low, 16000)
+        assert residuals(engine, block) == expected
+        energy += sum(terms)
+    engine.sync()
+    assert energy < 4095
+    assert engine.region_words[0] == energy << 20 | 7 << 16 | 16000
+
+
+def test_hold_written_only_while_idle():
+    engine = enabled_engine()
+    assert engine.write(CTRL, 9) is False
+    assert engine.read(CTRL) == (1, False)
+    engine.sync(8)
+    assert engine.read(CTRL) == (0, False)
+    engine.write(CTRL, 8)
+    assert engine.read(CTRL) == (8, False)
+    engine.write(CTRL, 1, strobe=0b1110)
+    assert engine.read(CTRL) == (8, False)
+    engine.write(CTRL, 9)
+    engine.write(CTRL, 1)
+    assert engine.read(CTRL) == (9, False)
+    assert engine.write(CTRL, 0xB) is True
+    assert engine.read(CTRL) == (9, False)
+    engine.sync()
+    assert engine.read(CTRL) == (8, False)
+    engine.write(CTRL, 0xA)
+    assert engine.read(CTRL) == (8, False)
+    engine.write(CTRL, 0xC)
+    assert engine.read(CTRL) == (0xC, False)
+    engine.write(CTRL, 2)
+    assert engine.read(CTRL) == (0, False)
+
+
+def test_release_1_0_ignores_hold():
+    rng = np.random.default_rng(33)
+    high, low = random_pair(rng)
+    old = enabled_engine(control=9, release="1.0")
+    assert old.read(CTRL) == (1, False)
+    plain = enabled_engine(control=1)
+    held = enabled_engine(control=9)
+    for engine in (old, plain, held):
+        send(engine, 3, pair_beats(high, low), first=True)
+    assert old.outputs == plain.outputs
+    assert held.outputs != plain.outputs
+
+
+@pytest.mark.parametrize("first, second", [(1, 9), (9, 1)])
+def test_hold_changed_in_a_paused_visit(first, second):
+    rng = np.random.default_rng(34)
+    packets = [random_pair(rng) for _ in range(4)]
+    engine = enabled_engine(regions=[9 << 16 | 16500] * 256, control=first)
+    for block, (high, low) in enumerate(packets[:2]):
+        send(engine, 3, pair_beats(high, low), first=block == 0)
+    engine.sync()
+    entry = engine.region_words[0]
+    assert (entry & 0xFFFF == 16500) == (first == 9)
+
+    engine.write(CTRL, second)
+    weight, energy = entry & 0xFFFF, entry >> 20
+    for high, low in packets[2:]:
+        send(engine, 3, pair_beats(high, low))
+        _, weight, energy = model.subtract_packet(high, low, [True] * 256, weight, energy, 9, hold=second == 9)
+    assert engine.region_words[0] == energy << 20 | 9 << 16 | weight
+    assert (weight == entry & 0xFFFF) == (second == 9)
+
+
 # Packets and counters
 
 def test_short_pair_is_padded():
@@ -345,7 +482,7 @@ def test_cycle_estimate_of_workload_mix():
 def test_cases_are_up_to_date(tmp_path):
     subprocess.run([sys.executable, str(HERE / "make_cases.py"), "--output", str(tmp_path)], check=True,
                    stdout=subprocess.DEVNULL)
-    committed = HERE.parent / "tests" / "cases"
+    committed = ROOT / "tests" / "cases"
     generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*.hex"))
     assert generated
     for name in generated:

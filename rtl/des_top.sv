@@ -108,6 +108,7 @@ module des_top (
     logic        enable;
     logic        restart;
     logic        vector_raw;
+    logic        weight_hold;
     logic [3:0]  width_regions;
     logic [3:0]  height_regions;
     logic        length_error;
@@ -149,6 +150,7 @@ module des_top (
         .enable          (enable),
         .restart         (restart),
         .vector_raw      (vector_raw),
+        .weight_hold     (weight_hold),
         .width_regions   (width_regions),
         .height_regions  (height_regions),
         .unit_idle       ({stream_in_idle, stream_out_idle, log_idle, match_idle,
@@ -729,6 +731,7 @@ module des_top (
         .rst_n                  (core_rst_n),
         .enable                 (enable),
         .restart                (restart),
+        .weight_hold            (weight_hold),
         .width_regions          (width_regions),
         .height_regions         (height_regions),
         .idle                   (subtract_idle),

@@ -24,6 +24,7 @@ module reg_file #(
     output logic             enable,
     output logic             restart,
     output logic             vector_raw,
+    output logic             weight_hold,
     output logic [3:0]       width_regions,
     output logic [3:0]       height_regions,
     input  logic [UNITS-1:0] unit_idle,
@@ -138,6 +139,7 @@ module reg_file #(
         if (is_ctrl) begin
             register_rdata[0] = enable;
             register_rdata[2] = vector_raw;
+            register_rdata[3] = weight_hold;
         end
         if (is_status) begin
             register_rdata[0] = idle_status;
@@ -268,6 +270,7 @@ module reg_file #(
         if (!rst_n) begin
             enable <= 1'b0;
             vector_raw <= 1'b0;
+            weight_hold <= 1'b0;
             restart <= 1'b0;
             width_regions <= '0;
             height_regions <= '0;
@@ -277,10 +280,12 @@ module reg_file #(
                 enable <= command_wdata[0];
             end
 
-            // The vector mode changes only while idle, so that no row is
-            // sent half in one mode and the choice never depends on timing.
+            // The vector mode and the weight hold change only while idle,
+            // so that no row or packet is handled half in one mode and the
+            // choice never depends on timing.
             if (write_ok && is_ctrl && command_wstrb[0] && idle_status) begin
                 vector_raw <= command_wdata[2];
+                weight_hold <= command_wdata[3];
             end
             if (write_ok && is_frame && command_wstrb[0]) begin
                 width_regions <= command_wdata[3:0];

@@ -3,13 +3,15 @@
 // A step's correction reaches the weight six steps later, and six drain steps
 // follow every packet. A visit of four blocks loads its region's entry from a
 // holding register that is read ahead, and writes it back at the visit's end
-// or when the engine stops in the middle of it.
+// or when the engine stops in the middle of it. While weight_hold is 1 the
+// weight takes no correction, and each packet keeps the weight it loaded.
 module subtract (
     input  logic        clk,
     input  logic        rst_n,
 
     input  logic        enable,
     input  logic        restart,
+    input  logic        weight_hold,
     input  logic [3:0]  width_regions,
     input  logic [3:0]  height_regions,
     output logic        idle,
@@ -531,6 +533,7 @@ module subtract (
         .clk           (clk),
         .rst_n         (rst_n),
         .advance       (advance),
+        .hold          (weight_hold),
         .reload        (reload),
         .reload_weight (holding[15:0]),
         .correction    (correction),

@@ -3,6 +3,7 @@ module subtract_weight_loop (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        advance,
+    input  logic        hold,
     input  logic        reload,
     input  logic [15:0] reload_weight,
     input  logic [15:0] correction,
@@ -25,13 +26,13 @@ module subtract_weight_loop (
         end
     end
 
-    // Reload multiplexer
+    // Reload multiplexer, and the hold that keeps the weight between reloads
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             weight <= 16'd0;
         end else if (reload) begin
             weight <= reload_weight;
-        end else if (advance) begin
+        end else if (advance && !hold) begin
             weight <= updated;
         end
     end
