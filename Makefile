@@ -35,12 +35,39 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp
 	sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
 export SCAN_CELL = sg13g2_sdfrbpq_1
 
+# Speed grade
+# One layout per level is built against the 160 MHz grade's constraints, and
+# the configurations of both grades judge it (des_tile and des_top at
+# 140 MHz, des_tile_160 and des_top_160 at 160 MHz). The constraint files take
+# the functional periods from CLK_PERIOD_NS and AXIL_PERIOD_NS, and scan
+# shift keeps 20 ns. GRADE picks the configuration, the design file and the
+# periods of the own timing scripts. The flow's stages always take the build
+# grade's periods, so no call with GRADE=140 starts a stage.
+BUILD_GRADE = 160
+GRADE ?= $(BUILD_GRADE)
+GRADES = 140 160
+GRADE_PERIODS_140 = 7.142 14.284
+GRADE_PERIODS_160 = 6.25 12.5
+GRADE_CONFIG_140 =
+GRADE_CONFIG_160 = _160
+ifeq ($(GRADE_PERIODS_$(GRADE)),)
+$(error GRADE must be one of $(GRADES))
+endif
+export CLK_PERIOD_NS = $(word 1,$(GRADE_PERIODS_$(BUILD_GRADE)))
+export AXIL_PERIOD_NS = $(word 2,$(GRADE_PERIODS_$(BUILD_GRADE)))
+GRADE_CLK_PERIOD = $(word 1,$(GRADE_PERIODS_$(GRADE)))
+GRADE_AXIL_PERIOD = $(word 2,$(GRADE_PERIODS_$(GRADE)))
+GRADE_SUFFIX = _$(GRADE)
+CONFIG_SUFFIX = $(GRADE_CONFIG_$(GRADE))
+
 # Level
 # ECO=NAME takes the level's ECO of that name: its design file, build folder
 # and layout stages.
 ECO ?=
 ECO_SUFFIX = $(if $(ECO),_$(ECO))
-DESIGN_FILE = designs/$(LEVEL)$(ECO_SUFFIX).json
+DESIGN_FILE = designs/$(LEVEL)$(ECO_SUFFIX)$(CONFIG_SUFFIX).json
+# The flow's stages read the build grade's design file at any GRADE.
+FLOW_DESIGN_FILE = designs/$(LEVEL)$(ECO_SUFFIX)$(GRADE_CONFIG_$(BUILD_GRADE)).json
 LEVEL_CONFIG = flow/$(LEVEL)/config.mk
 include $(LEVEL_CONFIG)
 
@@ -76,10 +103,10 @@ define write_key
 endef
 
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
-KEY_TEXT = $(LEVEL) $(THREADS) $(SIGNOFF_MODE) $(SYNTH_DONT_USE) $(PLATFORM_DONT_USE) $(SCAN_CELL)
+KEY_TEXT = $(LEVEL) $(THREADS) $(CLK_PERIOD_NS) $(AXIL_PERIOD_NS) $(SIGNOFF_MODE) $(SYNTH_DONT_USE) $(PLATFORM_DONT_USE) $(SCAN_CELL)
 
 # Synthesis
-$(B)/1_synth.key: $(RTL_FILES) $(DESIGN_FILE) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_CONFIG) FORCE
+$(B)/1_synth.key: $(RTL_FILES) $(FLOW_DESIGN_FILE) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_CONFIG) FORCE
 	$(write_key)
 
 $(NETLIST): $(B)/1_synth.key
@@ -256,31 +283,6 @@ $(B)/11_eco.odb: $(B)/11_eco.key
 
 eco: $(B)/11_eco.odb
 
-# The ECO's second bench
-# The sign-off command plays a second bench only in its mutant and coverage
-# checks, so this target runs each of its runs on the patched RTL and wants
-# BENCH PASS as the last line. ECO_BENCH_FILES=... runs it on other sources,
-# such as release 1.0's RTL, where every hold run must fail.
-ECO_BENCH_DIR = $(B)/eco_bench
-ECO_BENCH_FILES ?= $(RTL_FILES)
-ECO_BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
-.PHONY: eco-bench
-
-eco-bench: $(ECO_STAMP)
-	mkdir -p $(ECO_BENCH_DIR)
-	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(ECO_BENCH_FILES) \
-		$$(python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))') \
-		> $(ECO_BENCH_DIR)/files.f
-	python3 -c 'import tomllib; [print(args) for bench in tomllib.load(open("signoff/$(LEVEL)_$(ECO).toml", "rb"))["extra_bench"] for args in bench["plusargs"]]' \
-		> $(ECO_BENCH_DIR)/runs.txt
-	@test -s $(ECO_BENCH_DIR)/runs.txt || { echo "$@: the configuration lists no second bench"; exit 1; }
-	@failed=0; count=0; while read -r args; do \
-		count=$$((count + 1)); log=$(ECO_BENCH_DIR)/run_$$count.log; \
-		timeout $(SIM_SECONDS) $(call run_sim,$(ECO_BENCH_DIR)/files.f,des_tb) $$args +period_ns=$(ECO_BENCH_PERIOD) > $$log 2>&1; \
-		if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  $$args"; else echo "FAIL  $$args ($$log)"; failed=$$((failed + 1)); fi; \
-	done < $(ECO_BENCH_DIR)/runs.txt; \
-	echo "$@: $$((count - failed)) of $$count runs passed"; test $$failed -eq 0
-
 # Picture of the ECO's cells among the released ones
 ECO_PICTURE = doc/images/$(LEVEL)_$(ECO)_cells.png
 
@@ -291,6 +293,31 @@ $(ECO_PICTURE): $(B)/10_final.odb scripts/eco_picture.py
 
 eco-picture: $(ECO_PICTURE)
 endif
+
+# Second bench
+# The hold runs that only the testbench's own tasks can judge form the top
+# configurations' second bench ([[extra_bench]]), which the sign-off command
+# plays only in its mutant and coverage checks. This target runs each of them
+# on the level's RTL and wants BENCH PASS as the last line.
+# EXTRA_BENCH_FILES=... runs them on other sources, such as release 1.0's RTL,
+# where every hold run must fail.
+EXTRA_BENCH_DIR = $(B)/extra_bench
+EXTRA_BENCH_FILES ?= $(RTL_FILES)
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+.PHONY: extra-bench
+
+extra-bench:
+	mkdir -p $(EXTRA_BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(EXTRA_BENCH_FILES) \
+		$$(python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))') \
+		> $(EXTRA_BENCH_DIR)/files.f
+	python3 scripts/extra_runs.py signoff/$(SIGNOFF_NAME).toml > $(EXTRA_BENCH_DIR)/runs.txt
+	@failed=0; count=0; while read -r args; do \
+		count=$$((count + 1)); log=$(EXTRA_BENCH_DIR)/run_$$count.log; \
+		timeout $(SIM_SECONDS) $(call run_sim,$(EXTRA_BENCH_DIR)/files.f,des_tb) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "PASS  $$args"; else echo "FAIL  $$args ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(EXTRA_BENCH_DIR)/runs.txt; \
+	echo "$@: $$((count - failed)) of $$count runs passed"; test $$failed -eq 0
 
 # Layout stream with the kit's cells
 $(B)/$(LEVEL).gds: $(B)/10_final.odb flow/gds.py
@@ -328,16 +355,15 @@ $(ROUTED_IMAGE): $(B)/10_final.odb flow/routed_image.tcl
 routed-image: $(ROUTED_IMAGE)
 
 # Full sign-off
-# With a level given (make tile-signoff, make top-signoff), the level's own
-# run, and with an ECO as well (make LEVEL=des_top ECO=weight_hold signoff),
-# the ECO's. Plain 'make signoff' rebuilds both levels to GDS, runs the
-# command on the tile and then on the top, and then the project's own
-# scripts: the strict antenna reading, flat timing, the weight loop,
-# utilization, the scan shift through every chain and the four-state reset
-# checks on the final netlists. The top's run must follow the tile's, which
-# judges the GDS that the top merges. Each ECO of the top then follows
-# (signoff-eco-NAME), since it starts from the released top's layout.
-SIGNOFF_NAME = $(LEVEL)$(ECO_SUFFIX)
+# With a level given (make tile-signoff, make LEVEL=des_top GRADE=140
+# signoff), that level's run at one grade. Plain 'make signoff' rebuilds both
+# levels to GDS and runs the command on each level at 140 and then 160 MHz,
+# the tile's runs ahead of the top's, which read them. Then come the
+# project's own scripts: flat timing and the weight loop at both grades, the
+# strict antenna reading, utilization, the scan shift through every chain and
+# the four-state reset checks on the final netlists, and the second bench.
+SIGNOFF_NAME = $(LEVEL)$(ECO_SUFFIX)$(CONFIG_SUFFIX)
+ALL_CONFIGS = des_tile des_tile_160 des_top des_top_160
 
 ifeq ($(origin LEVEL),command line)
 signoff: $(B)/$(LEVEL).gds $(VIEWS)
@@ -345,64 +371,51 @@ signoff: $(B)/$(LEVEL).gds $(VIEWS)
 else
 signoff:
 	$(MAKE) LEVEL=des_tile gds views
-	$(MAKE) LEVEL=des_tile signoff
+	$(MAKE) LEVEL=des_tile GRADE=140 signoff
+	$(MAKE) LEVEL=des_tile GRADE=160 signoff
 	$(MAKE) LEVEL=des_top gds
-	$(MAKE) LEVEL=des_top signoff
+	$(MAKE) LEVEL=des_top GRADE=140 signoff
+	$(MAKE) LEVEL=des_top GRADE=160 signoff
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade flat-timing || exit 1; done
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade loop-report || exit 1; done
 	$(MAKE) antenna-check
-	$(MAKE) flat-timing
-	$(MAKE) loop-report
 	$(MAKE) utilization
 	$(MAKE) LEVEL=des_tile scan-shift
 	$(MAKE) LEVEL=des_top scan-shift
 	$(MAKE) LEVEL=des_tile reset-xcheck NETLIST=build/des_tile/10_final.v
 	$(MAKE) LEVEL=des_top reset-xcheck NETLIST=build/des_top/10_final.v
-	$(MAKE) $(addprefix signoff-eco-,$(ECO_NAMES))
+	$(MAKE) LEVEL=des_top extra-bench
 endif
-
-# An ECO of the top, its sign-off run and the own scripts on its layout. The
-# results go to folders and files named after the ECO, next to the release's.
-signoff-eco-%:
-	$(MAKE) LEVEL=des_top ECO=$* gds views
-	$(MAKE) LEVEL=des_top ECO=$* signoff
-	$(MAKE) LEVEL=des_top ECO=$* eco-bench
-	$(MAKE) LEVEL=des_top ECO=$* antenna-check
-	$(MAKE) LEVEL=des_top ECO=$* flat-timing
-	$(MAKE) LEVEL=des_top ECO=$* loop-report
-	$(MAKE) LEVEL=des_top ECO=$* utilization
-	$(MAKE) LEVEL=des_top ECO=$* scan-shift
-	$(MAKE) LEVEL=des_top ECO=$* reset-xcheck NETLIST=build/des_top_$*/10_final.v
 
 # Release
 # The sign-off command with its release bars, on the layouts that the last
 # make signoff built: make signoff release rebuilds and judges in one call.
-# Each level and ECO gets its own folder, so the full runs' reports stay.
+# Each configuration gets its own folder, so the full runs' reports stay.
 .PHONY: release
 
 release:
-	$(call need_files,build/des_tile/des_tile.gds build/des_top/des_top.gds \
-		$(foreach eco,$(ECO_NAMES),build/des_top_$(eco)/des_top.gds))
-	signoff run signoff/des_tile.toml --release --out build/signoff/des_tile.release
-	signoff run signoff/des_top.toml --release --out build/signoff/des_top.release
-	for eco in $(ECO_NAMES); do \
-		signoff run signoff/des_top_$$eco.toml --release --out build/signoff/des_top_$$eco.release || exit 1; \
+	$(call need_files,build/des_tile/des_tile.gds build/des_top/des_top.gds)
+	for name in $(ALL_CONFIGS); do \
+		signoff run signoff/$$name.toml --release --out build/signoff/$$name.release || exit 1; \
 	done
 
 # Excerpts of the last full and release runs for runs/signoff/
 .PHONY: signoff-excerpt
 
 signoff-excerpt:
-	for name in des_tile des_top $(addprefix des_top_,$(ECO_NAMES)); do \
+	for name in $(ALL_CONFIGS); do \
 		python3 scripts/signoff_excerpt.py --report build/signoff/$$name/report.json \
 			$$(test -f build/signoff/$$name.release/report.json && echo --release build/signoff/$$name.release/report.json) \
 			--out runs/signoff/$$name.txt || exit 1; \
 	done
 
 # ECO sources
-# Each ECO's RTL, model and testbench changes are patches in eco/NAME/,
+# An ECO's RTL, model and testbench changes are patches in eco/NAME/,
 # applied to copies of rtl/, model/ and tb/ under build/eco/NAME/, so that
 # the released sources stay as they are. The stage keys hash the copies'
-# content, so a fresh copy starts no stage again.
-ECO_NAMES = weight_hold
+# content, so a fresh copy starts no stage again. No ECO is open: ECO 1, the
+# weight hold, is part of the sources since release 2.0.
+ECO_NAMES =
 .PHONY: eco-sources
 
 eco-sources:
@@ -442,7 +455,7 @@ equiv: $(B)/5_place.odb
 
 # Early sign-off of constraints and taps
 early: $(B)/5_place.odb
-	signoff run signoff/$(LEVEL).toml --early $(B)/5_place.def --out build/signoff/$(LEVEL).early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(B)/5_place.def --out build/signoff/$(SIGNOFF_NAME).early
 
 # Floorplan and scan targets
 check-layout: $(B)/5_place.odb
@@ -558,55 +571,61 @@ scan-shift:
 # mutants and coverage at the top, the tile tested where it stands, the
 # tile's flow through placement with its design checks, equivalence, early
 # sign-off and layout checks, the tile's back end to a stitched netlist for
-# the scan shift, the top's synthesis with its early sign-off, and the
-# four-state reset checks of both levels. Each ECO adds its model's tests,
-# its bench, its second bench and its reset check on the patched RTL.
+# the scan shift, the top's synthesis with its early sign-off, the four-state
+# reset checks of both levels and the second bench. The bench checks run on
+# the 160 MHz configurations, whose period the bench takes.
 SIGNOFF_JOBS ?= 8
 .PHONY: check check-model check-bench check-top-early
 
-check-model: eco-sources
+check-model:
 	python3 -m pytest -q model
-	for name in $(ECO_NAMES); do python3 -m pytest -q build/eco/$$name/model || exit 1; done
 
 check-bench:
-	signoff run signoff/des_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/des_top.bench
-	signoff run signoff/des_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_tile.bench
-	for name in $(ECO_NAMES); do \
-		signoff run signoff/des_top_$$name.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$$name.bench || exit 1; \
-	done
+	signoff run signoff/des_top_160.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/des_top_160.bench
+	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_tile_160.bench
 
 check-top-early:
 	$(MAKE) LEVEL=des_tile views
 	$(MAKE) LEVEL=des_top synth
-	signoff run signoff/des_top.toml --early build/des_top/1_synth.v -D tile_view=des_tile --out build/signoff/des_top.early
+	signoff run signoff/des_top_160.toml --early build/des_top/1_synth.v -D tile_view=des_tile --out build/signoff/des_top_160.early
 
 check: check-model check-bench
 	$(MAKE) tile-ci
 	$(MAKE) tile-reset-xcheck
 	$(MAKE) top-reset-xcheck
-	for name in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$name reset-xcheck eco-bench || exit 1; done
+	$(MAKE) LEVEL=des_top extra-bench
 	$(MAKE) check-top-early
 	$(MAKE) tile-scan-shift
 
 # Own timing and utilization checks
 # Flat timing and the weight loop report link both levels, so they always
-# run with the top's settings. TOP_DB=build/des_top/7_cts.odb times that
-# checkpoint in place of the newest one. With ECO=NAME they time the ECO's
-# top with the released tile, in build/timing_NAME, and their reports in
-# build/reports end in _NAME.
+# run with the top's settings. They time the layout at the periods of GRADE
+# (160 by default), in build/timing_GRADE, with the parasitics of that
+# grade's sign-off runs, and their reports in build/reports end in _GRADE.
+# TOP_DB=build/des_top/7_cts.odb times that checkpoint in place of the
+# newest one.
 .PHONY: flat-inputs flat-timing loop-report utilization utilization-level
 
-TIMING_DIR = build/timing$(ECO_SUFFIX)
+TIMING_DIR = build/timing$(ECO_SUFFIX)$(GRADE_SUFFIX)
 REPORT_DIR = build/reports
-LOOP_REPORT = $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)
+FLAT_REPORT = $(REPORT_DIR)/flat_timing$(ECO_SUFFIX)$(GRADE_SUFFIX).txt
+LOOP_REPORT = $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)$(GRADE_SUFFIX)
 export TIMING_DIR
 
+flat-inputs flat-timing loop-report: export CLK_PERIOD_NS = $(GRADE_CLK_PERIOD)
+flat-inputs flat-timing loop-report: export AXIL_PERIOD_NS = $(GRADE_AXIL_PERIOD)
 flat-inputs flat-timing loop-report: export TOP_DB ?=
+flat-inputs flat-timing loop-report: export TILE_SIGNOFF = build/signoff/des_tile$(CONFIG_SUFFIX)
 flat-timing: export INSERTION_LIMIT ?= 5.1
 flat-timing: export SKEW_LIMIT ?= 0.6
 flat-timing: export SRAM_LEAD ?= 0.3
 flat-timing: export SRAM_LEAD_TOLERANCE ?= 0.1
 flat-timing: export TILE_LATENCY_TOLERANCE ?= 0.05
+# Release 1.x's mean clock arrival at the top's port registers, which the
+# integration notes give the chip, and the band that a drop-in grade keeps
+flat-timing: export PORT_ARRIVAL_SLOW ?= 3.69
+flat-timing: export PORT_ARRIVAL_FAST ?= 1.57
+flat-timing: export PORT_ARRIVAL_TOLERANCE ?= 0.05
 loop-report: export LOOP_REGISTER ?= u_subtract.u_weight_loop.weight
 loop-report: export LOOP_PARASITICS ?= signoff
 
@@ -619,35 +638,36 @@ flat-inputs flat-timing loop-report: export TOP_SIGNOFF = build/signoff/$(SIGNOF
 
 flat-inputs:
 	mkdir -p $(TIMING_DIR) $(REPORT_DIR)
-	$(call run_pnr,scripts/flat_inputs.tcl,flat_inputs)
+	$(call run_pnr,scripts/flat_inputs.tcl,flat_inputs$(GRADE_SUFFIX))
 
 flat-timing: flat-inputs
 	rm -f $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt
-	CORNER=slow $(call run_pnr,scripts/flat_timing.tcl,flat_timing_slow)
-	CORNER=fast $(call run_pnr,scripts/flat_timing.tcl,flat_timing_fast)
-	cat $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt > $(REPORT_DIR)/flat_timing$(ECO_SUFFIX).txt
-	@cat $(REPORT_DIR)/flat_timing$(ECO_SUFFIX).txt
-	@! grep -q '^FAIL' $(REPORT_DIR)/flat_timing$(ECO_SUFFIX).txt || { echo "$@: limits missed"; exit 1; }
+	CORNER=slow $(call run_pnr,scripts/flat_timing.tcl,flat_timing_slow$(GRADE_SUFFIX))
+	CORNER=fast $(call run_pnr,scripts/flat_timing.tcl,flat_timing_fast$(GRADE_SUFFIX))
+	{ echo "Grade: $(GRADE) MHz, clk $(GRADE_CLK_PERIOD) ns, s_axil_aclk $(GRADE_AXIL_PERIOD) ns"; \
+		cat $(TIMING_DIR)/flat_slow.txt $(TIMING_DIR)/flat_fast.txt; } > $(FLAT_REPORT)
+	@cat $(FLAT_REPORT)
+	@! grep -q '^FAIL' $(FLAT_REPORT) || { echo "$@: limits missed"; exit 1; }
 
 loop-report: flat-inputs
 	rm -f $(TIMING_DIR)/weight_loop_*.txt $(TIMING_DIR)/weight_loop_*.rpt $(LOOP_REPORT).txt $(LOOP_REPORT).rpt
-	CORNER=slow $(call run_pnr,scripts/weight_loop.tcl,weight_loop_slow)
-	CORNER=fast $(call run_pnr,scripts/weight_loop.tcl,weight_loop_fast)
+	CORNER=slow $(call run_pnr,scripts/weight_loop.tcl,weight_loop_slow$(GRADE_SUFFIX))
+	CORNER=fast $(call run_pnr,scripts/weight_loop.tcl,weight_loop_fast$(GRADE_SUFFIX))
 	python3 scripts/loop_excerpt.py report $(TIMING_DIR) $(LOOP_REPORT) \
 		--top-build $(TOP_BUILD) --top-signoff $(TOP_SIGNOFF) \
-		--tile-build build/des_tile --tile-signoff build/signoff/des_tile
+		--tile-build build/des_tile --tile-signoff $(TILE_SIGNOFF)
 	@! grep -q '^FAIL' $(LOOP_REPORT).txt || { echo "$@: the weight loop fails"; exit 1; }
 else
 flat-inputs flat-timing loop-report:
 	$(MAKE) LEVEL=des_top $@
 endif
 
-# Copies of the weight loop summaries of the release and each ECO for runs/
+# Copies of the weight loop summaries of both grades for runs/
 .PHONY: loop-excerpt
 
 loop-excerpt:
-	for name in "" $(addprefix _,$(ECO_NAMES)); do \
-		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop$$name.txt runs/weight_loop$$name.txt || exit 1; \
+	for grade in $(GRADES); do \
+		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop_$$grade.txt runs/weight_loop_$$grade.txt || exit 1; \
 	done
 
 # Cells by class at each checkpoint, both levels, kept in runs/

@@ -8,6 +8,25 @@ if {$mode ni {func shift}} {
     error "des_top.sdc: unknown mode $mode"
 }
 
+# Functional periods
+# Each configuration's modes, and the flow, set the grade's periods in ns:
+# CLK_PERIOD_NS for clk and AXIL_PERIOD_NS for s_axil_aclk (6.25 and 12.5 at
+# 160 MHz, 7.142 and 14.284 at 140 MHz). Scan shift keeps 20 ns.
+proc grade_period {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    if {[info exists ::$name]} {
+        return [set ::$name]
+    }
+    error "des_top.sdc: $name is not set"
+}
+set clk_period [grade_period CLK_PERIOD_NS]
+set axil_period [grade_period AXIL_PERIOD_NS]
+if {abs($axil_period - 2.0 * $clk_period) > 0.001} {
+    error "des_top.sdc: s_axil_aclk must run at half the core clock ($axil_period ns against $clk_period ns)"
+}
+
 # Port groups
 proc top_ports {direction pattern} {
     set found {}
@@ -58,11 +77,22 @@ if {$mode eq "shift"} {
     create_clock -name clk -period 20.0 [get_ports clk]
     create_clock -name s_axil_aclk -period 20.0 [get_ports s_axil_aclk]
 } else {
-    create_clock -name clk -period 7.142 [get_ports clk]
-    create_clock -name s_axil_aclk -period 14.284 [get_ports s_axil_aclk]
+    create_clock -name clk -period $clk_period [get_ports clk]
+    create_clock -name s_axil_aclk -period $axil_period [get_ports s_axil_aclk]
 }
 set_clock_uncertainty -setup 0.2 [get_clocks {clk s_axil_aclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk s_axil_aclk}]
+
+# Offset between the two clock pins
+# The integration notes let the chip place the s_axil_aclk pin's edge up to
+# 0.31 ns before or after the clk pin's. Every crossing between the clocks
+# carries that offset on top of the uncertainty, both ways, so that the
+# register-port handshake is closed for any offset within the tolerance.
+set clock_pin_offset 0.31
+foreach {from to} {clk s_axil_aclk s_axil_aclk clk} {
+    set_clock_uncertainty -setup [expr {0.2 + $clock_pin_offset}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {0.05 + $clock_pin_offset}] -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

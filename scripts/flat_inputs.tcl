@@ -28,7 +28,7 @@ set tile_db build/des_tile/10_final.odb
 if {![file exists $tile_db]} {
     error "the tile is not routed: $tile_db is missing"
 }
-set tile_signoff build/signoff/des_tile
+set tile_signoff $::env(TILE_SIGNOFF)
 set tile_slow [glob -nocomplain $tile_signoff/parasitics/slow_*.spef]
 set tile_fast [glob -nocomplain $tile_signoff/parasitics/fast_*.spef]
 if {[file exists $tile_signoff/layout/final.v] && [llength $tile_slow] == 1 && [llength $tile_fast] == 1

@@ -40,6 +40,19 @@ line [expr {$worst >= 0 ? "PASS" : "FAIL"}] $check [format "WNS %+.3f ns, TNS %.
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report
 
+# Register-port handshake
+# The constraints carry the tolerated offset between the two clock pins, so
+# the least slack of each crossing is what is left beyond it.
+foreach {from to} {s_axil_aclk clk clk s_axil_aclk} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+        line FAIL "$from to $to" "no timed path found"
+        continue
+    }
+    set least [get_property [lindex $paths 0] slack]
+    line [expr {$least >= 0 ? "PASS" : "FAIL"}] "$from to $to" [format "%s slack %+.3f ns with the 0.31 ns pin offset" $check $least]
+}
+
 # Clock sinks
 # Every edge-triggered register and every SRAM clock pin, in the tiles too.
 # A sink's arrival is taken midway between its early and late values, so the
@@ -118,6 +131,22 @@ if {!$tree_built} {
         dict for {group times} $groups {
             line info "  $group" [format "%.3f to %.3f ns over %d sinks" \
                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+        }
+
+        # Mean arrival at the port registers
+        # The port budgets count from the mean arrival at the top's own
+        # registers, and the integration notes tell the chip to clock its port
+        # flip-flops at that time, so a drop-in grade must keep it at both
+        # corners.
+        if {$clock eq "clk" && [dict exists $groups "top registers"]} {
+            set times [dict get $groups "top registers"]
+            set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+            set wanted $::env(PORT_ARRIVAL_[string toupper $corner])
+            set tolerance $::env(PORT_ARRIVAL_TOLERANCE)
+            line [expr {abs($mean - $wanted) <= $tolerance ? "PASS" : "FAIL"}] "  port register mean" \
+                [format "%.3f ns over %d registers, release 1.x %.2f +/- %.2f ns" $mean [llength $times] $wanted $tolerance]
+        } elseif {$clock eq "clk"} {
+            line FAIL "  port register mean" "not measured: no top register on clk"
         }
 
         # Tile latency against the top's clock scripts

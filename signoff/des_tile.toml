@@ -1,81 +1,14 @@
-include = "signoff/des_tile.limits.toml"
+include = ["signoff/des_tile.limits.toml", "signoff/des_tile.common.toml"]
 design = "designs/des_tile.json"
 
-# The top's bench, in which the tile is tested, needs the SRAMs' models.
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
+# Modes, both from one constraint file that reads SIGNOFF_MODE and the
+# grade's period
 [[mode]]
 name = "func"
 sdc = ["constraints/des_tile.sdc"]
+vars = { CLK_PERIOD_NS = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/des_tile.sdc"]
-
-[files]
-synth = "build/des_tile/1_synth.v"
-def = "build/des_tile/10_final.def"
-gds = "build/des_tile/des_tile.gds"
-
-# With 30 elements a tile, the highest element of every tile is a dx = +7
-# column, which loads REF from TAIL, so the REF link across a seam is never
-# read and synthesis leaves its inputs open.
-[[allow]]
-what = "unread_input"
-names = ["chain_in_ref"]
-reason = "every tile's highest element takes REF from TAIL at 30 elements a tile"
-
-# Scan flip-flops and chains are put in by layout scripts after synthesis.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan replacement and stitching are layout steps; the RTL ties scan_out to 0"
-
-# Port budgets, functional mode
-# A chain link runs register to register between neighbouring tiles, whose
-# clocks can differ by 0.6 ns. The sender gets 5.0 ns outside and the
-# receiver 3.5 ns, so the receiver has room for the hold delay cells that the
-# -0.5 ns minimum asks for. These entries come before "*" so that they bind.
-[[timing.port]]
-name = ["chain_in_*"]
-modes = ["func"]
-input_ns = [-0.5, 3.5]
-
-[[timing.port]]
-name = ["chain_out_*"]
-modes = ["func"]
-output_ns = [0.0, 5.0]
-
-# Broadcast inputs, reset and test inputs come from registers of the top one
-# cycle away.
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.0]
-
-# Port budgets, scan shift
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = ["chain_in_*"]
-modes = ["shift"]
-input_ns = [-0.5, 8.0]
-
-# Drivers and loads, every mode
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_2"
-load_ff = 20.0
+vars = { CLK_PERIOD_NS = "7.142" }

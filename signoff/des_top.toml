@@ -1,91 +1,23 @@
-include = "signoff/des_top.limits.toml"
+include = ["signoff/des_top.limits.toml", "signoff/des_top.common.toml"]
 design = "designs/des_top.json"
 
-# The top holds about 214,000 cells with the tiles, and its tools need more
-# time than the defaults give.
-patience = 3
-
-# The register clock is divided from the core clock's source outside the
-# block, so the two are timed together.
-related_clocks = [["clk", "s_axil_aclk"]]
-
-# The tile is hardened once and placed four times, and the top is judged on
-# its routed views. -D tile_view=place_abstract takes the views of its placed
-# database instead, for a top run ahead of a tile change.
-[vars]
-tile_view = "des_tile"
-
-# Over 10,000 cells the kit's extra rules are left out, as at a release.
-[decks]
-extra_rules = false
-
+# The tile's views, and its own run at this grade, whose verdict and power
+# the levels check takes
 [[macro]]
 name = "des_tile"
 lef = "build/des_tile/$tile_view.lef"
 gds = "build/des_tile/des_tile.gds"
 lib = { slow = "build/des_tile/${tile_view}_slow.lib", typical = "build/des_tile/${tile_view}_typ.lib", fast = "build/des_tile/${tile_view}_fast.lib" }
+report = "build/signoff/des_tile/report.json"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-# Modes, both from one constraint file that reads SIGNOFF_MODE
+# Modes, both from one constraint file that reads SIGNOFF_MODE and the
+# grade's periods
 [[mode]]
 name = "func"
 sdc = ["constraints/des_top.sdc"]
+vars = { CLK_PERIOD_NS = "7.142", AXIL_PERIOD_NS = "14.284" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/des_top.sdc"]
-
-# Scan ports in the functional mode
-# The tester drives them only in shift, but scan_out[0] to scan_out[15]
-# follow the tiles' last chain registers in every mode. They get the stream
-# budgets of the core clock. Chain 23 runs on the register clock, and its
-# 7.1 ns in the constraints meets these bounds as well.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 2.9]
-
-[files]
-synth = "build/des_top/1_synth.v"
-def = "build/des_top/10_final.def"
-gds = "build/des_top/des_top.gds"
-
-# The register port addresses 32-bit words, so the two low address bits of
-# either channel are never read.
-[[allow]]
-what = "unread_input"
-names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
-reason = "word-addressed register port; byte address bits 1:0 are ignored"
-
-# Each reset is asserted asynchronously and released through the two
-# flip-flops of its own reset_sync, which clear every other flip-flop on a
-# clock edge of their domain.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.first_stage"]
-modes = ["func"]
-reason = "core reset pin into the first stage of the core reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["s_axil_aresetn"]
-to = ["u_axil_reset.first_stage"]
-modes = ["func"]
-reason = "register-port reset pin into the first stage of its own reset synchronizer"
-
-# Scan flip-flops and chains are put in by layout scripts after synthesis.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan replacement and stitching are layout steps; the RTL ties the top's own scan outputs to 0"
+vars = { CLK_PERIOD_NS = "7.142", AXIL_PERIOD_NS = "14.284" }

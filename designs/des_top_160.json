@@ -12,28 +12,28 @@
     "rtl/des_tile.sv",
     "rtl/match_feed.sv",
     "rtl/min_merge.sv",
-    "build/eco/weight_hold/rtl/subtract.sv",
-    "build/eco/weight_hold/rtl/subtract_weight_loop.sv",
+    "rtl/subtract.sv",
+    "rtl/subtract_weight_loop.sv",
     "rtl/axil_slave.sv",
-    "build/eco/weight_hold/rtl/reg_file.sv",
+    "rtl/reg_file.sv",
     "rtl/stream_in.sv",
     "rtl/stream_out.sv",
     "rtl/log_convert.sv",
     "rtl/vector_store.sv",
     "rtl/vector_smooth.sv",
-    "build/eco/weight_hold/rtl/des_top.sv"
+    "rtl/des_top.sv"
   ],
   "inc": [],
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "s_axil_aclk",
-      "period_ns": 14.284,
-      "target_ns": 14.284
+      "period_ns": 12.5,
+      "target_ns": 12.5
     }
   ],
   "reset": {
@@ -51,7 +51,7 @@
   "bench": {
     "top": "des_tb",
     "files": [
-      "build/eco/weight_hold/tb/des_tb.sv"
+      "tb/des_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/weight_hold/model/des_model.py",
+  "model": "model/des_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
