@@ -365,9 +365,13 @@ routed-image: $(ROUTED_IMAGE)
 SIGNOFF_NAME = $(LEVEL)$(ECO_SUFFIX)$(CONFIG_SUFFIX)
 ALL_CONFIGS = des_tile des_tile_160 des_top des_top_160
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
+
 ifeq ($(origin LEVEL),command line)
 signoff: $(B)/$(LEVEL).gds $(VIEWS)
-	signoff run signoff/$(SIGNOFF_NAME).toml --out build/signoff/$(SIGNOFF_NAME)
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(SIGNOFF_NAME)
 else
 signoff:
 	$(MAKE) LEVEL=des_tile gds views

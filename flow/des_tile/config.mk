@@ -1,8 +1,10 @@
 # Matching tile settings
 
 # Floorplan
-# The width is set by the top's tile row, the height by utilization.
+# The width is set by the top's tile row. The height is release 1.x's 192
+# rows, which 60% utilization gave, kept for the drop-in grade.
 export TILE_WIDTH = 658.56
+export TILE_ROWS = 192
 export CORE_UTILIZATION = 60
 export CORE_MARGIN = 4.8
 export PIN_LAYER_VERTICAL = Metal2

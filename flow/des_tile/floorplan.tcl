@@ -24,19 +24,23 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$cell_area / double($dbu * $dbu)}]
 
 # Outline
-# The width comes from the top's tile row. The height is the least that
-# holds the cells at the target utilization, rounded up to whole rows.
+# The width comes from the top's tile row. The row count is release 1.x's,
+# the least that held its cells at 60%, since both grades must keep that
+# outline. The cells of the 160 MHz netlist must fit it within a point.
 set site [[lindex [[$block getDb] getLibs] 0] findSite CoreSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set margin $::env(CORE_MARGIN)
 set width $::env(TILE_WIDTH)
 set core_width [expr {$width - 2 * $margin}]
-set core_height [expr {$cell_area / ($::env(CORE_UTILIZATION) / 100.0) / $core_width}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set rows $::env(TILE_ROWS)
 set height [expr {$rows * $row_height + 2 * $margin}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $rows * $row_height)}]
 
 puts [format "Cells %d, flip-flops %d, area after scan %.0f um2" [llength [$block getInsts]] $flops $cell_area]
-puts [format "Outline %.2f x %.2f um, %d rows" $width $height $rows]
+puts [format "Outline %.2f x %.2f um, %d rows, utilization %.1f%%" $width $height $rows $utilization]
+if {$utilization > $::env(CORE_UTILIZATION) + 1.0} {
+    error [format "floorplan: %.1f%% of the core at the start, more than %s%% and a point" $utilization $::env(CORE_UTILIZATION)]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $width $height] \

@@ -271,6 +271,14 @@ set_output_delay {*}$::outside -min [expr {-$::env(OUTPUT_HOLD_ALLOWANCE)}] [get
 # func constraints give them. With the exception lifted for this repair,
 # shift keeps the hold margin there too (top run 15 read 0.002 ns).
 unset_path_exceptions -hold -from [get_ports $::reset_ports] -to $::first_stages
+
+# Setup before hold
+# At 6.25 ns the register-port crossings, which carry the 0.31 ns pin offset
+# in both checks, and m_axis_tready into the 64 skid registers came out with
+# under 0.05 ns once the trim's hold cells were in (top run 20). Setup is
+# therefore repaired on the extracted design first, and the hold repair then
+# keeps it.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 read_sdc $::env(SDC_FILE)
 detailed_placement

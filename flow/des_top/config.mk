@@ -22,7 +22,11 @@ export MACRO_ORIENTATIONS = R0 R90 R270
 export MACRO_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds) $(CURDIR)/build/des_tile/des_tile.gds
 
 # Floorplan
+# Release 1.x's core, which 53% utilization and a 1.4:1 aspect gave, kept
+# for the drop-in grade
 export CORE_UTILIZATION = 53
+export CORE_WIDTH = 2868.48
+export CORE_HEIGHT = 2052.54
 export CORE_ASPECT = 1.4
 export CORE_MARGIN = 15
 export TILE_CHANNEL = 30

@@ -41,9 +41,9 @@ proc find_instance {instances name} {
 }
 
 # Outline
-# The core holds the top's own cells, the four tiles and the SRAMs at the
-# starting utilization. When the tile row needs more width than that, the
-# row sets the width and the height follows the aspect ratio.
+# The core is release 1.x's, which held the top's own cells, the four tiles
+# and the SRAMs at 53% with a 1.4:1 aspect, since both grades must keep that
+# outline. The cells of the 160 MHz netlist must fit it within a point.
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
@@ -53,21 +53,21 @@ foreach inst $srams {
     set sram_area [expr {$sram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set macro_area [expr {4 * $tile_width * $tile_height + $sram_area}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(CORE_ASPECT)
-set core_width [expr {sqrt($core_area * $aspect)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set row_width [expr {$::env(TILE_WEST_MARGIN) + 4 * $tile_width + 3 * $::env(TILE_CHANNEL) + $::env(TILE_EAST_CLEARANCE)}]
 if {$row_width > $core_width} {
-    set core_width $row_width
+    error [format "floorplan: the tile row needs %.2f um of the core's %.2f um" $row_width $core_width]
 }
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, tiles %.0f um2 (%.2f x %.2f), SRAMs %.0f um2" \
     $cell_area [expr {4 * $tile_width * $tile_height}] $tile_width $tile_height $sram_area]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height $utilization]
+if {$utilization > $::env(CORE_UTILIZATION) + 1.0} {
+    error [format "floorplan: %.1f%% of the core at the start, more than %s%% and a point" $utilization $::env(CORE_UTILIZATION)]
+}
 
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]

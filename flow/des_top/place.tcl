@@ -8,7 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 # Capture registers
-# Read data leaves an SRAM about 5.5 ns into the 7.142 ns cycle, so its
+# Read data leaves an SRAM about 5.5 ns into the 6.25 ns cycle, so its
 # register must sit at the pin. Global placement pulls these registers
 # towards their many readers in the north instead, up to 800 um away, so
 # each is put in the capture column level with its pin and held there
