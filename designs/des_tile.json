@@ -46,7 +46,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 35,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

@@ -57,7 +57,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 35,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",

@@ -11,13 +11,11 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import des_model as model  # noqa: E402
+import make_cases  # noqa: E402
 from des_model import CTRL, FRAME, ID, LOG_TABLE, REGION_TABLE, STATUS  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-
-# The patched copy under build/eco/NAME is checked against the cases of the
-# checkout that runs it.
-ROOT = HERE.parent if (HERE.parent / "tests" / "cases").is_dir() else pathlib.Path.cwd()
+ROOT = HERE.parent
 
 
 # Helpers
@@ -478,6 +476,22 @@ def test_cycle_estimate_of_workload_mix():
 
 
 # Generated cases
+
+@pytest.mark.parametrize("name, parts", [
+    ("random128", (make_cases.case_hold_frame, make_cases.case_random128)),
+    ("frame64x256", (make_cases.case_frame64x256, make_cases.case_hold_narrow)),
+    ("interleave", (make_cases.case_interleave, make_cases.case_hold_switch)),
+    ("tables", (make_cases.case_tables, make_cases.case_hold_pause)),
+    ("hold_registers", (lambda: make_cases.case_registers("1.1"), make_cases.case_hold_writes)),
+])
+def test_joined_case_is_its_parts(name, parts):
+    joined = make_cases.CASE_LIST[name]()
+    alone = [part() for part in parts]
+    assert joined.holds
+    assert joined.entries == alone[0].entries + alone[1].entries
+    for kind in range(3):
+        assert joined.engine.outputs[kind] == alone[0].engine.outputs[kind] + alone[1].engine.outputs[kind]
+
 
 def test_cases_are_up_to_date(tmp_path):
     subprocess.run([sys.executable, str(HERE / "make_cases.py"), "--output", str(tmp_path)], check=True,
