@@ -138,3 +138,38 @@ EC-6   minor     The hold adds a term to the weight register's   The term is one
                  enable, and the loop must stay one cycle with   enable cone, with no exception.                 the ECO's layout.
                  no exception.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+The 160 MHz grade
+-----------------
+
+Release 2.0 runs the same design at 160 MHz from one layout per level, which
+the 140 MHz and 160 MHz configurations both judge. The plan for the grade
+was reviewed before work on it, and each finding has its fix and its check.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+GR-1   serious   The register-port handshake is timed over one   Both grades' constraints carry the 0.31 ns      Sign-off setup and hold of ``des_top``
+                 core period, so at 6.25 ns it keeps about       pin offset as inter-clock uncertainty on both   and ``des_top_160``; the crossing lines
+                 0.10 ns. A chip that clocks ``s_axil_aclk``     crossings (0.51 ns for setup, 0.36 ns for       of ``make flat-timing`` at both grades,
+                 0.25 ns behind ``clk`` loses an access.         hold), and the integration notes restate the    which give the least slack of each
+                                                                 tolerance.                                      direction.
+GR-2   serious   A new clock tree moves the mean arrival at the  The grade keeps release 1.x's tree scripts and  The port-register mean of ``make
+                 port registers, so the chip's port flip-flops,  leads. The mean must stay within 0.05 ns of     flat-timing`` at both corners, which
+                 clocked at the time that the notes give, miss   3.69 ns (slow) and 1.57 ns (fast), or the       fails outside the band. It was seen
+                 hold or lose setup.                             grade is not a drop-in.                         failing with the reference moved.
+GR-3   serious   Both top configurations take the tile's         Each top configuration's tile ``[[macro]]``     ``make signoff`` runs ``des_tile``,
+                 verdict and power from the newest tile run, so  names the report of its own grade's tile run,   ``des_tile_160``, ``des_top`` and
+                 the top's result depends on run order.          and every tile run comes before its top.        ``des_top_160`` in that order; each top
+                                                                                                                 report names the tile report it read.
+GR-4   serious   A retimed feeder stage sized to 5.75 ns misses  Retiming is sized against about 5.1 ns of       The weight-loop report at both grades and
+                 by up to 0.6 ns, since the loop path spends     logic and wire. No feeder needed it: the loop,  both corners.
+                 1.09 ns on uncertainty, clock-to-output, setup  with the hold term synthesized and sized with
+                 and clock variation.                            it, closes in one cycle at 6.25 ns.
+GR-5   minor     One design file sets the bench's and the power  ``designs/des_tile_160.json`` and               The power check of each of the four
+                 check's period, so one grade's power check      ``designs/des_top_160.json`` hold 6.25 and      configurations.
+                 fails.                                          12.5 ns beside the 140 MHz files.
+GR-6   minor     The SRAM clock lead can grow only about 0.1 ns  The lead stays 0.3 +/- 0.1 ns and the read      Flat-timing skew and SRAM offsets at both
+                 before the earliest SRAM clock widens the       closes without more of it.                      grades.
+                 0.6 ns skew.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -10,9 +10,9 @@ Ports
 =======================  =====  =====  ==============================================
 port                     dir    width  function
 =======================  =====  =====  ==============================================
-``clk``                  in     1      core clock, 140 MHz
+``clk``                  in     1      core clock, 140 MHz (160 MHz grade)
 ``rst_n``                in     1      core reset, active low
-``s_axil_aclk``          in     1      register clock, 70 MHz, edges aligned with
+``s_axil_aclk``          in     1      register clock, 70 MHz (80 MHz), edges aligned with
                                        every second ``clk`` edge
 ``s_axil_aresetn``       in     1      register-port reset, active low
 ``s_axis_tdata``         in     64     input stream data

@@ -6,7 +6,8 @@ processor. The X-ray tube alternates low and high kV from frame to frame. The
 engine converts raw detector counts to log2, block-matches each high-kV frame
 against the low-kV frame before it, and writes log H - w * log L for every
 pixel, with one weight w per 64x64 region adapted by a delayed LMS loop. It is
-built in IHP SG13G2 at 140 MHz as one hardened matching tile (``des_tile``),
+built in IHP SG13G2 at 140 MHz, and from release 2.0 also as a 160 MHz
+speed grade of the same layout, as one hardened matching tile (``des_tile``),
 placed four times, under a top (``des_top``) that holds the feeders, the
 subtraction pipeline, the register file and ten SRAMs.
 
@@ -331,6 +332,20 @@ are timed, not synchronised. Each direction uses a level (toggle) request and
 acknowledge that holds until the other side has taken it, so every access is
 seen exactly once whatever the phase.
 
+The 160 MHz grade runs ``clk`` at 6.25 ns and ``s_axil_aclk`` at 12.5 ns, from
+a clock source 8/7 faster, with the same phase relation. It has the function,
+ports, outline, pin order, modes and port budgets in ns of the 140 MHz
+block, and the same clock arrival at the port registers, so it is a
+drop-in replacement. One layout serves both grades: it is built against the
+160 MHz constraints and signed off at both periods. Scan shift runs at
+20 ns in either grade. A workload pair then takes 28.25 ms instead of
+32.28 ms.
+
+The chip may place the edge at the ``s_axil_aclk`` pin up to 0.31 ns before
+or after the edge at the ``clk`` pin. The constraints of both grades add
+this offset to the uncertainty of every path between the two clocks, so
+that the handshake is closed for any offset within it.
+
 Both resets are active low and may be asserted and released at any time.
 Each is passed through a ``reset_sync`` of two flip-flops without an
 asynchronous clear, so that assertion as well as release reaches the logic
@@ -550,9 +565,12 @@ command counts them.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The tile's port budgets share the 7.142 ns period, less 0.2 ns of setup
+The tile's port budgets share the period, less 0.2 ns of setup
 uncertainty, between the top and the tile, measured from the mean clock
-arrival. Broadcast, reset and test inputs come from top registers one cycle
+arrival. They were set at 7.142 ns and are kept as shares of the period, so
+the 160 MHz grade scales them by 6.25 / 7.142 (broadcast inputs 3.94 ns,
+chain inputs 3.06 ns, outputs 3.50 ns, chain outputs 4.38 ns outside the
+tile). The figures below are those at 7.142 ns. Broadcast, reset and test inputs come from top registers one cycle
 away across up to 1.5 mm. They get 4.5 ns outside the tile, which covers the
 feeder's clock-to-output (about 0.4 ns) and the buffered wire with its
 four-way split. Every such input goes straight into a register, so the
@@ -626,8 +644,8 @@ Timing budgets
 =====================================  =======================================
 path                                   budget at the slow corner
 =====================================  =======================================
-register to register                   7.142 ns less 0.2 ns uncertainty, with
-                                       5% derates
+register to register                   the period (7.142 or 6.25 ns) less
+                                       0.2 ns uncertainty, with 5% derates
 SRAM read data to capture register     about 1.2 ns of wire and setup, so no
                                        logic in between
 feeder register to tile broadcast      one cycle, across up to 1.5 mm
