@@ -1,12 +1,12 @@
 # des_top clock tree: arrivals and tree walks shared by the clock stage and the trim at global route
 
 # The tiles' clock pins, and the latency that a tile's own tree adds behind
-# its pin at the slow corner. The tile's sign-off (tile run 5), with an
-# ideal clock at its port, measured 1.18 ns; flat timing of the routed top
-# on both levels' sign-off parasitics, with the pin driven by its clock
-# buffer, 1.16 ns. Flat timing fails when the tiles stray from this value.
+# its pin at the slow corner. Flat timing of the routed top on both levels'
+# sign-off parasitics, with the pin driven by its clock buffer, measured
+# 1.16 ns on tile run 5 and 1.064 ns on tile run 7, the first built at
+# 6.25 ns. Flat timing fails when the tiles stray from this value.
 set tile_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}
-set tile_latency 1.16
+set tile_latency 1.06
 
 # Clock arrival at a pin, midway between early and late, at the slow corner
 proc arrival {pin_name} {

@@ -250,6 +250,55 @@ foreach name $trim_cells {
 extract {slow fast}
 puts [format "clock trim: hold slack %.3f ns before the repair" [worst_slack -min]]
 global_route -start_incremental
+
+# Surplus hold cells
+# Hold cells put in before the trim were sized on clock estimates, and some
+# now hold far more than they must. On top run 21 the register-port crossing
+# into u_reg_file.command_address carried 2.3 ns of them at the slow corner
+# with 0.475 ns of hold to spare, and missed setup in flat timing. A hold
+# cell on a path with under SURPLUS_SETUP ns of setup slack is taken out
+# when the path's hold slack, less its own delay at the fast corner, still
+# keeps the hold margin. One at a time, so that each sees the others gone.
+proc fast_delay {inst} {
+    set delays {}
+    foreach edge {rise fall} {
+        set in [get_property [get_pins [get_full_name $inst]/A] arrival_min_$edge]
+        set out [get_property [get_pins [get_full_name $inst]/X] arrival_min_$edge]
+        if {[string is double -strict $in] && [string is double -strict $out]} {
+            lappend delays [expr {$out - $in}]
+        }
+    }
+    if {![llength $delays]} {
+        return ""
+    }
+    return [tcl::mathfunc::max {*}$delays]
+}
+set candidates {}
+foreach inst [get_cells -quiet hold*] {
+    set setup [get_property [get_pins [get_full_name $inst]/X] slack_max]
+    if {[string is double -strict $setup] && $setup < $::env(SURPLUS_SETUP)} {
+        lappend candidates [list $setup [get_full_name $inst]]
+    }
+}
+set removed 0
+foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [get_cells -quiet $name]
+    if {![llength $inst] || [llength [get_pins -quiet $name/A]] != 1 || [llength [get_pins -quiet $name/X]] != 1} {
+        continue
+    }
+    set hold [get_property [get_pins $name/X] slack_min]
+    set delay [fast_delay $inst]
+    if {![string is double -strict $hold] || $delay eq ""} {
+        continue
+    }
+    if {$hold - $delay >= $::env(HOLD_MARGIN)} {
+        remove_buffers $name
+        incr removed
+    }
+}
+puts [format "clock trim: %d of %d hold cells on setup-critical paths taken out" $removed [llength $candidates]]
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

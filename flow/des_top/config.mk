@@ -68,6 +68,7 @@ export SRAM_STRAP_WIDTH = 8.0
 export CLOCK_TILE_LEAD = 0.25
 export CLOCK_GATE_LEAD = 0.3
 export CLOCK_SRAM_LEAD = 0.5
+export CLOCK_TRUNK_DELAY = 0.2
 
 # Hold at the core clock's outputs is repaired after the clock trim as if
 # the data had to stay this much longer after the reference edge, since

@@ -243,6 +243,24 @@ if {$tile_mean < $top_mean} {
     delay_branch clock_register_root [lindex $free_pins 0] [expr {$tile_mean - $top_mean}] clock_register
 }
 
+# Port register mean
+# The chip clocks its own port flip-flops at release 1.x's mean arrival at
+# the top's registers (3.69 ns slow, 1.57 ns fast), and a drop-in grade must
+# keep it. With the tiles' shorter tree since tile run 7 the balance above
+# sets it 0.12 ns earlier, so delay cells on the split then move the tiles,
+# the registers and the SRAMs later together by CLOCK_TRUNK_DELAY. The
+# register clock's root follows below, since it is aimed at the top's mean.
+# A trunk-sized buffer adds about 0.1 ns there, and a small one drives the
+# whole split slowly (0.39 ns from one sg13g2_buf_2).
+set start [arrival u_tile0/clk]
+set count 0
+while {$::env(CLOCK_TRUNK_DELAY) - ([arrival u_tile0/clk] - $start) > 0.05 && $count < 4} {
+    lappend delay_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$split_net getName]] -buffer_name clock_trunk_delay]]
+    estimate_parasitics -placement
+    incr count
+}
+puts [format "clock: %d trunk cells ahead of the split, %.3f ns" $count [expr {[arrival u_tile0/clk] - $start}]]
+
 # The head of the register tree is the net that the root buffer drives. A
 # delay cell inserted on a net takes the net's driver side, so the delay
 # cells above stand between the head and clock_register_root, and a clock
