@@ -724,17 +724,26 @@ utilization-level:
 	$(call run_pnr,scripts/utilization.tcl,utilization)
 
 # Hand-off to chip integration
-# Each level as built and signed off goes to build/handoff/LEVEL, and every
-# view is then read back as the level above reads it. The GDS is the one that
-# sign-off read, never streamed again here. The stage keys are held old (-o),
-# so that no stage runs again, not even for another THREADS, which the keys
-# hold, and a view older than the final database is written again by its own
-# rule. An ECO of the top goes to build/handoff/des_top_NAME, under the top's
-# file names, and reads the tile's own hand-off as the release's top does.
+# Each level as built goes to build/handoff/LEVEL once the runs of both
+# grades have judged it, and every view is then read back as the level above
+# reads it. The layout, abstract, timing views, netlists and parasitics serve
+# both grades. The constraints are written for each mode and grade
+# (des_top_func_160.sdc) with that grade's periods, and the top carries the
+# weight loop report of each grade. The GDS is the one that sign-off read,
+# never streamed again here. The stage keys are held old (-o), so that no
+# stage runs again, not even for another THREADS, which the keys hold, and a
+# view older than the final database is written again by its own rule. GRADE
+# plays no part here. An ECO of the top goes to build/handoff/des_top_NAME,
+# under the top's file names, and reads the tile's own hand-off as the
+# release's top does.
 HANDOFF_DIR = build/handoff
+HANDOFF_FOLDER = $(HANDOFF_DIR)/$(LEVEL)$(ECO_SUFFIX)
 HANDOFF_INPUTS = 10_final.odb 10_final.def 10_final.v 10_final_power.v
-HANDOFF_LEVEL = --level $(LEVEL) --build $(B) --signoff build/signoff/$(SIGNOFF_NAME) --config signoff/$(SIGNOFF_NAME).toml \
-	$(if $(filter des_top,$(LEVEL)),--loop-report $(LOOP_REPORT))
+# $(1) grade
+handoff_grade = --grade $(1) $(LEVEL)$(ECO_SUFFIX)$(GRADE_CONFIG_$(1)) $(GRADE_PERIODS_$(1)) \
+	$(if $(filter des_top,$(LEVEL)),--loop-report $(1) $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)_$(1))
+HANDOFF_LEVEL = --level $(LEVEL) --build $(B) --build-grade $(BUILD_GRADE) \
+	$(foreach grade,$(GRADES),$(call handoff_grade,$(grade)))
 .PHONY: handoff handoff-level handoff-check handoff-check-level
 
 handoff:
@@ -746,7 +755,7 @@ handoff:
 handoff-level:
 	$(call need_files,$(addprefix $(B)/,$(HANDOFF_INPUTS)))
 	$(MAKE) $(addprefix -o ,$(wildcard $(B)/*.key)) views
-	python3 scripts/handoff.py collect $(HANDOFF_LEVEL) --dir $(HANDOFF_DIR)/$(SIGNOFF_NAME) --logs $(LOGS)/handoff
+	python3 scripts/handoff.py collect $(HANDOFF_LEVEL) --dir $(HANDOFF_FOLDER) --logs $(LOGS)/handoff
 
 # Every level and ECO is read back, also when an earlier one fails.
 handoff-check:
@@ -761,7 +770,7 @@ handoff-check-level: TILE_LIB_SLOW = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile_
 handoff-check-level: TILE_LIB_TYP = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile_typ.lib
 handoff-check-level: TILE_LIB_FAST = $(CURDIR)/$(HANDOFF_DIR)/des_tile/des_tile_fast.lib
 handoff-check-level:
-	python3 scripts/handoff.py check $(HANDOFF_LEVEL) --dir $(or $(HANDOFF_CHECK_DIR),$(HANDOFF_DIR)/$(SIGNOFF_NAME)) \
+	python3 scripts/handoff.py check $(HANDOFF_LEVEL) --dir $(or $(HANDOFF_CHECK_DIR),$(HANDOFF_FOLDER)) \
 		--logs $(LOGS)/handoff --jobs $(THREADS) --macros $(HANDOFF_DIR)
 
 # Strict antenna reading of the top

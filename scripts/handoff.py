@@ -78,41 +78,117 @@ def same_layout(outer, macro, own):
         raise Failure(f"{macro} in {outer} differs from {own} in cells {differing[:5]}")
 
 
-class Level:
-    """A level's build, its sign-off run and its hand-off folder.
+def load_config(path):
+    """A sign-off configuration with its included files added in.
 
-    An ECO of a level keeps the level's name, which its files and top cell
-    carry, and has a build folder, a configuration and a sign-off run of its
-    own."""
+    Included files add up and none may set what another sets, as the
+    sign-off command reads them, so lists are joined and tables merged."""
+    path = Path(path)
+    if not path.exists():
+        raise Failure(f"{path} is missing")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merge(config, load_config(name), f"{path} and {name}")
+    return config
 
-    def __init__(self, name, folder, build, signoff, config, loop_report):
+
+def merge(into, part, where):
+    for key, value in part.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, where)
+        else:
+            raise Failure(f"{where} both set {key}")
+
+
+class Grade:
+    """A speed grade of a level: its periods, sign-off configuration and run, and weight loop report."""
+
+    def __init__(self, name, config, clock_period, register_period, runs, loop_report):
         self.name = name
-        self.folder = Path(folder)
-        self.build = Path(build)
-        self.signoff = Path(signoff)
-        self.config_path = Path(config)
+        self.config_name = config
+        self.config_path = Path("signoff") / f"{config}.toml"
+        self.signoff = Path(runs) / config
+        self.periods = {"CLK_PERIOD_NS": float(clock_period), "AXIL_PERIOD_NS": float(register_period)}
         self.loop_report = Path(loop_report) if loop_report else None
-        with open(self.config_path, "rb") as handle:
-            self.config = tomllib.load(handle)
+        self.config = load_config(self.config_path)
         self.modes = [mode["name"] for mode in self.config.get("mode", [])]
         if not self.modes:
             raise Failure(f"{self.config_path} names no mode")
-        self.corners = self.signoff_corners()
 
-    def signoff_corners(self):
-        """The corners that the sign-off run timed, the same in every mode."""
+        # The configuration's modes must time the grade's periods, which the
+        # constraints take from these variables.
+        self.variables = {}
+        for mode in self.config["mode"]:
+            variables = {key: str(value) for key, value in mode.get("vars", {}).items()}
+            for key, period in self.periods.items():
+                if key in variables and not math.isclose(float(variables[key]), period, abs_tol=5e-4):
+                    raise Failure(f"{self.config_path} sets {key} = {variables[key]} in {mode['name']}, "
+                                  f"the {name} MHz grade has {period:g} ns")
+            self.variables[mode["name"]] = variables
+
+    def spef(self, corner):
+        return self.signoff / "parasitics" / f"{corner}.spef"
+
+    def effective_sdc(self, mode, corner):
+        return self.signoff / "timing" / mode / corner / "effective.sdc"
+
+    def macro_runs(self):
+        """Sign-off runs of the hardened macros that this grade's run read."""
+        return [Path(macro["report"]).parent for macro in self.config.get("macro", []) if "report" in macro]
+
+
+class Level:
+    """A level's build, the sign-off runs of its grades and its hand-off folder.
+
+    One layout serves every grade, so the layout, abstract, timing views,
+    netlists and parasitics are handed off once, and the constraints and the
+    weight loop report once for each grade. An ECO of a level keeps the
+    level's name, which its files and top cell carry, and has a build folder,
+    configurations and sign-off runs of its own."""
+
+    def __init__(self, name, folder, build, grades, build_grade):
+        self.name = name
+        self.folder = Path(folder)
+        self.build = Path(build)
+        self.grades = grades
+        names = [grade.name for grade in grades]
+        if not grades or len(set(names)) != len(names):
+            raise Failure(f"grades {' '.join(names) or 'none'}: each must be given once")
+        if names.count(build_grade) != 1:
+            raise Failure(f"the build grade {build_grade} is not exactly one of the grades given")
+        self.built = next(grade for grade in grades if grade.name == build_grade)
+        self.config = self.built.config
+        self.modes = self.built.modes
+        other = [grade.config_path for grade in grades if grade.modes != self.modes]
+        if other:
+            raise Failure(f"{' '.join(map(str, other))} name other modes than {self.built.config_path}")
+        corners = {grade.name: self.signoff_corners(grade) for grade in grades}
+        if len({tuple(each) for each in corners.values()}) != 1:
+            raise Failure(f"{name}: the grades were timed at different corners: {corners}")
+        self.corners = corners[build_grade]
+        if len({grade.loop_report is None for grade in grades}) != 1:
+            raise Failure(f"{name}: a weight loop report is given for some grades only")
+
+    def signoff_corners(self, grade):
+        """The corners that a grade's sign-off run timed, the same in every mode."""
         found = {}
         for mode in self.modes:
-            folder = self.signoff / "timing" / mode
+            folder = grade.signoff / "timing" / mode
             found[mode] = sorted(path.name for path in folder.glob("*") if path.is_dir())
             if not found[mode]:
                 raise Failure(f"{folder} holds no corner: run make signoff first")
         if len({tuple(corners) for corners in found.values()}) != 1:
-            raise Failure(f"{self.name}: the modes were timed at different corners: {found}")
+            raise Failure(f"{grade.config_name}: the modes were timed at different corners: {found}")
         corners = found[self.modes[0]]
         for view in LIBERTY_VIEWS:
             if len([corner for corner in corners if corner.startswith(view + "_")]) != 1:
-                raise Failure(f"{self.name}: no single sign-off corner for the {view} view among {corners}")
+                raise Failure(f"{grade.config_name}: no single sign-off corner for the {view} view among {corners}")
         return corners
 
     def corner_of(self, view):
@@ -121,41 +197,49 @@ class Level:
     def view_of(self, corner):
         return corner.split("_")[0]
 
-    def signoff_spef(self, corner):
-        return self.signoff / "parasitics" / f"{corner}.spef"
-
     def libraries(self, view):
         return environment(f"LIB_{view.upper()}") + environment(f"MACRO_LIBS_{view.upper()}")
 
     def abstracts(self):
         return environment("TECH_LEF") + environment("SC_LEF") + environment("MACRO_LEFS")
 
+    def sdc_name(self, mode, grade):
+        return f"{self.name}_{mode}_{grade.name}.sdc"
+
     def files(self):
-        """Hand-off files: name, view, contents, corner, mode, source."""
+        """Hand-off files: name, view, contents, corner, mode, grade, source."""
         name = self.name
         macros = " and macros" if environment("MACRO_LEFS") else ""
-        rows = [(f"{name}.gds", "gds", f"layout with the kit's cells{macros} merged", "", "",
+        rows = [(f"{name}.gds", "gds", f"layout with the kit's cells{macros} merged", "", "", "",
                  self.build / f"{name}.gds"),
-                (f"{name}.lef", "lef", "abstract", "", "", self.build / f"{name}.lef")]
+                (f"{name}.lef", "lef", "abstract", "", "", "", self.build / f"{name}.lef")]
         for view in LIBERTY_VIEWS:
-            rows.append((f"{name}_{view}.lib", "liberty", "timing model", self.corner_of(view), self.modes[0],
-                         self.build / f"{name}_{view}.lib"))
-        rows.append((f"{name}.v", "netlist", "final netlist without supply pins", "", "",
+            rows.append((f"{name}_{view}.lib", "liberty",
+                         f"timing model, written with the {self.built.name} MHz constraints", self.corner_of(view),
+                         self.modes[0], "", self.build / f"{name}_{view}.lib"))
+        rows.append((f"{name}.v", "netlist", "final netlist without supply pins", "", "", "",
                      self.build / "10_final.v"))
-        rows.append((f"{name}_power.v", "power", "final netlist with supply pins", "", "",
+        rows.append((f"{name}_power.v", "power", "final netlist with supply pins", "", "", "",
                      self.build / "10_final_power.v"))
         for corner in self.corners:
-            rows.append((f"{name}_{corner}.spef", "spef", "parasitics as timed by sign-off", corner, "",
-                         self.signoff_spef(corner)))
-        for mode in self.modes:
-            rows.append((f"{name}_{mode}.sdc", "sdc", "constraints as read", "", mode,
-                         Path(environment("SDC_FILE")[0])))
-        if self.loop_report:
-            rows.append((f"{name}_weight_loop.rpt", "loop", "weight loop at both corners, worst paths in full",
-                         "slow fast", self.modes[0], Path(f"{self.loop_report}.rpt")))
-            rows.append((f"{name}_weight_loop.txt", "loop", "weight loop summary, 16 bits and exceptions",
-                         "slow fast", self.modes[0], Path(f"{self.loop_report}.txt")))
+            rows.append((f"{name}_{corner}.spef", "spef", "parasitics as sign-off timed them at every grade",
+                         corner, "", "", self.built.spef(corner)))
+        for grade in self.grades:
+            for mode in self.modes:
+                rows.append((self.sdc_name(mode, grade), "sdc", "constraints as read", "", mode, grade.name,
+                             Path(environment("SDC_FILE")[0])))
+        for grade in self.grades:
+            if grade.loop_report:
+                rows.append((f"{name}_weight_loop_{grade.name}.rpt", "loop",
+                             "weight loop at both corners, worst paths in full", "slow fast", self.modes[0],
+                             grade.name, Path(f"{grade.loop_report}.rpt")))
+                rows.append((f"{name}_weight_loop_{grade.name}.txt", "loop",
+                             "weight loop summary, 16 bits and exceptions", "slow fast", self.modes[0],
+                             grade.name, Path(f"{grade.loop_report}.txt")))
         return rows
+
+    def grade_of(self, name):
+        return next(grade for grade in self.grades if grade.name == name)
 
 
 def run_session(tool, script, settings, log, threads=1):
@@ -194,88 +278,146 @@ def git_state():
     return commit, tree
 
 
-# Collect
+def spef_digest(path):
+    """SHA-256 of a SPEF file without its *DATE line, which each extraction writes anew."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
 
-def collect(level, logs):
-    report_path = level.signoff / "report.json"
+
+def judge_loop(level, grade, path):
+    """A grade's weight loop summary or full report, held to the layout, runs and period at hand."""
+    text = Path(path).read_text()
+    layout = level.build / "10_final.def"
+    if f"judged {layout} {sha256(layout)[:12]}" not in text:
+        raise Failure(f"{path} is not of the present {layout}: run make GRADE={grade.name} loop-report")
+    runs = set(re.findall(r"^Run:\s+(\S+) \(", text, re.M))
+    wanted = {str(grade.signoff)} | {str(run) for run in grade.macro_runs()}
+    if runs != wanted:
+        raise Failure(f"{path} names the runs {' '.join(sorted(runs))}, the {grade.name} MHz grade's are "
+                      f"{' '.join(sorted(wanted))}: run make GRADE={grade.name} loop-report")
+    periods = set(re.findall(r"every capture one period \(([\d.]+) ns\)", text))
+    clock = grade.periods["CLK_PERIOD_NS"]
+    if not periods or not all(same_period(float(period), clock) for period in periods):
+        raise Failure(f"{path} times the loop at {' '.join(sorted(periods)) or 'no'} ns, "
+                      f"the {grade.name} MHz grade at {clock:g} ns")
+    if re.search(r"^FAIL", text, re.M):
+        raise Failure(f"{path} holds a FAIL line")
+    return text
+
+
+def signoff_report(level, grade):
+    """A grade's sign-off report, once it is clear that the run judged the files at hand."""
+    report_path = grade.signoff / "report.json"
     if not report_path.exists():
         raise Failure(f"{report_path} is missing: run make signoff first")
     with open(report_path) as handle:
         report = json.load(handle)
+    if report.get("name") != grade.config_name:
+        raise Failure(f"{report_path} is a run of {report.get('name')}, not of {grade.config_name}")
 
     # Every file that sign-off read must be the one at hand. A macro's stream
     # is written with a new time stamp each time, so it passes when it is
     # laid out as the macro in the level's own signed-off stream.
     changed = [path for path, digest in report["inputs"].items()
                if not Path(path).exists() or sha256(path) != digest]
-    own_gds = level.config.get("files", {}).get("gds")
+    own_gds = grade.config.get("files", {}).get("gds")
     if own_gds != str(level.build / f"{level.name}.gds") or own_gds not in report["inputs"]:
         raise Failure(f"{report_path} does not record {level.build / f'{level.name}.gds'}: run make signoff first")
-    for macro in level.config.get("macro", []):
+    for macro in grade.config.get("macro", []):
         if macro.get("gds") in changed and own_gds not in changed and Path(macro["gds"]).exists():
             same_layout(own_gds, macro["name"], macro["gds"])
             changed.remove(macro["gds"])
-            print(f"handoff {level.name}: {macro['gds']} is newer than sign-off's, "
+            print(f"handoff {level.name}: {macro['gds']} is newer than {grade.config_name}'s, "
                   f"laid out as {macro['name']} in {own_gds}")
     if changed:
-        raise Failure(f"{level.name}: changed since its sign-off run: {' '.join(changed)}: run make signoff first")
+        raise Failure(f"{grade.config_name}: changed since its sign-off run: {' '.join(changed)}: "
+                      f"run make signoff first")
+
     # The report is written last, so parasitics newer than it come from a
     # run that has not finished.
     for corner in level.corners:
-        spef = level.signoff_spef(corner)
+        spef = grade.spef(corner)
         if not spef.exists():
             raise Failure(f"{spef} is missing: run make signoff first")
         if spef.stat().st_mtime > report_path.stat().st_mtime:
             raise Failure(f"{spef} is newer than {report_path}: wait for the sign-off run to finish")
+    return report
 
-    # The weight loop's report must come from the layout at hand, whose DEF
-    # hash its summary names.
-    if level.loop_report:
-        summary = Path(f"{level.loop_report}.txt")
-        if not summary.exists():
-            raise Failure(f"{summary} is missing: run make loop-report")
-        digest = sha256(level.build / "10_final.def")[:12]
-        if f"judged {level.build / '10_final.def'} {digest}" not in summary.read_text():
-            raise Failure(f"{summary} is not of the present {level.build / '10_final.def'}: run make loop-report")
+
+# Collect
+
+def collect(level, logs):
+    reports = {grade.name: signoff_report(level, grade) for grade in level.grades}
+
+    # The runs of every grade extract the same layout. Their parasitics must
+    # agree but for the date, and the build grade's go out for all.
+    for corner in level.corners:
+        handed = spef_digest(level.built.spef(corner))
+        differing = [str(grade.spef(corner)) for grade in level.grades if spef_digest(grade.spef(corner)) != handed]
+        if differing:
+            raise Failure(f"{level.built.spef(corner)} and {' '.join(differing)} hold different parasitics: "
+                          f"run make signoff again")
 
     final = level.build / "10_final.odb"
-    for name, view, _, _, _, source in level.files():
+    for name, view, _, _, _, grade_name, source in level.files():
         if view == "sdc":
             continue
         if not source.exists() or source.stat().st_size == 0:
-            raise Failure(f"{source} is missing or empty")
+            hint = f": run make GRADE={grade_name} loop-report" if view == "loop" else ""
+            raise Failure(f"{source} is missing or empty{hint}")
         if view in ("lef", "liberty", "netlist", "power") and source.stat().st_mtime < final.stat().st_mtime:
             raise Failure(f"{source} is older than {final}")
+        if view == "loop":
+            judge_loop(level, level.grade_of(grade_name), source)
 
     if level.folder.exists():
         shutil.rmtree(level.folder)
     level.folder.mkdir(parents=True)
     commit, tree = git_state()
+    verdicts = {f"signoff_{grade.name}": f"{grade.config_name} {signoff_verdict(reports[grade.name])}"
+                for grade in level.grades}
     rows = []
-    for name, view, contents, corner, mode, source in level.files():
+    for name, view, contents, corner, mode, grade_name, source in level.files():
         target = level.folder / name
         if view == "sdc":
-            settings = {"HANDOFF_CORNERS": level.corners, "HANDOFF_LEFS": level.abstracts(),
-                        "HANDOFF_DEF": level.build / "10_final.def", "HANDOFF_MODE": mode, "HANDOFF_FILE": target}
-            for each in level.corners:
-                settings[f"HANDOFF_LIBS_{each}"] = level.libraries(level.view_of(each))
-                settings[f"HANDOFF_SPEF_{each}"] = level.signoff_spef(each)
-            _, messages = run_session("openroad", "scripts/handoff_sdc.tcl", settings, Path(logs) / f"sdc_{mode}.log",
-                                      threads=os.environ.get("THREADS", "4"))
-            if messages:
-                raise Failure(f"writing {name}: {messages[0]}")
+            grade = level.grade_of(grade_name)
+            write_sdc(level, grade, mode, target, Path(logs) / f"sdc_{mode}_{grade.name}.log")
         else:
             shutil.copyfile(source, target)
         rows.append({"file": name, "view": view, "contents": contents, "corner": corner, "mode": mode,
-                     "bytes": target.stat().st_size, "sha256": sha256(target), "source": str(source),
-                     "commit": commit, "tree": tree, "signoff": signoff_verdict(report)})
+                     "grade": grade_name, "bytes": target.stat().st_size, "sha256": sha256(target),
+                     "source": str(source), "commit": commit, "tree": tree, **verdicts})
 
     with open(level.folder / "MANIFEST.csv", "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
     print(f"handoff {level.name}: {len(rows)} files in {level.folder}, commit {commit[:12]}, tree "
-          f"{'clean' if tree == 'clean' else 'not clean'}, sign-off {signoff_verdict(report)}")
+          f"{'clean' if tree == 'clean' else 'not clean'}, sign-off {', '.join(verdicts.values())}")
+
+
+def write_sdc(level, grade, mode, target, log):
+    """One mode's constraints at one grade, in a session that holds that grade's periods and parasitics."""
+    settings = dict(grade.periods)
+    settings.update(grade.variables[mode])
+    settings.update({"HANDOFF_CORNERS": level.corners, "HANDOFF_LEFS": level.abstracts(),
+                     "HANDOFF_DEF": level.build / "10_final.def", "HANDOFF_MODE": mode, "HANDOFF_FILE": target})
+    for corner in level.corners:
+        settings[f"HANDOFF_LIBS_{corner}"] = level.libraries(level.view_of(corner))
+        settings[f"HANDOFF_SPEF_{corner}"] = grade.spef(corner)
+    facts, messages = run_session("openroad", "scripts/handoff_sdc.tcl", settings, log,
+                                  threads=os.environ.get("THREADS", "4"))
+    if messages:
+        raise Failure(f"writing {target.name}: {messages[0]}")
+    if mode == level.modes[0]:
+        wrong = {clock: period for clock, period in clock_periods(facts).items()
+                 if not same_period(period, expected_period(grade, clock))}
+        if wrong:
+            raise Failure(f"writing {target.name}: clock periods {wrong}, not the {grade.name} MHz grade's")
 
 
 # Liberty
@@ -446,6 +588,20 @@ def sdc_clocks(path):
     return clocks, held
 
 
+def clock_periods(facts):
+    return {fact[1]: float(fact[2]) for fact in facts if fact[0] == "clock"}
+
+
+def expected_period(grade, clock):
+    """A clock's functional period at a grade, None for a clock that no grade names."""
+    variable = {"clk": "CLK_PERIOD_NS", "s_axil_aclk": "AXIL_PERIOD_NS"}.get(clock)
+    return grade.periods[variable] if variable else None
+
+
+def same_period(first, second):
+    return first is not None and second is not None and math.isclose(first, second, abs_tol=5e-4)
+
+
 def sdc_statements(path, load_scale=1.0):
     """Statements of a written SDC, with the reference register taken out and loads in library units."""
     text = Path(path).read_text().replace("\\\n", " ")
@@ -471,7 +627,7 @@ class Check:
         self.results = []
         self.lock = threading.Lock()
         self.netlist = level.folder / f"{level.name}.v"
-        self.func_sdc = level.folder / f"{level.name}_{level.modes[0]}.sdc"
+        self.func_sdc = level.folder / level.sdc_name(level.modes[0], level.built)
         self.ports = None
         self.declared = None
         self.instances = None
@@ -513,15 +669,18 @@ class Check:
 
     # Views
 
-    def signoff(self):
-        path = self.level.signoff / "report.json"
+    def signoff(self, grade):
+        path = grade.signoff / "report.json"
         if not path.exists():
             raise Failure(f"{path} is missing: run make signoff first")
         with open(path) as handle:
-            verdict = signoff_verdict(json.load(handle))
+            report = json.load(handle)
+        if report.get("name") != grade.config_name:
+            raise Failure(f"{path} is a run of {report.get('name')}, not of {grade.config_name}")
+        verdict = signoff_verdict(report)
         if not verdict.startswith("PASS"):
-            raise Failure(f"the level's sign-off run ended {verdict}")
-        return "the level's sign-off run passed"
+            raise Failure(f"{grade.config_name} ended {verdict}")
+        return f"SIGNOFF PASS {grade.config_name}"
 
     def manifest(self):
         path = self.need("MANIFEST.csv")
@@ -537,8 +696,22 @@ class Check:
         mismatched = [row["file"] for row in rows if sha256(self.level.folder / row["file"]) != row["sha256"]]
         if mismatched:
             raise Failure(f"sha256 differs for {' '.join(mismatched)}")
+
+        # Each grade's column names its configuration and a passing verdict.
+        verdicts = set()
+        for grade in self.level.grades:
+            column = f"signoff_{grade.name}"
+            values = {row.get(column) for row in rows}
+            if values != {f"{grade.config_name} PASS"}:
+                raise Failure(f"{column} reads {sorted(map(str, values))}, not {grade.config_name} PASS")
+            verdicts.update(values)
+        graded = {(row["file"], row["grade"]) for row in rows}
+        expected_grades = {(name, grade) for name, _, _, _, _, grade, _ in self.level.files()}
+        if graded != expected_grades:
+            raise Failure(f"files under another grade: {sorted(graded ^ expected_grades)[:4]}")
         commits = {row["commit"] for row in rows}
-        return f"{len(rows)} files, every sha256 matches, commit {' '.join(commit[:12] for commit in commits)}"
+        return (f"{len(rows)} files, every sha256 matches, commit {' '.join(commit[:12] for commit in commits)}, "
+                f"{', '.join(sorted(verdicts))}")
 
     def gds(self):
         import klayout.db
@@ -684,50 +857,60 @@ class Check:
                           f"{partial} partially annotated")
         return f"every driver with a load annotated, {unannotated} drivers without a load have no wire"
 
-    def sdc(self, mode):
-        path = self.need(f"{self.level.name}_{mode}.sdc")
-        facts = self.session("sta", "sdc", path, f"sdc_{mode}", HANDOFF_NETLIST=self.need(self.netlist.name),
-                             HANDOFF_LIBS=self.level.libraries("slow"))
-        clocks = [fact[1] for fact in facts if fact[0] == "clock"]
+    def sdc(self, mode, grade):
+        path = self.need(self.level.sdc_name(mode, grade))
+        facts = self.session("sta", "sdc", path, f"sdc_{mode}_{grade.name}",
+                             HANDOFF_NETLIST=self.need(self.netlist.name), HANDOFF_LIBS=self.level.libraries("slow"))
+        clocks = clock_periods(facts)
         setup = next(" ".join(fact[1:]) for fact in facts if fact[0] == "check_setup")
         if not clocks:
             raise Failure("no clock")
         if setup:
             raise Failure(f"check_setup: {setup[:120]}")
+        if mode == self.level.modes[0]:
+            wrong = {clock: period for clock, period in clocks.items()
+                     if not same_period(period, expected_period(grade, clock))}
+            if wrong:
+                raise Failure(f"clock periods {wrong}, not those of the {grade.name} MHz grade")
         ours = sdc_statements(path)
         for corner in self.level.corners:
-            effective = self.level.signoff / "timing" / mode / corner / "effective.sdc"
+            effective = grade.effective_sdc(mode, corner)
             if not effective.exists():
                 raise Failure(f"{effective} is missing: run make signoff first")
             if sdc_statements(effective, SIGNOFF_LOAD_SCALE) != ours:
                 raise Failure(f"differs from {effective} by more than the reference register")
-        return (f"no warning, check_setup clean, clocks {' '.join(clocks)}, {len(ours)} statements as sign-off's at "
+        periods = " ".join(f"{clock} {period:g} ns" for clock, period in clocks.items())
+        return (f"no warning, check_setup clean, {periods}, {len(ours)} statements as {grade.config_name}'s at "
                 f"{len(self.level.corners)} corners but for the reference register")
 
-    def loop(self, name):
-        text = self.need(name).read_text()
+    def loop(self, name, grade):
+        text = judge_loop(self.level, grade, self.need(name))
+        passed = len(re.findall(r"^PASS ", text, re.M))
+        if passed == 0:
+            raise Failure("no PASS line")
+        summary = f"{passed} PASS lines, no FAIL, of {grade.config_name} at {grade.periods['CLK_PERIOD_NS']:g} ns"
         if name.endswith(".txt"):
-            passed = len(re.findall(r"^PASS ", text, re.M))
-            if re.search(r"^FAIL", text, re.M) or passed == 0:
-                raise Failure(f"the summary holds a FAIL line or no PASS line")
-            return f"{passed} PASS lines, no FAIL"
+            return summary
         paths = text.count("Startpoint:")
         if paths == 0 or "slack" not in text:
             raise Failure("no timing path in the report")
-        return f"{paths} paths"
+        return f"{summary}, {paths} paths"
 
     def run(self):
         self.logs.mkdir(parents=True, exist_ok=True)
         self.latest = {}
-        self.record("signoff", "", self.signoff)
+        for grade in self.level.grades:
+            self.record("signoff", grade.name, lambda grade=grade: self.signoff(grade))
         self.record("manifest", "", self.manifest)
         self.record("netlist", "", self.netlist_view)
         work = [("gds", "", self.gds), ("lef", "", self.lef), ("power", "", self.power)]
         work += [("liberty", view, lambda view=view: self.liberty(view)) for view in LIBERTY_VIEWS]
         work += [("spef", corner, lambda corner=corner: self.spef(corner)) for corner in self.level.corners]
-        work += [("sdc", mode, lambda mode=mode: self.sdc(mode)) for mode in self.level.modes]
-        work += [("loop", name.rsplit(".", 1)[1], lambda name=name: self.loop(name))
-                 for name, view, *_ in self.level.files() if view == "loop"]
+        work += [("sdc", f"{mode} {grade.name}", lambda mode=mode, grade=grade: self.sdc(mode, grade))
+                 for grade in self.level.grades for mode in self.level.modes]
+        work += [("loop", f"{name.rsplit('.', 1)[1]} {grade}",
+                  lambda name=name, grade=grade: self.loop(name, self.level.grade_of(grade)))
+                 for name, view, _, _, _, grade, _ in self.level.files() if view == "loop"]
         with ThreadPoolExecutor(self.jobs) as pool:
             list(pool.map(lambda item: self.record(*item), work))
         self.record("liberty", "corners", self.corner_order)
@@ -745,14 +928,22 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--macros", default="build/handoff", help="the hand-off folders of hardened macros")
     parser.add_argument("--build", help="the level's build folder, build/LEVEL by default")
-    parser.add_argument("--signoff", help="its sign-off run, build/signoff/LEVEL by default")
-    parser.add_argument("--config", help="its sign-off configuration, signoff/LEVEL.toml by default")
-    parser.add_argument("--loop-report", help="the weight loop's report without .txt and .rpt, handed off with the level")
+    parser.add_argument("--grade", nargs=4, action="append", required=True,
+                        metavar=("MHZ", "CONFIG", "CLK_NS", "AXIL_NS"),
+                        help="a speed grade: its name, sign-off configuration and functional periods")
+    parser.add_argument("--build-grade", required=True, help="the grade whose constraints built the layout")
+    parser.add_argument("--runs", default="build/signoff", help="the folder of the sign-off runs")
+    parser.add_argument("--loop-report", nargs=2, action="append", default=[], metavar=("MHZ", "REPORT"),
+                        help="a grade's weight loop report without .txt and .rpt, handed off with the level")
     args = parser.parse_args()
     try:
-        level = Level(args.level, args.dir, args.build or f"build/{args.level}",
-                      args.signoff or f"build/signoff/{args.level}", args.config or f"signoff/{args.level}.toml",
-                      args.loop_report)
+        reports = dict(args.loop_report)
+        unknown = set(reports) - {grade for grade, *_ in args.grade}
+        if unknown:
+            raise Failure(f"weight loop reports of grades not given: {' '.join(sorted(unknown))}")
+        grades = [Grade(name, config, clock, register, args.runs, reports.get(name))
+                  for name, config, clock, register in args.grade]
+        level = Level(args.level, args.dir, args.build or f"build/{args.level}", grades, args.build_grade)
         Path(args.logs).mkdir(parents=True, exist_ok=True)
         if args.action == "collect":
             collect(level, args.logs)
