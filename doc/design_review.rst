@@ -109,8 +109,9 @@ ECO 1, the weight hold
 
 These are the cases of the weight hold (``CTRL.weight_hold``, release 1.1)
 that the specification settles, each with its test or run. The hold's runs
-form the ECO configuration's second bench, and ``tb/README.rst`` says what
-each one checks.
+named below form the top configurations' second bench. Since release 2.0
+five main bench runs play the same stimulus as well, and ``tb/README.rst``
+says what each one checks.
 
 =====  ========  ==============================================  ==============================================  ==========================================
 id     severity  failing case                                    fix                                             covered by
