@@ -346,11 +346,13 @@ Hand-off views
 
 ``make handoff`` collects the views of each level under
 ``build/handoff/LEVEL/``, with a ``MANIFEST.csv`` that lists every file with
-its corner, mode, source, SHA-256 and the level's sign-off verdict. It then
-reads every file back the way the level above reads it, and each view must
-print its ``PASS`` line (Tests, Hand-off views). Both levels' hand-offs of
-top run 19 and tile run 5 were read back in this way. The tile's own views
-are there too, for flat timing at the chip.
+its corner, mode, grade, source and SHA-256, and the verdicts of both
+grades' sign-off runs of the level. It then reads every file back the way
+the level above reads it, and each view must print its ``PASS`` line
+(Tests, Hand-off views). One layout serves both grades, so the layout,
+abstract, timing views, netlists and parasitics are handed off once, and
+the constraints once for each mode and grade. The tile's own views are
+there too, for flat timing at the chip.
 
 ======================================  =====================================================
 file                                    source
@@ -370,10 +372,13 @@ file                                    source
 ``des_top_typ_1p20V_25C.spef``,         kit's resistance per cut and the nominal
 ``des_top_fast_1p32V_m40C.spef``        capacitance times 1.12 (slow), 1.0 (typical) and
                                         0.88 (fast)
-``des_top_func.sdc``,                   ``constraints/des_top.sdc`` in each mode, written out
-``des_top_shift.sdc``                   as the timer holds it with the layout and all three
-                                        corners' parasitics read, so that each port budget
-                                        names its reference register
+``des_top_func_160.sdc``,               ``constraints/des_top.sdc`` in each mode and grade,
+``des_top_shift_160.sdc``,              written out as the timer holds it with that grade's
+``des_top_func_140.sdc``,               periods, the layout and all three corners'
+``des_top_shift_140.sdc``               parasitics read, so that each port budget names its
+                                        reference register
+``des_top_weight_loop_160.txt``,        the weight loop's report at both corners, summary
+``.rpt``, and the same with ``_140``    and worst paths in full, one for each grade
 ======================================  =====================================================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
@@ -391,7 +396,7 @@ Every arc of a view counts from the clock edge at the block's pin and
 includes the block's own clock tree, about 3.7 ns at the slow corner (see
 Clocks). The top's clock to output delays therefore reach about 8.0 ns in
 the slow view (``scan_out[5]`` at the largest clock slew and load of its
-table), more than the 7.142 ns period. That is no violation. The chip must
+table), more than either period. That is no violation. The chip must
 time the views with propagated clocks on both sides, so that its capturing
 flip-flop is clocked late by its own tree as well, and the budgets above
 then apply. For example, at 20 fF and a sharp clock edge the slow view gives
@@ -424,7 +429,54 @@ check). What changed for the chip:
   (0.464 ns), insertion delay (3.344 to 3.808 ns), SRAM leads (0.269 to
   0.333 ns) and power (120.0 mW) are unchanged.
 
-``make handoff`` writes the views of release 1.1's top under
-``build/handoff/des_top_weight_hold/`` with the same file names, sources
-and read-back as the table above, and release 1.0's views still build
-beside them. The tile's views are those of release 1.0.
+At release 1.1's commit, ``make handoff`` writes the views of its top under
+``build/handoff/des_top_weight_hold/``, and release 1.0's views build beside
+them. The tile's views are those of release 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is a 160 MHz grade of release 1.1, with ``clk`` at 6.25 ns and
+``s_axil_aclk`` at 12.5 ns, divided by 2 from the same source with rising
+edges aligned. Scan shift stays at 20 ns. It replaces the 140 MHz block
+without a change at the chip: the ports, the outline, the pin sides and
+order, the supply grid's pins, the modes, the reset and test scheme and the
+port budgets in ns are those above, and the same layout is signed off at
+140 MHz as well. The weight hold of release 1.1 is part of it, so ``CTRL``
+bit 3 reads back as there.
+
+The chip clocks its own port flip-flops at the mean arrival at the port
+registers, which release 2.0 keeps within 0.05 ns of release 1.x:
+
+=====================================  ==============  ==============
+figure                                 slow            fast
+=====================================  ==============  ==============
+``clk`` mean at the port registers     3.716 ns        1.609 ns
+``clk`` insertion delay, every sink    3.326 to        1.453 to
+                                       3.844 ns        1.675 ns
+``clk`` skew                           0.518 ns        reference only
+=====================================  ==============  ==============
+
+The figures come from flat timing of top run 22 and tile run 7 on their
+160 MHz sign-off parasitics (``make flat-timing``). The tile's own tree is
+now 1.064 ns behind its clock pin, 0.1 ns shorter than before, and the
+top's tree was balanced to it.
+
+The register-port handshake is timed over one core period, which leaves
+less room at 6.25 ns. The constraints of both grades therefore add the
+0.31 ns offset tolerance between the ``s_axil_aclk`` and ``clk`` pins to the
+uncertainty of every crossing, in both directions (0.51 ns for setup,
+0.36 ns for hold), so that sign-off holds the tolerance. At 160 MHz flat
+timing leaves, beyond it, +0.435 ns of setup from ``s_axil_aclk`` to ``clk``
+and +0.219 ns the other way, and +0.303 and +0.249 ns of hold. The chip must
+still keep the two pins within 0.31 ns of each other.
+
+Power rises with the clock, to 138.2 mW at the typical corner in the
+workload run, of which 4 x 23.0 mW in the tiles (121.0 mW at
+140 MHz, from the same layout and activity). Static IR drop at 160 MHz is
+0.15% at the top, 0.09% in the tile. No power limit is set.
+
+``make handoff`` writes both grades' constraints and weight loop reports
+beside the one set of views (see Hand-off views). The Liberty views were
+written with the 160 MHz constraints. The period enters no arc of a timing
+model, but no view was written at 140 MHz to compare.

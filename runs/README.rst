@@ -42,12 +42,28 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 release (PASS)
 19   des_top   sign-off and     +1.142    0        +0.128    0         0      498,069      ``des_top_05_release.rst``
                 release (PASS)
+6    des_tile  sign-off (FAIL)  +0.957    0        +0.081    0         0      304,140      ``des_grade_160.rst``
+7    des_tile  sign-off and     +0.481    0        +0.098    0         0      303,188      ``des_grade_160.rst``
+                release (PASS)
+20   des_top   sign-off checks  -0.003    -0.003   +0.080    0         n/a    n/a          ``des_grade_160.rst``
+                (FAIL)
+21   des_top   flat timing      +0.039    0        +0.106    0         0      508,210      ``des_grade_160.rst``
+                (FAIL)
+22   des_top   sign-off and     +0.216    0        +0.078    0         0      501,498      ``des_grade_160.rst``
+                release (PASS)
 1    ECO 1     sign-off (FAIL)  +0.566    0        +0.128    n/a       0      498,100      ``des_top_weight_hold_01_eco.rst``
 2    ECO 1     sign-off checks  +0.732    0        +0.128    n/a       n/a    n/a          ``des_top_weight_hold_01_eco.rst``
                 (FAIL)
 3    ECO 1     sign-off and     +0.824    0        +0.128    n/a       0      498,093      ``des_top_weight_hold_01_eco.rst``
                 release (PASS)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
+
+From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
+judged at both grades. Their slack columns are at 160 MHz, except tile run
+6, whose 140 MHz run is the one that failed (its outline goal). Top run 20
+ran only the slack, clocks, electrical, sdc, constrained and parasitics
+checks, and top run 21 passed both grades' sign-off runs and failed flat
+timing. Tile run 7 and top run 22 are release 2.0.
 
 The ECO 1 rows are the weight hold on top run 19 (``make LEVEL=des_top
 ECO=weight_hold``), judged by ``signoff/des_top_weight_hold.toml``. The
@@ -74,5 +90,8 @@ level, written by ``make signoff-excerpt``. ``signoff.csv`` holds the
 figures of the last recorded sign-off run, which the sign-off command
 compares every later run against. ``cell_counts.txt`` (``make
 cell-counts``) counts each level's cells by class at every checkpoint, and
-``weight_loop.txt`` (``make loop-excerpt``) is the weight loop's report at
-both corners.
+``weight_loop_140.txt`` and ``weight_loop_160.txt`` (``make loop-excerpt``)
+are the weight loop's reports of release 2.0 at both corners of each grade.
+``weight_loop.txt`` and ``weight_loop_weight_hold.txt`` are those of
+releases 1.0 and 1.1, and ``signoff/des_top_weight_hold.txt`` the excerpt of
+release 1.1's ECO run.
