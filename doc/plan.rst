@@ -721,7 +721,8 @@ An ECO is built in these steps (``make LEVEL=des_top ECO=weight_hold``):
 Drawn values can take two nets for equal when they differ on very few
 inputs. Sign-off's equivalence check proves the ECO's netlist against the
 patched synthesis, so such a miss fails there. The ECO's sign-off
-configuration (``signoff/des_top_weight_hold.toml``) holds the top's locked
+configuration (``signoff/des_top_weight_hold.toml`` for ECO 1, at release
+1.1's commit ``fb893df``) holds the top's locked
 limits and freezes the ports, pins, pin order, outline, placement and clock
 tree of the released database, except for the ECO's own register and the
 removed gates, with bounds on the cells added, cells moved and nets routed
