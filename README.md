@@ -179,7 +179,7 @@ lock,design,bench,mutants,coverage`), the tile tested where it stands, the
 tile's flow through placement with its design checks, equivalence, early
 sign-off and layout checks, the top's synthesis with its early sign-off, the
 four-state reset checks, the second bench (`make extra-bench`) and the scan
-shift simulation. It took 19.5 minutes on a clean clone with an empty HOME.
+shift simulation. It took 19.7 minutes on a clean clone of `5609f21` with an empty HOME.
 Other targets:
 
 | target | result |
