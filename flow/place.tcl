@@ -17,6 +17,9 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Spare cells
+source flow/spares.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

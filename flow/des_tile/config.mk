@@ -27,3 +27,14 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.68
 export MACRO_ORIENTATIONS =
+
+# Spare cells
+# Three clusters beside the input registers give flip-flops on the ungated
+# clock and the tile's reset. The other 13 follow the element rows, and
+# their flip-flops take the group clock and reset of their neighbours.
+export SPARE_SITES = control
+export SPARE_SITE_control = *_in$$* reset_copy*
+export SPARE_SITE_CLUSTERS = 3
+export SPARE_CORE_FLOP = sad_enable_in*
+export SPARE_ROUTE_CLUSTERS = 0
+export SPARE_LOGIC_CLUSTERS = 13

@@ -92,6 +92,26 @@ export PDN_TOP_LAYER = TopMetal2
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Spare cells
+# Seven clusters at each datapath output and at the register file, so that
+# each can take a 32-bit gate from spares within 150 um. Their flip-flops
+# take the core clock and reset of CTRL.vector_raw. Four more stand about
+# 300 um apart on the route from the register file to the capture column of
+# the vector banks, and 11 follow the logic. The log and vector outputs
+# leave through the heads of their FIFOs.
+export SPARE_SITES = fifo stream residual log regs
+export SPARE_SITE_fifo = u_vector_smooth.fifo_data*
+export SPARE_SITE_stream = u_stream_out.*
+export SPARE_SITE_residual = u_subtract.res_data*
+export SPARE_SITE_log = u_log_convert.fifo_data*
+export SPARE_SITE_regs = u_reg_file.*
+export SPARE_SITE_CLUSTERS = 7
+export SPARE_CORE_FLOP = u_reg_file.vector_raw*
+export SPARE_ROUTE_FROM = u_reg_file.*
+export SPARE_ROUTE_TO = u_vector_smooth.sorted*
+export SPARE_ROUTE_CLUSTERS = 4
+export SPARE_LOGIC_CLUSTERS = 11
+
 # Repair
 # The SRAMs' input hold times are large and their timing views coarse, so
 # hold repair keeps 0.1 ns in hand.

@@ -77,6 +77,9 @@ foreach register $captured {
     $register setPlacementStatus PLACED
 }
 
+# Spare cells
+source flow/spares.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
