@@ -17,6 +17,9 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_layout import read_settings
+from check_spares import MIX, count_clusters, read_spare_list
+
 LIBERTY_VIEWS = ("slow", "typ", "fast")
 SESSION_SECONDS = 900
 MESSAGE = re.compile(r"^\s*(\[(WARNING|ERROR|CRITICAL)\b|Warning\b|Error\b)")
@@ -221,6 +224,8 @@ class Level:
                      self.build / "10_final.v"))
         rows.append((f"{name}_power.v", "power", "final netlist with supply pins", "", "", "",
                      self.build / "10_final_power.v"))
+        rows.append((f"{name}_spares.txt", "spares", "spare cells with their ties, clocks and places", "", "", "",
+                     self.build / "10_final_spares.txt"))
         for corner in self.corners:
             rows.append((f"{name}_{corner}.spef", "spef", "parasitics as sign-off timed them at every grade",
                          corner, "", "", self.built.spef(corner)))
@@ -369,7 +374,7 @@ def collect(level, logs):
         if not source.exists() or source.stat().st_size == 0:
             hint = f": run make GRADE={grade_name} loop-report" if view == "loop" else ""
             raise Failure(f"{source} is missing or empty{hint}")
-        if view in ("lef", "liberty", "netlist", "power") and source.stat().st_mtime < final.stat().st_mtime:
+        if view in ("lef", "liberty", "netlist", "power", "spares") and source.stat().st_mtime < final.stat().st_mtime:
             raise Failure(f"{source} is older than {final}")
         if view == "loop":
             judge_loop(level, level.grade_of(grade_name), source)
@@ -857,6 +862,24 @@ class Check:
                           f"{partial} partially annotated")
         return f"every driver with a load annotated, {unannotated} drivers without a load have no wire"
 
+    def spares(self):
+        path = self.need(f"{self.level.name}_spares.txt")
+        spares = read_spare_list(path)
+        if spares.unparsed:
+            raise Failure(f"{len(spares.unparsed)} lines not read, first {spares.unparsed[0]}")
+        database = str(self.level.build / "10_final.odb")
+        if spares.header.get("level") != self.level.name or spares.header.get("database") != database:
+            raise Failure(f"a list of {spares.header.get('level')} from {spares.header.get('database')}, "
+                          f"not of {self.level.name} from {database}")
+        config = Path("flow") / self.level.name / "config.mk"
+        problems, found = count_clusters(spares, read_settings(config))
+        problems += [f"{cluster} holds {len(members)} cells" for cluster, members in spares.clusters().items()
+                     if len(members) != len(MIX)]
+        if problems:
+            raise Failure(f"{len(problems)} problems, first: {problems[0]}")
+        return (f"{len(spares.cells)} cells in {sum(found.values())} clusters "
+                f"({', '.join(f'{site} {count}' for site, count in sorted(found.items()))}) as {config} sets")
+
     def sdc(self, mode, grade):
         path = self.need(self.level.sdc_name(mode, grade))
         facts = self.session("sta", "sdc", path, f"sdc_{mode}_{grade.name}",
@@ -903,7 +926,7 @@ class Check:
             self.record("signoff", grade.name, lambda grade=grade: self.signoff(grade))
         self.record("manifest", "", self.manifest)
         self.record("netlist", "", self.netlist_view)
-        work = [("gds", "", self.gds), ("lef", "", self.lef), ("power", "", self.power)]
+        work = [("gds", "", self.gds), ("lef", "", self.lef), ("power", "", self.power), ("spares", "", self.spares)]
         work += [("liberty", view, lambda view=view: self.liberty(view)) for view in LIBERTY_VIEWS]
         work += [("spef", corner, lambda corner=corner: self.spef(corner)) for corner in self.level.corners]
         work += [("sdc", f"{mode} {grade.name}", lambda mode=mode, grade=grade: self.sdc(mode, grade))
