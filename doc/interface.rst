@@ -71,7 +71,10 @@ address    name              access  contents
                                      written only while idle, kept otherwise),
                                      bit 3 ``weight_hold`` (release 1.1: the
                                      weight loop takes no correction; written
-                                     only while idle, kept otherwise)
+                                     only while idle, kept otherwise), bit 4
+                                     ``vector_zero`` (release 2.1: every
+                                     vector row carries (0, 0); written only
+                                     while idle, kept otherwise)
 0x004      ``STATUS``        RO/W1C  bit 0 ``idle`` (read only), bit 1
                                      ``length_error``, bit 2 ``order_error``
                                      (sticky, write 1 to clear)
@@ -87,7 +90,9 @@ address    name              access  contents
 All registers reset to 0 except ``STATUS.idle``, which reads 1 after reset.
 The ``CTRL`` bits are reset by ``rst_n`` alone, so ``s_axil_aresetn`` leaves
 them as they are. The tables are not reset. Release 1.0 reads
-``CTRL.weight_hold`` as 0 and ignores writes to it.
+``CTRL.weight_hold`` as 0 and ignores writes to it. Releases before 2.1, and
+the base layout of release 2.1 before ECO 2, read ``CTRL.vector_zero`` as 0
+and ignore writes to it.
 
 Field meanings
 ~~~~~~~~~~~~~~
@@ -121,9 +126,10 @@ a second write or read while one is pending    waits; ``awready``, ``wready``
 table or ``FRAME`` access while not idle       SLVERR, nothing changes, reads
                                                return 0
 ``CTRL.restart`` written while not idle        SLVERR, ``CTRL`` is unchanged
-``CTRL.vector_raw`` or ``CTRL.weight_hold``    OKAY; ``enable`` is written,
-written while not idle                         ``vector_raw`` and
-                                               ``weight_hold`` keep their
+``CTRL.vector_raw``, ``weight_hold`` or        OKAY; ``enable`` is written,
+``vector_zero`` written while not idle         ``vector_raw``,
+                                               ``weight_hold`` and
+                                               ``vector_zero`` keep their
                                                values, and a later write
                                                while idle changes them
 ``CTRL.weight_hold`` written while a visit     the rest of the visit, after
@@ -131,6 +137,10 @@ is interrupted (``enable`` cleared, idle)      the next enable, starts from
                                                the table entry as written
                                                back and follows the new
                                                value
+``CTRL.vector_zero`` written while a frame     every vector row sent after
+is paused (``enable`` cleared, idle)           the next enable follows the
+                                               new value, and rows already
+                                               sent are not sent again
 clearing ``enable`` during a packet            the packet and all work on it
                                                finish, then ``idle`` reads 1
 a transfer accepted, then ``rst_n`` alone      the transfer is answered with

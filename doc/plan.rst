@@ -76,7 +76,7 @@ for y, x from 0 to 29. Lanes 2 and 3 of the last beat of each window row
 the DMA sends. A pair packet carries pixel steps 2m and 2m+1 in beat m:
 H(2m) in lane 0, L(2m) in lane 1, H(2m+1) in lane 2 and L(2m+1) in lane 3,
 where H is the high-kV block and L the low-kV block that the DMA fetched at
-the block's smoothed vector.
+the block's vector as sent in its vector row.
 
 ``tlast`` marks the last beat of every packet in both directions. Output
 ``tuser`` is 1 on every beat of the first packet of a frame of its kind: the
@@ -234,6 +234,18 @@ frame's edge rows and columns replicated outward. Row r is smoothed and sent
 as a vector row once row r+1 is complete, or once row r is complete when it
 is the frame's last row. With ``CTRL.vector_raw`` set the matched vectors are
 sent unchanged, at the same time.
+
+Vector zero (release 2.1). While ``CTRL.vector_zero`` is 1 every vector row
+carries (0, 0) for every block, whether ``vector_raw`` is set or not.
+Matching, the vector store and smoothing run as before, and each row is sent
+at the same time and with the same ``tuser`` and ``tlast``. Only the vector
+words change, so the DMA fetches every pair at the zero vector and the frame
+is subtracted without registration. This serves calibration with a static
+phantom and checks of the subtraction alone. The bit is written only while
+the engine is idle and is kept otherwise, so it never changes within a row,
+and it is reset to 0 by ``rst_n`` alone. In ``vector_smooth`` it forces the
+32-bit head of the output FIFO to 0. Release 2.0 and the base layout of
+release 2.1 do not have the bit, and ECO 2 (``eco/vector_zero``) adds it.
 
 Subtraction and the weight loop
 -------------------------------
@@ -442,8 +454,9 @@ idle.
 row), ``vec_frame_last`` (the block ends its frame) and ``vec_data[15:0]``.
 
 *Control* from ``reg_file``: ``enable``, ``restart`` (a one-cycle pulse),
-``vector_raw``, ``weight_hold`` (release 1.1), ``width_regions[3:0]`` and ``height_regions[3:0]`` (W/64 - 1
-and H/64 - 1). Each unit returns ``idle``. ``stream_in`` pulses
+``vector_raw``, ``weight_hold`` (release 1.1), ``vector_zero`` (release
+2.1), ``width_regions[3:0]`` and ``height_regions[3:0]`` (W/64 - 1 and
+H/64 - 1). Each unit returns ``idle``. ``stream_in`` pulses
 ``length_error``, and the units that keep a frame counter (``log_convert``,
 ``match_feed``, ``subtract``) pulse ``order_error``.
 
