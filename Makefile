@@ -149,7 +149,7 @@ $(B)/4_pdn.odb: $(B)/4_pdn.key | $(B)/3_scan.odb
 pdn: $(B)/4_pdn.odb
 
 # Placement
-$(B)/5_place.key: $(B)/4_pdn.key $(call stage_script,place) flow/open.tcl $(SDC_FILE) FORCE
+$(B)/5_place.key: $(B)/4_pdn.key $(call stage_script,place) flow/open.tcl flow/spares.tcl $(SDC_FILE) FORCE
 	$(write_key)
 
 $(B)/5_place.odb: export INPUT_DB = $(B)/4_pdn.odb
@@ -266,22 +266,37 @@ $(ECO_STAMP): $(wildcard eco/$(ECO)/*.patch) $(wildcard rtl/*.sv model/*.py tb/*
 
 $(filter build/eco/%,$(RTL_FILES)): $(ECO_STAMP)
 
-$(B)/11_eco_plan.txt: $(NETLIST) $(RELEASED)/10_final.key scripts/eco_plan.py
-	$(call need_files,$(RELEASED)/10_final.v)
-	python3 scripts/eco_plan.py plan --layout $(RELEASED)/10_final.v --patched $(NETLIST) \
-		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --inserted 'scan_out*' \
-		--max-fanout $(ECO_MAX_FANOUT) --prefix eco_$(ECO)_ --out $@ > $(LOGS)/11_eco_plan.log 2>&1 || { tail -20 $(LOGS)/11_eco_plan.log; exit 1; }
-	tail -1 $(LOGS)/11_eco_plan.log
+$(B)/11_eco_plan.txt: $(NETLIST) $(RELEASED)/10_final.key eco/$(ECO)/plan.py scripts/eco_plan.py
+	$(call need_files,$(RELEASED)/10_final.v $(RELEASED)/10_final.def)
+	python3 eco/$(ECO)/plan.py --layout $(RELEASED)/10_final.v --def $(RELEASED)/10_final.def --patched $(NETLIST) \
+		$(foreach lib,$(LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --max-fanout $(ECO_MAX_FANOUT) \
+		--out $@ > $(LOGS)/11_eco_plan.log 2>&1 || { tail -20 $(LOGS)/11_eco_plan.log; exit 1; }
+	grep -E '^(select|write|read|drawn|[0-9]+ spare)' $(LOGS)/11_eco_plan.log
 
-$(B)/11_eco.key: $(B)/11_eco_plan.txt $(RELEASED)/10_final.key $(call stage_script,eco) $(LATE_COMMON) FORCE
+# The ECO's stage connects the plan's pins on the released database, routes
+# the changed nets in a scratch session that holds every other wire, and
+# splices that wiring into the patched DEF, which it then reads back.
+ECO_STAGE_SCRIPTS = $(call stage_script,eco) flow/des_top/eco_route.tcl flow/des_top/eco_read.tcl scripts/eco_splice.py
+
+$(B)/11_eco.key: $(B)/11_eco_plan.txt $(RELEASED)/10_final.key $(ECO_STAGE_SCRIPTS) $(LATE_COMMON) FORCE
 	$(write_late_key)
 
 $(B)/11_eco.odb: export INPUT_DB = $(RELEASED)/10_final.odb
 $(B)/11_eco.odb: export OUTPUT_NAME = $(B)/11_eco
 $(B)/11_eco.odb: export ECO_PLAN = $(B)/11_eco_plan.txt
-$(B)/11_eco.odb: export ECO_PREFIX = eco_$(ECO)_
+$(B)/11_eco.odb: export ECO_NETS = $(B)/11_eco_nets.txt
+$(B)/11_eco.odb: export ECO_DEF = $(B)/11_eco_patched.def
+$(B)/11_eco.odb: export ECO_ROUTED_DEF = $(B)/11_eco_routed.def
+$(B)/11_eco.odb: export ECO_FINAL_DEF = $(B)/11_eco.def
 $(B)/11_eco.odb: $(B)/11_eco.key
-	$(call run_pnr,$(call stage_script,eco),11_eco)
+	$(call run_pnr,$(call stage_script,eco),11_eco_connect)
+	$(call run_pnr,flow/des_top/eco_route.tcl,11_eco_route)
+	python3 scripts/eco_splice.py --patched $(B)/11_eco_patched.def --routed $(B)/11_eco_routed.def \
+		--nets $(B)/11_eco_nets.txt --tech-lef $(TECH_LEF) --drc $(REPORTS_DIR)/11_eco_routed_drc.rpt \
+		--antenna $(REPORTS_DIR)/11_eco_routed_antenna.rpt \
+		--base $(RELEASED)/10_final.def --out $(B)/11_eco.def > $(LOGS)/11_eco_splice.log 2>&1 \
+		|| { tail -20 $(LOGS)/11_eco_splice.log; exit 1; }
+	$(call run_pnr,flow/des_top/eco_read.tcl,11_eco_read)
 
 eco: $(B)/11_eco.odb
 
@@ -346,6 +361,34 @@ $(VIEWS): $(B)/10_final.odb flow/views.tcl $(SDC_FILE)
 
 views: $(VIEWS)
 
+# Views under the other grade's constraints
+# The views above take the build grade's periods. views-140 writes the
+# timing views again under the 140 MHz constraints, and compare-views
+# records what differs between the two sets in runs/views_by_grade_LEVEL.txt.
+OTHER_GRADE = 140
+OTHER_VIEWS = $(foreach corner,slow typ fast,$(B)/$(LEVEL)_$(OTHER_GRADE)_$(corner).lib)
+$(OTHER_VIEWS): export CLK_PERIOD_NS = $(word 1,$(GRADE_PERIODS_$(OTHER_GRADE)))
+$(OTHER_VIEWS): export AXIL_PERIOD_NS = $(word 2,$(GRADE_PERIODS_$(OTHER_GRADE)))
+$(OTHER_VIEWS): export INPUT_DB = $(B)/10_final.odb
+$(OTHER_VIEWS): export VIEW_FILE = $@
+$(B)/$(LEVEL)_$(OTHER_GRADE)_slow.lib: export VIEW = slow
+$(B)/$(LEVEL)_$(OTHER_GRADE)_slow.lib: export VIEW_LIBS = $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+$(B)/$(LEVEL)_$(OTHER_GRADE)_typ.lib: export VIEW = typ
+$(B)/$(LEVEL)_$(OTHER_GRADE)_typ.lib: export VIEW_LIBS = $(LIB_TYP) $(MACRO_LIBS_TYP)
+$(B)/$(LEVEL)_$(OTHER_GRADE)_fast.lib: export VIEW = fast
+$(B)/$(LEVEL)_$(OTHER_GRADE)_fast.lib: export VIEW_LIBS = $(LIB_FAST) $(MACRO_LIBS_FAST)
+
+$(OTHER_VIEWS): $(B)/10_final.odb flow/views.tcl $(SDC_FILE)
+	$(call run_pnr,flow/views.tcl,views_$(notdir $@))
+
+.PHONY: views-140 compare-views
+views-140: $(OTHER_VIEWS)
+
+compare-views: $(VIEWS) $(OTHER_VIEWS) scripts/compare_views.py
+	python3 scripts/compare_views.py --level $(LEVEL)$(ECO_SUFFIX) --commit $$(git rev-parse --short HEAD) \
+		$(foreach corner,slow typ fast,--pair $(corner) $(B)/$(LEVEL)_$(corner).lib $(B)/$(LEVEL)_$(OTHER_GRADE)_$(corner).lib) \
+		--out runs/views_by_grade_$(LEVEL)$(ECO_SUFFIX).txt
+
 # Picture of the routed layout
 ROUTED_IMAGE = doc/images/$(LEVEL).png
 
@@ -365,7 +408,7 @@ routed-image: $(ROUTED_IMAGE)
 # strict antenna reading, utilization, the scan shift through every chain and
 # the four-state reset checks on the final netlists, and the second bench.
 SIGNOFF_NAME = $(LEVEL)$(ECO_SUFFIX)$(CONFIG_SUFFIX)
-ALL_CONFIGS = des_tile des_tile_160 des_top des_top_160
+ALL_CONFIGS = des_tile des_tile_160 des_top des_top_160 $(foreach eco,$(ECO_NAMES),des_top_$(eco) des_top_$(eco)_160)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
 SIGNOFF_FLAGS ?=
@@ -382,15 +425,27 @@ signoff:
 	$(MAKE) LEVEL=des_top gds
 	$(MAKE) LEVEL=des_top GRADE=140 signoff
 	$(MAKE) LEVEL=des_top GRADE=160 signoff
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade flat-timing || exit 1; done
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade loop-report || exit 1; done
+	for eco in $(ECO_NAMES); do \
+		$(MAKE) LEVEL=des_top ECO=$$eco gds && \
+		$(MAKE) LEVEL=des_top ECO=$$eco GRADE=140 signoff && \
+		$(MAKE) LEVEL=des_top ECO=$$eco GRADE=160 signoff || exit 1; \
+	done
+	for eco in "" $(ECO_NAMES); do for grade in $(GRADES); do \
+		$(MAKE) LEVEL=des_top ECO=$$eco GRADE=$$grade flat-timing && \
+		$(MAKE) LEVEL=des_top ECO=$$eco GRADE=$$grade loop-report || exit 1; \
+	done; done
 	$(MAKE) antenna-check
+	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco antenna-check || exit 1; done
 	$(MAKE) utilization
+	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco utilization || exit 1; done
 	$(MAKE) LEVEL=des_tile scan-shift
 	$(MAKE) LEVEL=des_top scan-shift
+	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco scan-shift || exit 1; done
 	$(MAKE) LEVEL=des_tile reset-xcheck NETLIST=build/des_tile/10_final.v
 	$(MAKE) LEVEL=des_top reset-xcheck NETLIST=build/des_top/10_final.v
+	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco reset-xcheck NETLIST=build/des_top_$$eco/10_final.v || exit 1; done
 	$(MAKE) LEVEL=des_top extra-bench
+	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco extra-bench || exit 1; done
 endif
 
 # Release
@@ -400,7 +455,7 @@ endif
 .PHONY: release
 
 release:
-	$(call need_files,build/des_tile/des_tile.gds build/des_top/des_top.gds)
+	$(call need_files,build/des_tile/des_tile.gds build/des_top/des_top.gds $(foreach eco,$(ECO_NAMES),build/des_top_$(eco)/des_top.gds))
 	for name in $(ALL_CONFIGS); do \
 		signoff run signoff/$$name.toml --release --out build/signoff/$$name.release || exit 1; \
 	done
@@ -419,9 +474,10 @@ signoff-excerpt:
 # An ECO's RTL, model and testbench changes are patches in eco/NAME/,
 # applied to copies of rtl/, model/ and tb/ under build/eco/NAME/, so that
 # the released sources stay as they are. The stage keys hash the copies'
-# content, so a fresh copy starts no stage again. No ECO is open: ECO 1, the
+# content, so a fresh copy starts no stage again. ECO 2, the vector zero, is
+# made in metal only on the spare cells of the routed base top. ECO 1, the
 # weight hold, is part of the sources since release 2.0.
-ECO_NAMES =
+ECO_NAMES = vector_zero
 .PHONY: eco-sources
 
 eco-sources:
@@ -464,8 +520,42 @@ early: $(B)/5_place.odb
 	signoff run signoff/$(SIGNOFF_NAME).toml --early $(B)/5_place.def --out build/signoff/$(SIGNOFF_NAME).early
 
 # Floorplan and scan targets
-check-layout: $(B)/5_place.odb
-	python3 scripts/check_layout.py --def $(B)/5_place.def --config $(LEVEL_CONFIG) --level $(LEVEL)
+# The spare check reads the list of the stitched database, which holds the
+# spares as placed and their flip-flops in the chains. Both checks run, also
+# when the first fails.
+check-layout: $(B)/5_place.odb $(B)/6_stitch_spares.txt
+	python3 scripts/check_layout.py --def $(B)/5_place.def --config $(LEVEL_CONFIG) --level $(LEVEL); layout=$$?; \
+		python3 scripts/check_spares.py --list $(B)/6_stitch_spares.txt --config $(LEVEL_CONFIG) --level $(LEVEL) \
+		&& test $$layout -eq 0
+
+# Spare cell lists
+# The stitched database's list serves the layout check, and the final
+# database's goes into the hand-off, where a later ECO finds its spares.
+SPARE_LISTS = $(B)/6_stitch_spares.txt $(B)/10_final_spares.txt
+$(SPARE_LISTS): export SPARE_LIST = $@
+$(B)/6_stitch_spares.txt: export INPUT_DB = $(B)/6_stitch.odb
+$(B)/10_final_spares.txt: export INPUT_DB = $(B)/10_final.odb
+
+$(B)/6_stitch_spares.txt: $(B)/6_stitch.odb scripts/spare_list.tcl
+	$(call run_pnr,scripts/spare_list.tcl,6_stitch_spares)
+
+$(B)/10_final_spares.txt: $(B)/10_final.odb scripts/spare_list.tcl
+	$(call run_pnr,scripts/spare_list.tcl,10_final_spares)
+
+spare-list: $(B)/10_final_spares.txt
+
+# The spare check on a hand-edited tile list must fail on the tie fan-out
+# and the scan chains, and on nothing else.
+SPARE_BAD_LIST = tests/cases/spare_list_bad/des_tile_spares.txt
+.PHONY: spare-list check-spares-bad
+
+check-spares-bad:
+	@output=$$(python3 scripts/check_spares.py --list $(SPARE_BAD_LIST) --config flow/des_tile/config.mk --level des_tile); \
+		code=$$?; echo "$$output"; \
+		failed=$$(echo "$$output" | sed -n 's/^FAIL //p' | tr '\n' ','); \
+		test $$code -eq 1 -a "$$failed" = "tie fan-out,scan chains," \
+		|| { echo "$@: expected FAIL on the tie fan-out and scan chains alone, the check ended with $$code"; exit 1; }
+	@echo "$@: PASS, the check fails on the bad list"
 
 ci: check-constraints equiv early check-layout
 
@@ -577,9 +667,11 @@ scan-shift:
 # mutants and coverage at the top, the tile tested where it stands, the
 # tile's flow through placement with its design checks, equivalence, early
 # sign-off and layout checks, the tile's back end to a stitched netlist for
-# the scan shift, the top's synthesis with its early sign-off, the four-state
-# reset checks of both levels and the second bench. The bench checks run on
-# the 160 MHz configurations, whose period the bench takes.
+# the scan shift, the top's synthesis with its early sign-off, the top's
+# placement with its layout and spare checks, the spare check on its bad
+# list, the four-state reset checks of both levels and the second bench. The
+# bench checks run on the 160 MHz configurations, whose period the bench
+# takes.
 SIGNOFF_JOBS ?= 8
 .PHONY: check check-model check-bench check-top-early
 
@@ -601,6 +693,8 @@ check: check-model check-bench
 	$(MAKE) top-reset-xcheck
 	$(MAKE) LEVEL=des_top extra-bench
 	$(MAKE) check-top-early
+	$(MAKE) top-check-layout
+	$(MAKE) check-spares-bad
 	$(MAKE) tile-scan-shift
 
 # Own timing and utilization checks
@@ -754,7 +848,7 @@ handoff:
 
 handoff-level:
 	$(call need_files,$(addprefix $(B)/,$(HANDOFF_INPUTS)))
-	$(MAKE) $(addprefix -o ,$(wildcard $(B)/*.key)) views
+	$(MAKE) $(addprefix -o ,$(wildcard $(B)/*.key)) views spare-list
 	python3 scripts/handoff.py collect $(HANDOFF_LEVEL) --dir $(HANDOFF_FOLDER) --logs $(LOGS)/handoff
 
 # Every level and ECO is read back, also when an earlier one fails.

@@ -1,4 +1,4 @@
-# Engine top, both grades
+# Engine top, both grades, with or without an ECO
 
 # The top holds about 214,000 cells with the tiles, and its tools need more
 # time than the defaults give.
@@ -39,11 +39,6 @@ modes = ["func"]
 input_ns = [0.0, 3.2]
 output_ns = [0.0, 2.9]
 
-[files]
-synth = "build/des_top/1_synth.v"
-def = "build/des_top/10_final.def"
-gds = "build/des_top/des_top.gds"
-
 # The register port addresses 32-bit words, so the two low address bits of
 # either channel are never read.
 [[allow]]
@@ -74,21 +69,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and stitching are layout steps; the RTL ties the top's own scan outputs to 0"
-
-# Runs of the weight hold that only the testbench's own tasks can judge
-# The main bench holds twelve runs, the most that it may, so these form a
-# second bench of the same top. The sign-off command plays it only in its
-# mutant and coverage checks, and make extra-bench runs it on its own.
-[[extra_bench]]
-top = "des_tb"
-files = ["tb/des_tb.sv"]
-plusargs = [
-  "+test=hold_frame",
-  "+test=hold_stalls +seed=11",
-  "+test=hold_writes +seed=7",
-  "+test=hold_pause",
-  "+test=hold_switch",
-  "+test=hold_release",
-  "+test=hold_narrow +seed=9",
-  "+test=hold_resets +seed=8",
-]

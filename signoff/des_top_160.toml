@@ -1,4 +1,4 @@
-include = ["signoff/des_top_160.limits.toml", "signoff/des_top.common.toml"]
+include = ["signoff/des_top_160.limits.toml", "signoff/des_top.common.toml", "signoff/des_top.base.toml"]
 design = "designs/des_top_160.json"
 
 # The tile's views, and its own run at this grade, whose verdict and power
