@@ -681,6 +681,10 @@ check-model:
 check-bench:
 	signoff run signoff/des_top_160.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/des_top_160.bench
 	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_tile_160.bench
+	$(MAKE) eco-sources
+	for eco in $(ECO_NAMES); do \
+		signoff run signoff/des_top_$${eco}_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$${eco}_160.bench || exit 1; \
+	done
 
 check-top-early:
 	$(MAKE) LEVEL=des_tile views

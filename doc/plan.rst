@@ -630,6 +630,77 @@ Metal5 pins and, by stacked vias, onto each upright SRAM's Metal4 supply
 stripes. The static drop of 3% is shared as 2% for the top and 1% for the
 tile.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 both levels carry clusters of spare cells in their base
+layers, so that a late change of function can be made in the metal layers
+alone. A metal-only change can never resize, move or add a cell, so the
+gates are of drive 2 and each cluster brings its own diode and tie cells.
+The placement stage inserts the clusters after global placement
+(``flow/spares.tcl``), at places found by query from the placed design, and
+detailed placement legalizes them with the rest.
+
+====================  =====  ===================================================
+cell                  count  notes
+====================  =====  ===================================================
+``sg13g2_nand2_2``    2
+``sg13g2_nor2_2``     2
+``sg13g2_and2_2``     2
+``sg13g2_inv_2``      2
+``sg13g2_a21oi_1``    1
+``sg13g2_o21ai_1``    1
+``sg13g2_mux2_2``     1
+``sg13g2_xor2_1``     1
+``sg13g2_buf_4``      1      for long control nets
+``sg13g2_sdfrbpq_1``  1      in a scan chain from the start, D tied low
+``sg13g2_antennanp``  1      the only diode that an ECO can add to a net
+``sg13g2_tielo``      3      7 pins each at most
+``sg13g2_tiehi``      1      7 pins, and the flip-flop's reset where it has none
+====================  =====  ===================================================
+
+That is 19 cells and 245 um2 a cluster. Every gate input is tied and every
+output left open. The gates, the diode and the tie cells are dont_touch, so
+that no repair takes them for its own use, and no tie cell carries more than
+eight pins, because the kit's fan-out limit of 8 holds on a dont_touch net
+too and nothing would repair it there. The flip-flop is left free, because
+the clock tree builder stops on a dont_touch sink. It takes a clock and a
+reset from the start, and the stitch stage puts it in a chain, so an ECO
+that uses it changes neither the tree's sinks nor the chains.
+
+The commonest late change is a bus-wide gate or select at a datapath output
+or a new control bit, so every such site can take a 32-bit gate (about 40
+functions with its drivers) from spares within 150 um:
+
+============  ========  =======================================================  ==========
+site          clusters  centre                                                   flip-flops
+============  ========  =======================================================  ==========
+``fifo``      7         the vector FIFO (``u_vector_smooth.fifo_data``)          core
+``stream``    7         ``u_stream_out``                                         core
+``residual``  7         the residual output (``u_subtract.res_data``)            core
+``log``       7         the log FIFO (``u_log_convert.fifo_data``)               core
+``regs``      7         ``u_reg_file``                                           core
+``route``     4         every 300 um from the register file to the vector banks  nearest
+``logic``     11        the placed logic, in proportion to its cells             nearest
+============  ========  =======================================================  ==========
+
+A site's clusters take the free spots nearest its centre on rings 45 and
+90 um out, skipping any spot that would overlap a macro or a placement
+blockage, so none stands in an SRAM keep-out or a tile channel. The
+flip-flops at the datapath sites and the register file take ``clk`` and the
+synchronized core reset, as ``CTRL.vector_raw`` does, since a new control
+bit is such a register. Elsewhere a spare flip-flop takes the clock and
+reset of the nearest register. The tile's 16 clusters are three beside its
+input registers, whose flip-flops take the ungated ``clk`` and the tile's
+reset, and 13 spread over the element rows, whose flip-flops take their
+group's gated clock.
+
+The top carries 50 clusters (950 cells, 12,200 um2) and the tile 16 (304
+cells, 3,900 um2). The starting utilisations of 53% and 60% are those of the
+netlists without spares. ``scripts/spare_list.tcl`` writes the spare list of
+a placed or final database, and the floorplan check of both levels holds it
+to these rules.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 
@@ -683,60 +754,77 @@ Engineering changes
 -------------------
 
 A release is a commit whose layouts passed sign-off with the release bars.
-Release 1.0 is commit 18b4033. A functional change after a release is made
-as an engineering change order (ECO) on the released top's routed database,
-so the tile, the floorplan and every placed cell stay as they are. The
-released RTL, model, testbench and layout scripts are never edited, so
-``make`` still rebuilds the released databases. The RTL, model and
-testbench changes of an ECO are patches in ``eco/NAME/``, which ``make
-eco-sources`` applies to copies under ``build/eco/NAME/``. Release 1.1 is
-release 1.0 with ECO 1, the weight hold (``eco/weight_hold``).
+A functional change after a release is made as an engineering change order
+(ECO) on the released top's routed database, so the tile, the floorplan and
+every placed cell stay as they are. The released RTL, model, testbench and
+layout scripts are never edited, so ``make`` still rebuilds the released
+databases. The RTL, model and testbench changes of an ECO are patches in
+``eco/NAME/``, which ``make eco-sources`` applies to copies under
+``build/eco/NAME/``.
 
-An ECO is built in these steps (``make LEVEL=des_top ECO=weight_hold``):
+From release 2.1 an ECO is made in metal only, on the spare cells of the
+base. It connects spare cells and moves pins, and nothing else: no cell is
+added, removed, moved or resized (fill and antenna diodes included), and the
+power grid and the layers from Via4 up stay as the base has them. The change
+then costs seven masks, Metal1 to Metal4 and Via1 to Via3. ECO 2, the vector
+zero (``CTRL.vector_zero``, ``eco/vector_zero``), is built in these steps
+(``make LEVEL=des_top ECO=vector_zero``):
 
 1. The patched RTL is synthesized by the flow's own synthesis script.
-2. ``scripts/eco_plan.py`` compares the patched netlist with the released
-   routed netlist. Both are simulated on the same 4,096 drawn values of
-   every register output, macro output and port. A register or macro input
-   has changed when its values differ, or when its cone reads a register
-   that the released layout lacks. For ECO 1 these are the 16 bits of
-   ``u_subtract.u_weight_loop.weight``, ``u_reg_file.link_rdata[3]`` (the
-   read-back) and the new register ``u_reg_file.weight_hold``.
-3. The fan-in cone of each changed input is copied from the patched netlist
-   gate by gate, back to the nets that the layout already holds. A net that
-   reads no new register and whose drawn values equal those of a layout net
-   is taken from the layout and ends the cone, so the ECO reuses the
-   released adder and multiplexer inputs. Among layout nets of equal value
-   the one with the most room under the fan-out limit of 8 is taken. The
-   drawn values come in blocks with shares of ones from 1/128 to 31/32, so
-   that wide decodes see both values. ECO 1 copies 59 gates.
-4. A net that the new gates would load past the fan-out limit gets buffers
-   for its new loads, and where its released loads leave no room for the
-   buffers, some of those move onto the buffers too (4 buffers and 3 moved
-   loads for ECO 1).
-5. The ECO stage (``flow/des_top/eco.tcl``) opens the released routed
-   database, takes out the fill and locks every cell. It adds the gates as
-   ``eco_weight_hold_N`` and the register under the patched netlist's name,
-   moves the changed inputs onto the new logic, and removes the gates that
-   are left driving nothing (79 for ECO 1, with their antenna diodes). The
-   new cells start at the middle of the pins they reach and detailed
-   placement puts them in free sites. The touched nets lose their wires and
-   are routed again by an incremental global route and detailed route, the
-   antennas are checked and the fill goes back in.
-6. A new register is a scan flip-flop. It takes the reset and scan enable
-   of a register of the same clock and reset in the patched netlist
-   (``u_reg_file.width_regions[0]`` for ECO 1), and the nearest leaf of that
-   register's clock tree with room for one more sink. It is stitched into
-   that register's chain just ahead of it, so full scan stays full and the
-   chain is one flip-flop longer.
+2. The ECO's plan script (``eco/vector_zero/plan.py``) finds the points
+   where the change cuts in, by function on drawn values of the base's
+   routed netlist and never by a generated name. Synthesis folds the vector
+   FIFO's four-way read multiplexer into the stream output's beat
+   multiplexer, so the FIFO head has no nets of its own. What the netlist
+   does hold are the FIFO's four read selects, one for each entry, each
+   decoded once and spread by a buffer tree over the entry's 32 data terms
+   and its last and sof terms. The cut is therefore made at these four
+   decodes, ahead of their trees: a spare inverter and a spare NAND2 OR
+   ``vector_zero`` into each select, which turns off all 32 data terms of
+   that entry, and the last and sof terms move to the ungated inverter, so
+   they are sent as before. Nothing is added on the ``m_axis_tready`` path
+   into the output registers.
+3. The control bit's register is a spare flip-flop at the FIFO site, which
+   is already a ``clk`` sink on the synchronized core reset and in a chain.
+   A spare MUX2 makes its write multiplexer on the enable that writes
+   ``CTRL.vector_raw`` (found as the select of that register's hold
+   multiplexer) and ``command_wdata[4]``. The read-back joins bit 4 of the
+   read data register through a spare AND2, A21OI and inverter, on the
+   decode and capture nets that carry ``vector_raw`` into bit 2.
+4. A new load on a released net more than 40 um from its driver takes a
+   spare buffer beside the driver, so that no driver sized for its old
+   loads gets a long new wire. Every new net longer than 150 um on a spare
+   input, and every tapped net (step 6), gets the nearest spare diode.
+5. The plan applies its edits to the base netlist and compares every
+   register, macro and port input with the patched synthesis on drawn
+   values before it writes the plan. It lists the cone, the spare cells it
+   maps to with their places, and the span of every net it touches.
+6. The connect stage (``flow/des_top/eco.tcl``) opens the base's routed
+   database, clears dont_touch on the spares it uses, makes the
+   connections and drops the wires of every net whose pins change. The
+   scratch route (``flow/des_top/eco_route.tcl``) reads the patched DEF,
+   turns every other net into special wiring with its shapes as they are,
+   and routes the changed nets on Metal2 to Metal4 without the router's own
+   antenna cure, which would add diodes. A net that the base wired on Via4 or
+   above and that only gains a load keeps its wiring: its new pins are
+   routed to a pin placed on a straight Metal2 to Metal4 piece of the old
+   wiring (a tap). ``scripts/eco_splice.py`` adds the new wiring to the
+   patched DEF and fails on any other net that differs from the base, on
+   new wiring above Metal4, on a router or antenna violation, or on an
+   unrouted net. The ECO's database is read back from the spliced DEF.
 7. The finish, stream and view stages then run as for any layout.
 
-Drawn values can take two nets for equal when they differ on very few
-inputs. Sign-off's equivalence check proves the ECO's netlist against the
-patched synthesis, so such a miss fails there. The ECO's sign-off
-configuration (``signoff/des_top_weight_hold.toml`` for ECO 1, at release
-1.1's commit ``fb893df``) holds the top's locked
-limits and freezes the ports, pins, pin order, outline, placement and clock
-tree of the released database, except for the ECO's own register and the
-removed gates, with bounds on the cells added, cells moved and nets routed
-again.
+Drawn values rarely reach a ``CTRL`` read, so they cannot tell a wrong
+read-back term from a right one. Sign-off's equivalence check proves the
+ECO's netlist against the patched synthesis, so such a miss fails there.
+The ECO's sign-off configurations (``signoff/des_top_vector_zero.toml`` and
+``signoff/des_top_vector_zero_160.toml``) hold the top's locked limits of
+their grade and freeze the ports, pins, pin order, outline, placement, base
+layers and clock tree of the base's routed top, and the layers from Via4 up,
+with goals of no cell added, removed, moved or resized and a bound on the
+nets routed again.
+
+Release 1.0 is commit 18b4033, and release 1.1 (fb893df) is release 1.0
+with ECO 1, the weight hold, made by copying the patched cone into the
+released database as new cells. ECO 1 is part of the sources since release
+2.0 (486247c).

@@ -68,7 +68,12 @@ export SRAM_STRAP_WIDTH = 8.0
 export CLOCK_TILE_LEAD = 0.25
 export CLOCK_GATE_LEAD = 0.3
 export CLOCK_SRAM_LEAD = 0.5
-export CLOCK_TRUNK_DELAY = 0.2
+
+# The trunk delay sets the mean arrival at the port registers, which must
+# stay within 0.05 ns of release 1.x's 3.69 ns (slow) and 1.57 ns (fast).
+# With the spares the routed tree came out about 0.08 ns later than in
+# release 2.0, so one trunk buffer (0.094 ns) serves where two did.
+export CLOCK_TRUNK_DELAY = 0.1
 
 # Hold at the core clock's outputs is repaired after the clock trim as if
 # the data had to stay this much longer after the reference edge, since
