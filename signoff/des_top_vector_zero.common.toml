@@ -41,3 +41,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 57
+
+# Second bench
+# Release 2.0's hold runs and the vector zero's own runs. The hold runs take
+# the patched testbench too, since their register checks now read CTRL bit
+# 4 back after writing ones above vector_raw.
+[[extra_bench]]
+top = "des_tb"
+files = ["build/eco/vector_zero/tb/des_tb.sv"]
+plusargs = [
+  "+test=hold_frame",
+  "+test=hold_stalls +seed=11",
+  "+test=hold_writes +seed=7",
+  "+test=hold_pause",
+  "+test=hold_switch",
+  "+test=hold_release",
+  "+test=hold_narrow +seed=9",
+  "+test=hold_resets +seed=8",
+  "+test=zero_frame +seed=21",
+  "+test=zero_writes +seed=22",
+  "+test=zero_restart",
+  "+test=zero_resets +seed=23",
+]
