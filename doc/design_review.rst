@@ -174,3 +174,57 @@ GR-6   minor     The SRAM clock lead can grow only about 0.1 ns  The lead stays 
                  before the earliest SRAM clock widens the       closes without more of it.                      grades.
                  0.6 ns skew.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Release 2.1: spare cells and ECO 2
+----------------------------------
+
+Release 2.1 lays both levels out again with spare cells and makes ECO 2,
+the vector zero (``CTRL.vector_zero``), in metal only on the base's routed
+top. The plan was reviewed before work on it. Each finding has its fix and
+its check, and the ECO's own cases follow in the second table.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+SR-1   serious   A 32-bit gate at a datapath output takes about  Every datapath output and the register file     The ECO's plan lists the cone and the
+                 40 functions, more than three clusters hold,    has seven clusters within 150 um. The FIFO      spares it maps to with their spans
+                 and copying the 128 output registers' cones     head has no nets in the netlist (synthesis      (``build/des_top_vector_zero/
+                 puts spares on the ``m_axis_tready`` path.      folds the read multiplexer into the beat        11_eco_plan.txt``), and the ECO's run
+                                                                 multiplexer), so the cut is made at the four    record gives the cells used and the new
+                                                                 read-select decodes ahead of their trees, not   paths' slacks at both grades. The spare
+                                                                 at the output registers.                        check holds the site distances.
+SR-2   serious   One tie cell for a cluster's 23 inputs breaks   Four tie cells a cluster, at most eight pins    Electrical check of the four base
+                 the fan-out limit of 8, and dont_touch keeps    each, counted by the insertion script.          configurations; the spare check's tie
+                 any repair off it.                                                                              fan-out rule, seen failing on
+                                                                                                                 ``tests/cases/spare_list_bad``.
+SR-3   serious   ``[frozen]`` froze only the supply layers, and  Via4 to TopMetal2 are frozen. The ECO's nets    The ``frozen`` check of both ECO
+                 an incremental route moves untouched nets and   are routed in a scratch session that holds      configurations with the layers listed;
+                 can take Metal5.                                every other net as special wiring, on Metal2    the splice's own refusal of any other
+                                                                 to Metal4, and spliced into the patched DEF.    changed net; the run record's masks.
+SR-4   minor     A spare flip-flop beside the register file      Site flip-flops take ``clk`` and the            The ``frozen`` check (``clock_tree``);
+                 would copy the register clock and its reset.    synchronized core reset, as ``vector_raw``      ``test=zero_resets``, with
+                                                                 does.                                           ``s_axil_aresetn`` alone.
+SR-5   minor     The cluster was counted as 13 cells.            19 cells, 245 um2 a cluster.                    The spare check's cluster rule; the
+                                                                                                                 spare list's counts and areas.
+SR-6   minor     The exposures to watch were misnamed, and the   The base keeps the port-register band, the      Flat timing of the base and the ECO at
+                 port-register mean had 11 ps left.              ``m_axis_tready`` path and the skew.            both grades.
+SR-7   minor     A long new net on a small spare input breaks    A diode in every cluster, which the ECO         The sign-off antenna check and the strict
+                 the antenna ratio, and no diode can be added.   connects to each new net over 150 um and to     reading on the ECO's top.
+                                                                 each tapped net.
+SR-8   minor     Tile spares copy their neighbours' gated        Three tile clusters beside the input            The spare check lists each spare
+                 clocks.                                         registers take the ungated ``clk``.             flip-flop's clock.
+=====  ========  ==============================================  ==============================================  ==========================================
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+VZ-1   serious   The bit is written while a frame runs, so part  Written only while idle, as ``vector_raw``.     ``test=zero_writes``.
+                 of a frame is registered and part is not.
+VZ-2   serious   A register-port reset alone clears the bit.     Reset by ``rst_n`` alone.                       ``test=zero_resets``.
+VZ-3   minor     A frame is cut by a restart with the bit set,   The bit gates the FIFO's read selects, so       ``test=zero_restart``.
+                 and rows of the cut frame leak through.         every row sent after the write is zero.
+VZ-4   minor     The control register is left out of scan.       It is a spare flip-flop, stitched since the     Scan shift through all 24 chains of the
+                                                                 base.                                           ECO's netlist, with no chain changed.
+VZ-5   minor     Release 2.0's register runs write ones above    Bit 4 now reads back, so the ECO's bench        ``test=registers`` and
+                 ``vector_raw`` and expect 8.                    expects 0x18 there.                             ``test=hold_writes`` of the ECO's bench.
+=====  ========  ==============================================  ==============================================  ==========================================
