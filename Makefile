@@ -304,9 +304,9 @@ eco: $(B)/11_eco.odb
 ECO_PICTURE = doc/images/$(LEVEL)_$(ECO)_cells.png
 
 $(ECO_PICTURE): $(B)/10_final.odb scripts/eco_picture.py
-	registers=$$(awk '/^register/ {printf " --register %s", $$2}' $(B)/11_eco_plan.txt); \
+	spares=$$(awk '/^use/ {printf " --cells %s", $$2}' $(B)/11_eco_plan.txt); \
 		$(PYTHON_EXE) scripts/eco_picture.py --def $(B)/10_final.def --lef $(SC_LEF) --cells 'eco_$(ECO)_*' \
-		$$registers --out $@
+		$$spares --out $@
 
 eco-picture: $(ECO_PICTURE)
 endif

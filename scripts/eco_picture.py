@@ -55,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--cells", required=True, help="pattern of the ECO's cell names")
+    parser.add_argument("--cells", action="append", required=True, help="pattern of the ECO's cell names, or a name")
     parser.add_argument("--register", action="append", default=[])
     parser.add_argument("--margin", type=float, default=25.0)
     parser.add_argument("--out", required=True)
@@ -69,7 +69,7 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        eco = fnmatch.fnmatchcase(name, args.cells) or name in args.register
+        eco = any(fnmatch.fnmatchcase(name, pattern) for pattern in args.cells) or name in args.register
         placed.append((eco, name in args.register, db.DBox(x, y, x + width, y + height)))
     boxes = [box for eco, _, box in placed if eco]
     if not boxes:
