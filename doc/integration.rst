@@ -480,3 +480,44 @@ workload run, of which 4 x 23.0 mW in the tiles (121.0 mW at
 beside the one set of views (see Hand-off views). The Liberty views were
 written with the 160 MHz constraints. The period enters no arc of a timing
 model, but no view was written at 140 MHz to compare.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells in both levels'
+base layers, and ECO 2, the vector zero, made in metal only on the spares
+of the base's routed top. The ports, outline, pin sides and order, supply
+pins, tile placements, modes, reset and test scheme and port budgets are
+release 2.0's, at both grades. What changed for the chip:
+
+* ``CTRL`` bit 4, ``vector_zero``, makes every vector row carry (0, 0)
+  (see the Pongola-DES interface). Software that wrote 1s to reserved bits
+  of ``CTRL`` must write 0 at bit 4 now.
+* The spare flip-flops are in the chains from the start. The tile's chains
+  are 767 and 768 flip-flops long, the top's chains 16 to 22 are 586 and
+  587 and chain 23 is 156, and every one of the 16,547 flip-flops of the
+  top with its tiles is on a chain.
+* The mean clock arrival at the port registers is 3.665 ns (slow) and
+  1.566 ns (fast), within the band of 3.69 and 1.57 +/- 0.05 ns, from flat
+  timing of top run 24 at 160 MHz.
+
+Spare cells for a later change
+------------------------------
+
+A later functional change can be made in metal only, on the spare cells
+that the specification's Spare cells section describes. Each level's
+hand-off has a spare list (``des_tile_spares.txt``, ``des_top_spares.txt``)
+with every spare cell's name, master, place, ties and dont_touch flag, and
+each spare flip-flop's clock, reset and scan neighbours. Cells are named
+``spare_<site><NN>_<role>`` (``spare_fifo02_nand2_a``), so a query on the
+database finds the clusters of a site. A spare that is still tied has all
+its inputs on its cluster's ``*_tie_?_out`` nets. ECO 2 uses 23 spares of
+the top's 950, all at the ``fifo``, ``regs``, ``residual`` and ``logic``
+sites, and its plan (``build/des_top_vector_zero/11_eco_plan.txt``) lists
+them. The ECO's own spare list shows them connected.
+
+An ECO uses a spare by clearing its dont_touch, moving its inputs off the
+tie nets and connecting it, and then routes only the changed nets, with
+every other wire held (the specification's Engineering changes section
+gives the steps). A spare flip-flop already has its clock, reset and chain,
+so the tree and the chains stay as they are.
