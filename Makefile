@@ -770,9 +770,9 @@ endif
 .PHONY: loop-excerpt
 
 loop-excerpt:
-	for grade in $(GRADES); do \
-		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop_$$grade.txt runs/weight_loop_$$grade.txt || exit 1; \
-	done
+	for grade in $(GRADES); do for eco in "" $(addprefix _,$(ECO_NAMES)); do \
+		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop$${eco}_$$grade.txt runs/weight_loop$${eco}_$$grade.txt || exit 1; \
+	done; done
 
 # Cells by class at each checkpoint, both levels, kept in runs/
 .PHONY: cell-counts cell-counts-level
