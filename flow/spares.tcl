@@ -366,3 +366,8 @@ foreach share [lsort -index 0 $shares] {
 }
 puts "spares: $logic_index clusters over the logic in $columns x $rows bins"
 puts "spares: $spare_count clusters, [expr {$spare_count * [llength $spare_mix] / 2}] cells"
+
+# Supply pins of the new cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
