@@ -336,7 +336,7 @@ capture mode and test patterns   neither timed nor simulated (see Test)         
 SRAM test                        BIST pins tied off, eight SRAMs unreachable     covers them by functional test
 flat timing at the typical       flat timing runs setup at the slow corner and   times the netlists with the sign-off SPEF
 corner and in shift              hold at the fast corner, functional mode only
-equivalence of 65 of 15,681      they rest on 20,000 random cycles, not a proof  no action
+equivalence of 69 of 15,684      they rest on 20,000 random cycles, not a proof  no action
 compare points                   (multiplier product bits in ``log_convert``
                                  and ``subtract``)
 ===============================  ==============================================  ===========================================
@@ -500,6 +500,11 @@ release 2.0's, at both grades. What changed for the chip:
 * The mean clock arrival at the port registers is 3.665 ns (slow) and
   1.566 ns (fast), within the band of 3.69 and 1.57 +/- 0.05 ns, from flat
   timing of top run 24 at 160 MHz.
+* The timing views were written under both grades' constraints and
+  compared (``runs/views_by_grade_des_tile.txt`` and ``_des_top.txt``). The
+  top's are identical byte for byte, and the tile's differ only in the
+  minimum period on its clock pin in the slow view (5.97572 against
+  5.97571 ns), so one set serves both grades.
 
 Spare cells for a later change
 ------------------------------
