@@ -56,6 +56,24 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 (FAIL)
 3    ECO 1     sign-off and     +0.824    0        +0.128    n/a       0      498,093      ``des_top_weight_hold_01_eco.rst``
                 release (PASS)
+8    des_tile  sign-off (PASS)  +0.440    0        +0.081    0         0      307,406      ``des_spares_21.rst``
+23   des_top   sign-off (FAIL)  +0.327    0        +0.070    0         0      516,560      ``des_spares_21.rst``
+24   des_top   sign-off (FAIL)  +0.327    0        +0.054    0         0      516,327      ``des_spares_21.rst``
+25   des_top   flat timing      +0.096    0        +0.088    0         n/a    n/a          ``des_spares_21.rst``
+                (dropped)
+9    des_tile  sign-off and     +0.440    0        +0.081    0         0      307,406      ``des_spares_21.rst``
+                release (PASS)
+26   des_top   sign-off and     +0.327    0        +0.054    0         0      516,327      ``des_spares_21.rst``
+                release (PASS)
+1    ECO 2     ECO stage        n/a       n/a      n/a       n/a       n/a    n/a          ``des_top_vector_zero_01_eco.rst``
+                (FAIL)
+2    ECO 2     ECO stage        n/a       n/a      n/a       n/a       n/a    n/a          ``des_top_vector_zero_01_eco.rst``
+                (FAIL)
+3    ECO 2     final database   -0.09     -0.09    +0.12     n/a       n/a    n/a          ``des_top_vector_zero_01_eco.rst``
+                (FAIL)
+4    ECO 2     sign-off (FAIL)  +0.327    0        +0.054    n/a       0      516,327      ``des_top_vector_zero_01_eco.rst``
+5    ECO 2     sign-off and     +0.327    0        +0.054    n/a       0      516,327      ``des_top_vector_zero_01_eco.rst``
+                release (PASS)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -91,7 +109,11 @@ figures of the last recorded sign-off run, which the sign-off command
 compares every later run against. ``cell_counts.txt`` (``make
 cell-counts``) counts each level's cells by class at every checkpoint, and
 ``weight_loop_140.txt`` and ``weight_loop_160.txt`` (``make loop-excerpt``)
-are the weight loop's reports of release 2.0 at both corners of each grade.
+are the weight loop's reports of release 2.1's base at both corners of each
+grade, and ``weight_loop_vector_zero_140.txt`` and ``_160.txt`` those of the
+ECO's top. ``views_by_grade_des_tile.txt`` and ``_des_top.txt`` (``make
+compare-views``) compare the timing views written under each grade's
+constraints.
 ``weight_loop.txt`` and ``weight_loop_weight_hold.txt`` are those of
 releases 1.0 and 1.1, and ``signoff/des_top_weight_hold.txt`` the excerpt of
 release 1.1's ECO run.

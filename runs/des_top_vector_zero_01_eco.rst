@@ -103,3 +103,44 @@ The drawn values reach a ``CTRL`` read too rarely to tell the read-back
 term from a wrong one (a wrong pair of condition nets was seen to differ,
 the right one compared equal to the base as well). The sign-off equivalence
 check proves it against the patched synthesis.
+
+ECO run 5: the release
+----------------------
+
+The clean checkout rebuilt the base and the ECO (final DEF SHA-256
+``60e6b7c0930d``, the same as ECO run 4's) and judged it at both grades.
+
+=====================================  =============  =============  =============  =============
+figure                                 base, 140 MHz  ECO, 140 MHz   base, 160 MHz  ECO, 160 MHz
+=====================================  =============  =============  =============  =============
+sign-off setup (worst corner)          +1.219 ns      +1.219 ns      +0.327 ns      +0.327 ns
+sign-off hold (worst corner)           +0.054 ns      +0.054 ns      +0.054 ns      +0.054 ns
+flat setup, slow corner                +1.155 ns      +1.153 ns      +0.263 ns      +0.261 ns
+flat hold, fast corner                 +0.088 ns      +0.088 ns      +0.088 ns      +0.088 ns
+flat skew, slow corner                 0.434 ns       0.437 ns       0.434 ns       0.437 ns
+weight loop setup, slow / fast         +1.694 /       the same       +0.802 /       the same
+                                       +4.796 ns                     +3.904 ns
+power, typical corner                  122.30 mW      122.30 mW      139.75 mW      139.75 mW
+static IR drop, VSS                    0.107%         0.107%         0.123%         0.123%
+=====================================  =============  =============  =============  =============
+
+The ECO's own paths, on the flow's extraction of the ECO's top (an
+estimate next to sign-off's, which judged all paths above), have these
+least slacks:
+
+==========================================  ==========  ==========  ==========  ==========
+paths through the ECO's nets                setup slow  setup fast  hold slow   hold fast
+==========================================  ==========  ==========  ==========  ==========
+all 135, at 6.25 ns                         +0.789 ns   +3.699 ns   +0.869 ns   +0.329 ns
+all 135, at 7.142 ns                        +1.681 ns   +4.591 ns   +0.869 ns   +0.329 ns
+the 128 through the gated selects, 6.25 ns  +1.764 ns   +4.301 ns   +1.612 ns   +0.618 ns
+==========================================  ==========  ==========  ==========  ==========
+
+The least setup slack is the read-back into ``u_reg_file.link_rdata[4]``,
+and the least hold the write multiplexer into the control register. The
+row data into the 128 stream output registers keeps +1.764 ns at 6.25 ns.
+Both ECO configurations gave ``SIGNOFF PASS`` with 31 passed, and the
+frozen figures were those of ECO run 4: no cell added, removed, moved or
+resized, 51 nets routed again against the bound of 57, and no change on
+Via4 to TopMetal2. The strict antenna reading gave 199.93 as on the base.
+The release bars are in the README.
