@@ -209,7 +209,7 @@ OCV and 0.2 ns setup uncertainty in.
 | outlines | die at most 6.05e6 and 4.86e5 um2 | 6.038e6 um2, 4.843e5 um2 (release 2.0's) | the same |
 | utilization at the start | 53% and 60% | 60.5% (tile), 52.9% (top), without spares; placed with spares 65.6% and 54.6% | the same |
 | spares | about 950 and 300 cells | 950 cells at the top, 304 in the tile; 23 used by ECO 2 | the same |
-| top's own cells | at most 32,000 | 21,433 at synthesis | the same |
+| top's own cells | at most 32,000 | 21,433 at synthesis; 31,351 placed, 950 spares among them | the same |
 | ECO: cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | the same |
 | ECO: nets routed again | at most 57 | 51 | the same |
 | static IR drop | 3% per rail; the top's share 2%, the tile's 1% | 0.107% at the top, 0.077% in the tile; ECO the same | 0.123% at the top, 0.088% in the tile; ECO the same |
