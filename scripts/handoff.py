@@ -856,11 +856,12 @@ class Check:
             raise Failure("cannot read report_parasitic_annotation")
         unannotated, partial = (int(count) for count, _ in counts)
         loads = {fact[1]: fact[2] for fact in facts if fact[0] == "loads"}
-        loaded = [name for name, count in loads.items() if count != "0"]
+        # A spare cell's open output has no net at all ("none").
+        loaded = [name for name, count in loads.items() if count not in ("0", "none")]
         if partial or loaded or len(loads) != unannotated:
             raise Failure(f"{unannotated} unannotated drivers ({len(loaded)} with loads, first {loaded[:3]}), "
                           f"{partial} partially annotated")
-        return f"every driver with a load annotated, {unannotated} drivers without a load have no wire"
+        return f"every driver with a load annotated, {unannotated} drivers without a load or a net have no wire"
 
     def spares(self):
         path = self.need(f"{self.level.name}_spares.txt")

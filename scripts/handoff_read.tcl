@@ -132,7 +132,7 @@ switch $view {
             } else {
                 set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
             }
-            if {$net eq ""} {
+            if {$net eq "" || $net eq "NULL"} {
                 fact loads $name none
                 continue
             }

@@ -25,7 +25,7 @@ levels' base layers, and ECO 2, the vector zero (`CTRL.vector_zero`), made
 in metal only on the spares of the base's routed top. Its layouts are the
 tile and base top of commit `8df27e9` and the ECO's top made on that base.
 A clean checkout, cloned at `16acbf2`, ran `make signoff release handoff
-THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, {RUNTIME}); commit `8df27e9`
+THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, 204 minutes); commit `8df27e9`
 then only connects the spares' supply pins at insertion instead of at
 stitching, and rebuilds the same final DEFs byte for byte (SHA-256
 `c7c340d9e944` tile, `11609654584b` base top, `60e6b7c0930d` ECO top).
@@ -39,8 +39,14 @@ marker, highest ratio 199.93 on both tops), utilization, scan shift through
 every chain (the ECO's chains unchanged against the base's), the
 four-state reset check on each final netlist, and both second benches (8
 of 8 on the base, 12 of 12 on the ECO). The
-release bars, which compare the record too, gave {RELEASE}. `make handoff`
-{HANDOFF}. The excerpts in [runs/signoff/](runs/signoff/) come from that
+release bars, which compare the record too, gave `SIGNOFF PASS` at all six (29, 29, 31, 31, 32 and 32 passed), with nothing pending. `make handoff`
+collected every view, but its read-back failed on the spare cells' open
+outputs, which have no net and so no parasitics: the check counted them as
+unannotated drivers with loads. The read-back now treats a driver without
+a net as one without a load (`scripts/handoff_read.tcl`,
+`scripts/handoff.py`), and `make handoff-check` in the same checkout then
+read back every view: 19 checks of the tile, 23 of the base top and 23 of
+the ECO's top, each with its spare list. The excerpts in [runs/signoff/](runs/signoff/) come from that
 checkout.
 
 **Release 2.0** (160 MHz grade, ECO 1 folded in) is commit `486247c`,
@@ -258,7 +264,7 @@ Other targets:
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
 A release is rebuilt and judged from a clean checkout by `make signoff
-release handoff THREADS=8`, in about 107 minutes on 15 cores.
+release handoff THREADS=8`, in about 204 minutes on 15 cores.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the six runs,
 which is needed once after any change of layout.
 
