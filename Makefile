@@ -474,10 +474,13 @@ signoff-excerpt:
 # An ECO's RTL, model and testbench changes are patches in eco/NAME/,
 # applied to copies of rtl/, model/ and tb/ under build/eco/NAME/, so that
 # the released sources stay as they are. The stage keys hash the copies'
-# content, so a fresh copy starts no stage again. ECO 2, the vector zero, is
-# made in metal only on the spare cells of the routed base top. ECO 1, the
-# weight hold, is part of the sources since release 2.0.
-ECO_NAMES = vector_zero
+# content, so a fresh copy starts no stage again. No ECO is open: ECO 1, the
+# weight hold, is part of the sources since release 2.0, and ECO 2, the
+# vector zero, since release 3.0. ECO 2 was made in metal only on the spare
+# cells of release 2.1's routed base top (commit 8df27e9); its plan
+# (eco/vector_zero/plan.py), connect stage, scratch route and splice stay
+# for the next ECO.
+ECO_NAMES =
 .PHONY: eco-sources
 
 eco-sources:

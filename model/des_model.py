@@ -220,8 +220,10 @@ def decode_output(word):
 
 
 class Engine:
-    def __init__(self, delay=DELAY, tie="length", release="1.1"):
-        if release not in ("1.0", "1.1"):
+    # Release 1.1 adds CTRL.weight_hold and release 2.1 CTRL.vector_zero.
+    # Release 2.0 has the function of release 1.1.
+    def __init__(self, delay=DELAY, tie="length", release="2.1"):
+        if release not in ("1.0", "1.1", "2.1"):
             raise ValueError(release)
         self.delay = delay
         self.tie = tie
@@ -231,6 +233,7 @@ class Engine:
         self.enable = 0
         self.vector_raw = 0
         self.weight_hold = 0
+        self.vector_zero = 0
         self.frame = 0
         self.length_error = 0
         self.order_error = 0
@@ -291,6 +294,8 @@ class Engine:
                 self.vector_raw = data >> 2 & 1
                 if self.release != "1.0":
                     self.weight_hold = data >> 3 & 1
+                if self.release == "2.1":
+                    self.vector_zero = data >> 4 & 1
             self.set_enable(data & 1)
             return False
 
@@ -326,7 +331,7 @@ class Engine:
         """Returns (data, SLVERR)."""
         address &= 0xFFC
         if address == CTRL:
-            return self.enable | self.vector_raw << 2 | self.weight_hold << 3, False
+            return self.enable | self.vector_raw << 2 | self.weight_hold << 3 | self.vector_zero << 4, False
         if address == STATUS:
             return int(self.idle) | self.length_error << 1 | self.order_error << 2, False
         if address == ID:
@@ -446,7 +451,9 @@ class Engine:
         local = row - max(0, row - 1)
         words = []
         for bx in range(self.blocks_wide):
-            if self.vector_raw:
+            if self.vector_zero:
+                dy, dx = 0, 0
+            elif self.vector_raw:
                 dy, dx = grid[local][bx]
             else:
                 dy, dx = smooth_vector(grid, bx, local)

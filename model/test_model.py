@@ -15,7 +15,10 @@ import make_cases  # noqa: E402
 from des_model import CTRL, FRAME, ID, LOG_TABLE, REGION_TABLE, STATUS  # noqa: E402
 
 HERE = pathlib.Path(__file__).resolve().parent
-ROOT = HERE.parent
+
+# A patched copy under build/eco/NAME has no tests/ beside it, so it is
+# compared with the cases of the checkout that it is run from.
+ROOT = HERE.parent if (HERE.parent / "tests" / "cases").is_dir() else pathlib.Path.cwd()
 
 
 # Helpers
@@ -401,6 +404,76 @@ def test_hold_changed_in_a_paused_visit(first, second):
         _, weight, energy = model.subtract_packet(high, low, [True] * 256, weight, energy, 9, hold=second == 9)
     assert engine.region_words[0] == energy << 20 | 9 << 16 | weight
     assert (weight == entry & 0xFFFF) == (second == 9)
+
+
+# Vector zero
+
+def send_unit(engine, current, window, first=False):
+    padded = np.zeros((30, 32), dtype=np.int64)
+    padded[:, :30] = window
+    send(engine, 1, model.pack([int(v) for v in current.flatten()]), first)
+    send(engine, 2, model.pack([int(v) for v in padded.flatten()]))
+
+
+def shifted_frame_rows(control, **options):
+    rng = np.random.default_rng(41)
+    base = rng.integers(30000, 40000, (70, 70))
+    frame_low = base[:64, :64]
+    frame_high = base[3:67, 2:66] + rng.integers(-40, 41, (64, 64))
+    engine = enabled_engine(control=control, **options)
+    for block in range(16):
+        by, bx = divmod(block, 4)
+        current = frame_high[16 * by:16 * by + 16, 16 * bx:16 * bx + 16]
+        send_unit(engine, current, window_of(frame_low, bx, by, rng), first=block == 0)
+    words = [model.decode_output(beat) for beat in engine.outputs[2]]
+    return engine, words
+
+
+@pytest.mark.parametrize("control", [0x11, 0x15])
+def test_vector_zero_sends_zero_rows(control):
+    plain, plain_words = shifted_frame_rows(control & ~0x10)
+    zero, zero_words = shifted_frame_rows(control)
+    assert len(zero_words) == 4
+    assert any(data for _, _, _, data in plain_words)
+    assert all(data == 0 for _, _, _, data in zero_words)
+    assert [word[:3] for word in zero_words] == [word[:3] for word in plain_words]
+
+    # matching and the vector store run as before
+    assert zero.vectors == plain.vectors
+    assert any(vector != (0, 0) for vector in zero.vectors.values())
+
+
+def test_vector_zero_written_only_while_idle():
+    engine = enabled_engine(control=0x11)
+    assert engine.read(CTRL) == (0x11, False)
+    assert engine.write(CTRL, 1) is False
+    assert engine.read(CTRL) == (0x11, False)
+    assert engine.write(CTRL, 0x1D) is False
+    assert engine.read(CTRL) == (0x11, False)
+    assert engine.write(CTRL, 0x13) is True
+    assert engine.read(CTRL) == (0x11, False)
+    engine.sync()
+    assert engine.read(CTRL) == (0x10, False)
+    engine.write(CTRL, 0, strobe=0b1110)
+    assert engine.read(CTRL) == (0x10, False)
+    engine.write(CTRL, 0x12)
+    assert engine.read(CTRL) == (0x10, False)
+    engine.write(CTRL, 0x1C)
+    assert engine.read(CTRL) == (0x1C, False)
+    engine.write(CTRL, 0xFFFFFFF8)
+    assert engine.read(CTRL) == (0x18, False)
+    engine.write(CTRL, 2)
+    assert engine.read(CTRL) == (0, False)
+
+
+def test_release_1_1_ignores_vector_zero():
+    old, old_words = shifted_frame_rows(0x11, release="1.1")
+    _, plain_words = shifted_frame_rows(0x01)
+    assert old.read(CTRL) == (1, False)
+    assert old_words == plain_words
+    old.sync()
+    old.write(CTRL, 0xFFFFFFF8)
+    assert old.read(CTRL) == (8, False)
 
 
 # Packets and counters

@@ -109,6 +109,7 @@ module des_top (
     logic        restart;
     logic        vector_raw;
     logic        weight_hold;
+    logic        vector_zero;
     logic [3:0]  width_regions;
     logic [3:0]  height_regions;
     logic        length_error;
@@ -151,6 +152,7 @@ module des_top (
         .restart         (restart),
         .vector_raw      (vector_raw),
         .weight_hold     (weight_hold),
+        .vector_zero     (vector_zero),
         .width_regions   (width_regions),
         .height_regions  (height_regions),
         .unit_idle       ({stream_in_idle, stream_out_idle, log_idle, match_idle,
@@ -703,6 +705,7 @@ module des_top (
         .rst_n              (core_rst_n),
         .restart            (restart),
         .vector_raw         (vector_raw),
+        .vector_zero        (vector_zero),
         .width_regions      (width_regions),
         .idle               (smooth_idle),
         .row_complete       (row_complete),

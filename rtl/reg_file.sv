@@ -25,6 +25,7 @@ module reg_file #(
     output logic             restart,
     output logic             vector_raw,
     output logic             weight_hold,
+    output logic             vector_zero,
     output logic [3:0]       width_regions,
     output logic [3:0]       height_regions,
     input  logic [UNITS-1:0] unit_idle,
@@ -140,6 +141,7 @@ module reg_file #(
             register_rdata[0] = enable;
             register_rdata[2] = vector_raw;
             register_rdata[3] = weight_hold;
+            register_rdata[4] = vector_zero;
         end
         if (is_status) begin
             register_rdata[0] = idle_status;
@@ -271,6 +273,7 @@ module reg_file #(
             enable <= 1'b0;
             vector_raw <= 1'b0;
             weight_hold <= 1'b0;
+            vector_zero <= 1'b0;
             restart <= 1'b0;
             width_regions <= '0;
             height_regions <= '0;
@@ -280,12 +283,13 @@ module reg_file #(
                 enable <= command_wdata[0];
             end
 
-            // The vector mode and the weight hold change only while idle,
+            // The vector modes and the weight hold change only while idle,
             // so that no row or packet is handled half in one mode and the
             // choice never depends on timing.
             if (write_ok && is_ctrl && command_wstrb[0] && idle_status) begin
                 vector_raw <= command_wdata[2];
                 weight_hold <= command_wdata[3];
+                vector_zero <= command_wdata[4];
             end
             if (write_ok && is_frame && command_wstrb[0]) begin
                 width_regions <= command_wdata[3:0];

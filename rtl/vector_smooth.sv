@@ -4,13 +4,15 @@
 // three is sorted once. A beat's medians then come from the sorted columns beside
 // it, as the median of the largest low, the middle median and the smallest high.
 // Components travel in 4 bits, which holds every vector the matcher gives (-7 to
-// 7), and a raw row puts the centre vector in all nine places.
+// 7), and a raw row puts the centre vector in all nine places. With vector_zero
+// set every row leaves with (0, 0) in each lane.
 module vector_smooth (
     input  logic         clk,
     input  logic         rst_n,
 
     input  logic         restart,
     input  logic         vector_raw,
+    input  logic         vector_zero,
     input  logic [3:0]   width_regions,
     output logic         idle,
 
@@ -377,7 +379,11 @@ module vector_smooth (
     end
 
     assign row_valid = fifo_count != 3'd0;
-    assign fifo_head = fifo_data[read_pointer];
+
+    // vector_zero changes only while the engine is idle and the FIFO is
+    // empty, so a row is never sent half zeroed. Synthesis folds this gate
+    // into the FIFO's four read selects.
+    assign fifo_head = vector_zero ? 32'd0 : fifo_data[read_pointer];
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
