@@ -1,5 +1,7 @@
 // Single-port SRAM, read data one cycle after the read. A_DLY is tied high
-// and the BIST port is tied off, as the macro's datasheet asks.
+// and the BIST port is tied off, as the macro's datasheet asks. A_REN stays
+// low while the macro is not selected, because the macro's typical model
+// charges 0.31 pJ on every clock edge with A_REN high, selected or not.
 module sram_64x64 (
     input  logic        clk,
     input  logic        select,
@@ -14,7 +16,7 @@ module sram_64x64 (
         .A_CLK      (clk),
         .A_MEN      (select),
         .A_WEN      (write),
-        .A_REN      (~write),
+        .A_REN      (select && !write),
         .A_ADDR     (address),
         .A_DIN      (write_data),
         .A_DLY      (1'b1),
