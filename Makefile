@@ -704,6 +704,51 @@ check: check-model check-bench
 	$(MAKE) check-spares-bad
 	$(MAKE) tile-scan-shift
 
+# Layout power estimate
+# The workload run's ports, dumped from the RTL at the top and at u_tile0,
+# drive the router's own power estimate of one stage's database at the
+# typical corner: make LEVEL=des_top flow-power STAGE=7_cts. It judges a
+# change at the stage where it shows, ahead of the sign-off power check on
+# the routed layout, and reads lower than that check (38.5 against 46.8 mW
+# on release 2.1's routed top), so only differences between layouts count.
+# FLOW_POWER_SPEF=FILE times the stage with extracted parasitics.
+.PHONY: workload-vcd flow-power
+
+POWER_DIR = build/power
+WORKLOAD_VCD = $(POWER_DIR)/workload.vcd
+POWER_SCOPE_des_top = des_tb/dut
+POWER_SCOPE_des_tile = des_tb/dut/u_tile0
+STAGE ?= 7_cts
+FLOW_POWER_SPEF ?=
+FLOW_POWER_REPORT = $(REPORT_DIR)/flow_power_$(LEVEL)_$(STAGE).txt
+
+workload-vcd:
+	$(MAKE) LEVEL=des_top GRADE=160 $(WORKLOAD_VCD)
+
+$(WORKLOAD_VCD): $(RTL_FILES) tb/des_tb.sv scripts/workload_dump.sv
+	mkdir -p $(POWER_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) tb/des_tb.sv scripts/workload_dump.sv \
+		> $(POWER_DIR)/files.f
+	timeout $(SIM_SECONDS) $(call run_sim,$(POWER_DIR)/files.f,des_tb) --top workload_dump \
+		+test=workload +period_ns=$(BENCH_PERIOD) +dump=$@ > $(POWER_DIR)/sim.log 2>&1 || { tail -20 $(POWER_DIR)/sim.log; exit 1; }
+	@test "$$(tail -1 $(POWER_DIR)/sim.log)" = "BENCH PASS" || { rm -f $@; echo "$@: the workload run failed"; exit 1; }
+
+flow-power: export INPUT_DB = $(B)/$(STAGE).odb
+flow-power: export SPEF = $(FLOW_POWER_SPEF)
+flow-power: export POWER_VCD = $(WORKLOAD_VCD)
+flow-power: export POWER_SCOPE = $(POWER_SCOPE_$(LEVEL))
+flow-power: export POWER_INSTANCES = $(POWER_DIR)/$(LEVEL)_$(STAGE)_instances.txt
+flow-power:
+	$(call need_files,$(B)/$(STAGE).odb)
+	$(MAKE) workload-vcd
+	mkdir -p $(LOGS) $(REPORT_DIR)
+	$(call run_pnr,tools/flow_power.tcl,flow_power_$(STAGE))
+	{ echo "Power estimate of build/$(LEVEL)/$(STAGE).odb on the workload's ports, commit $$(git rev-parse --short HEAD)"; \
+		grep -E "^(Toggle coverage|Played|report_power|Energy|Group|Sequential|Combinational|Clock|Macro|Total)\b" $(LOGS)/flow_power_$(STAGE).log; } \
+		> $(FLOW_POWER_REPORT)
+	@test "$$(grep -c '^Total ' $(FLOW_POWER_REPORT))" = 1 || { echo "$@: no power table in $(LOGS)/flow_power_$(STAGE).log"; exit 1; }
+	cat $(FLOW_POWER_REPORT)
+
 # Own timing and utilization checks
 # Flat timing and the weight loop report link both levels, so they always
 # run with the top's settings. They time the layout at the periods of GRADE
