@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--activity", help="activity of the same run, to count SRAM accesses")
     parser.add_argument("--period", type=float, help="clock period of the run, ns")
     parser.add_argument("--block-cycles", type=float, help="bench_block_cycles of the run")
+    parser.add_argument("--liberty", action="append", default=[], help="typical Liberty of an SRAM")
     arguments = parser.parse_args()
 
     named = []
@@ -184,7 +185,16 @@ def main():
     if arguments.activity:
         if not arguments.period or not arguments.block_cycles:
             sys.exit("power_breakdown: --activity needs --period and --block-cycles")
-        sram_accesses(arguments.activity, arguments.period, arguments.block_cycles, figures["workload_ns"])
+        cells = {}
+        with open(arguments.instances) as table:
+            for row in csv.DictReader(table, delimiter="\t"):
+                if SRAM.match(row["cell"]):
+                    cells[row["instance"]] = row["cell"]
+        change = sram_accesses(arguments.activity, arguments.period, arguments.block_cycles, figures["workload_ns"],
+                               arguments.liberty, cells)
+        if arguments.liberty:
+            print("power_mw with the SRAM clock edges' states correlated: {:.2f} (estimate)".format(
+                figures["power_mw"] + change))
 
     if arguments.netlist:
         sources = clock_sources(arguments.netlist, set(arguments.clocks.split(",")))
@@ -195,7 +205,26 @@ def main():
             sys.exit("power_breakdown: {} flip-flops with an untraced clock".format(tally["?"]))
 
 
-def sram_accesses(activity, period, block_cycles, workload_ns):
+def clock_states(liberty_file):
+    """Energy on each rising clock edge of an SRAM, in pJ, by the state of A_MEN, A_WEN, A_REN."""
+    text = open(liberty_file).read()
+    start = re.search(r"pin\s*\(\s*A_CLK\s*\)", text)
+    if not start:
+        sys.exit("power_breakdown: no pin A_CLK in " + liberty_file)
+    found = re.findall(r'when\s*:\s*"([^"]+)";\s*rise_power\("scalar"\)\s*\{\s*values\s*\(\s*([\d.]+)\s*\)',
+                       text[start.end():start.end() + 20000])
+    states = {}
+    for when, energy in found:
+        terms = when.replace(" ", "").split("&")
+        names = sorted(term.lstrip("!") for term in terms)
+        if names == ["A_MEN", "A_REN", "A_WEN"]:
+            states[tuple(not term.startswith("!") for term in sorted(terms, key=lambda t: t.lstrip("!")))] = float(energy)
+    if len(states) != 8:
+        sys.exit("power_breakdown: {} clock states of A_MEN, A_REN, A_WEN in {}, not 8".format(len(states), liberty_file))
+    return states
+
+
+def sram_accesses(activity, period, block_cycles, workload_ns, liberties, cells):
     duty = {}
     line = re.compile(r'^set "::so::activity\((\S+)\.(A_MEN|A_WEN|A_REN)\)" \{(\S+) (\S+)\}')
     for text in open(activity):
@@ -207,16 +236,58 @@ def sram_accesses(activity, period, block_cycles, workload_ns):
     macros = sorted(set(name for name, _ in duty))
     if not macros:
         sys.exit("power_breakdown: no SRAM pins in " + activity)
+    energies = {}
+    for liberty in liberties:
+        match = re.search(r"(RM_IHPSG13_\w+?)_(typ|slow|fast)_", liberty)
+        if not match:
+            sys.exit("power_breakdown: no SRAM name in " + liberty)
+        energies[match.group(1)] = clock_states(liberty)
     print()
     print("SRAM accesses over {:.0f} cycles ({:.1f} blocks of {:.1f} cycles)".format(cycles, blocks, block_cycles))
-    print("{:24s}{:>10s}{:>10s}{:>12s}{:>12s}".format("SRAM", "selected", "writes", "reads/block", "writes/block"))
+    print("{:24s}{:>10s}{:>10s}{:>14s}{:>14s}".format("SRAM", "selected", "writes", "reads a block", "writes a block"))
     for name in macros:
         selected = duty.get((name, "A_MEN"))
         writes = duty.get((name, "A_WEN"))
         if selected is None or writes is None:
             sys.exit("power_breakdown: {} lacks A_MEN or A_WEN activity".format(name))
-        print("{:24s}{:10.4f}{:10.4f}{:12.1f}{:12.1f}".format(
+        print("{:24s}{:10.4f}{:10.4f}{:14.1f}{:14.1f}".format(
             name, selected, writes, (selected - writes) * cycles / blocks, writes * cycles / blocks))
+    if not liberties:
+        return 0.0
+
+    # The power check prices each clock edge by the states of A_MEN, A_WEN
+    # and A_REN, taken as independent pins. A write comes only with a
+    # select, and A_REN is either the inverse of A_WEN or the select without
+    # A_WEN, so the states follow from the duties alone.
+    print()
+    print("SRAM clock edges, mW: states from independent pin duties (as the power check takes them)")
+    print("against states that follow the wrappers' logic")
+    print("{:24s}{:>14s}{:>14s}{:>10s}".format("SRAM", "independent", "correlated", "change"))
+    total = 0.0
+    for name in macros:
+        cell = cells.get(name)
+        if cell not in energies:
+            sys.exit("power_breakdown: no Liberty given for {} ({})".format(name, cell))
+        states = energies[cell]
+        selected, writes, reads_enabled = (duty[(name, pin)] for pin in ("A_MEN", "A_WEN", "A_REN"))
+        independent = 0.0
+        for (men, ren, wen), energy in states.items():
+            independent += energy * (selected if men else 1 - selected) * (writes if wen else 1 - writes) \
+                * (reads_enabled if ren else 1 - reads_enabled)
+        if abs(reads_enabled - (1 - writes)) < 1e-4:
+            idle_read = True
+        elif abs(reads_enabled - (selected - writes)) < 1e-4:
+            idle_read = False
+        else:
+            sys.exit("power_breakdown: {}: A_REN duty {} is neither 1 - A_WEN nor A_MEN - A_WEN".format(name, reads_enabled))
+        correlated = states[(True, True, False)] * (selected - writes) + states[(True, False, True)] * writes \
+            + states[(False, idle_read, False)] * (1 - selected)
+        independent /= period
+        correlated /= period
+        total += correlated - independent
+        print("{:24s}{:14.3f}{:14.3f}{:+10.3f}".format(name, independent, correlated, correlated - independent))
+    print("{:24s}{:14s}{:14s}{:+10.3f}".format("all", "", "", total))
+    return total
 
 
 if __name__ == "__main__":
