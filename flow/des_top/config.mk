@@ -62,11 +62,11 @@ export SRAM_STRAP_WIDTH = 8.0
 # Clock tree
 # The clock stage balances on placement estimates, and the trim after
 # detailed routing can only add delay. The branches whose routed wires came
-# out later than estimated are therefore aimed early: the tiles and the
-# clock gates' registers ahead of the top's ungated mean, and the SRAM
-# clocks further ahead of their registers than the 0.3 ns wanted.
+# out later than estimated are therefore aimed early: the tiles ahead of the
+# top's ungated mean, and the SRAM clocks further ahead of their registers
+# than the 0.3 ns wanted. The clock gates' trees are balanced by the tree
+# builder itself.
 export CLOCK_TILE_LEAD = 0.25
-export CLOCK_GATE_LEAD = 0.3
 export CLOCK_SRAM_LEAD = 0.5
 
 # The trunk delay sets the mean arrival at the port registers, which must

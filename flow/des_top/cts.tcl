@@ -139,15 +139,20 @@ detailed_placement
 # Register trees
 # The kit's fanout limit of 8 binds clock nets too, so no cluster holds more
 # sinks than that. The skew bound keeps the tree from trading skew for slack.
-# Nets behind the clock gates are listed too, or they get no tree.
+# The trees behind the clock gates are built first. The register tree then
+# takes each gate's clock pin as a sink with that tree's delay behind it, so
+# the gated registers come out level with the ungated ones. Built in one
+# pass, the gated trees were left 0.6 to 1 ns late.
 set register_clock_net [[$block findBTerm s_axil_aclk] getNet]
-set tree_roots [list clock_register_root [$register_clock_net getName]]
+set gated_roots {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+        lappend gated_roots [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets $tree_roots \
+clock_tree_synthesis -clk_nets $gated_roots \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -clk_nets [list clock_register_root [$register_clock_net getName]] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 estimate_parasitics -placement
 
@@ -270,7 +275,7 @@ proc register_head {} {
 }
 
 # Taps
-# The clock gates and the SRAM clocks that move to the head hang on two
+# The SRAM clocks that move to the head hang on two
 # large buffers beside the root buffer, whichever has fewer loads, so that
 # no net there passes the kit's fanout limit of 8. A trim at the head moves
 # the taps with everything else.
@@ -299,39 +304,11 @@ proc tap_net {} {
 }
 
 # Clock gates
-# The tree builder leaves the trees behind the top's clock gates unbalanced
-# against the rest, about 1.5 ns late. Each gate's clock pin moves to a tap
-# at the head of the register tree, and delay cells
-# at the gate then bring its registers to CLOCK_GATE_LEAD ahead of the mean
-# of the ungated ones, coarse steps first. The routed wires from the head
-# to the gates came out up to 0.3 ns slower than estimated here, so the
-# gates are aimed early and trimmed on the routed design. Hung on nets of
-# the register tree, two gates stayed 0.5 ns late, because no net early
-# enough lay within reach.
-set gates [core_clock_gates]
-set gated_pins {}
-foreach gate $gates {
-    dict set gated_pins [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]]
-}
 set free_mean [mean_arrival $free_pins]
-set gate_target [expr {$free_mean - $::env(CLOCK_GATE_LEAD)}]
-foreach gate $gates {
-    set pins [dict get $gated_pins [$gate getName]]
-    set before [mean_arrival $pins]
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [tap_net]
-    estimate_parasitics -placement
-    set count 0
-    while {[set missing [expr {$gate_target - [mean_arrival $pins]}]] > 0.05 && $count < 24} {
-        set cell [expr {$missing > 0.6 ? "sg13g2_dlygate4sd3_1" : $missing > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
-        lappend delay_cells [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
-            -buffer_name clock_gate_delay]]
-        estimate_parasitics -placement
-        incr count
-    }
-    puts [format "clock: %-36s %4d registers from %.3f to %.3f ns, ungated %.3f ns, %d delay cells" [$gate getName] \
-        [llength $pins] $before [mean_arrival $pins] $free_mean $count]
+foreach gate [core_clock_gates] {
+    set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
+    puts [format "clock: %-36s %4d registers at %.3f ns, ungated %.3f ns" [$gate getName] \
+        [llength $pins] [mean_arrival $pins] $free_mean]
 }
 
 # SRAM clocks
