@@ -163,6 +163,10 @@ place: $(B)/5_place.odb
 export SCAN_FIRST_CHAIN ?= 0
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_MAX_SKEW ?= 0.15
+# Leaf buffers of eight clock pins each. Small inverters at the leaves took
+# a fifth off the clock power of both levels' trees at the clock stage, with
+# the clock slew at the registers still under 0.12 ns at the typical corner.
+export CTS_SINK_BUFFER ?= sg13g2_inv_2
 export CLOCK_TILE_LEAD ?= 0
 export CLOCK_SRAM_LEAD ?= 0.3
 export CLOCK_TRUNK_DELAY ?= 0
@@ -178,7 +182,7 @@ export GRT_ADJUST_UPPER ?= 0.15
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export ANTENNA_MARGIN ?= 10
 export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CLOCK_TILE_LEAD) $(CLOCK_SRAM_LEAD) $(CLOCK_TRUNK_DELAY) $(CUT_RESISTANCE) \
+LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SINK_BUFFER) $(CLOCK_TILE_LEAD) $(CLOCK_SRAM_LEAD) $(CLOCK_TRUNK_DELAY) $(CUT_RESISTANCE) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SURPLUS_SETUP) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
 	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)
 

@@ -14,7 +14,8 @@ buffer_ports -inputs -outputs
 # The kit's fanout limit of 8 binds clock nets too, so no cluster holds
 # more sinks than that. The skew bound keeps the tree from trading skew for
 # slack, which the port budgets would pay for.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
 
 # Port budgets on the built tree
 set ::clock_tree_built 1

@@ -151,9 +151,11 @@ foreach inst [$block getInsts] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_roots \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
 clock_tree_synthesis -clk_nets [list clock_register_root [$register_clock_net getName]] \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
 estimate_parasitics -placement
 
 # Each net of a tree is listed with the arrival at its driver. Nets at the
