@@ -260,6 +260,7 @@ module des_tile #(
     ) u_minimum (
         .clk         (clk),
         .rst_n       (tile_rst_n),
+        .test_mode   (test_mode),
         .tile_index  (index_in),
         .start       (read_start_in),
         .pass        (read_pass_in),

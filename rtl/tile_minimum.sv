@@ -7,6 +7,7 @@ module tile_minimum #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic [1:0]  tile_index,
     input  logic        start,
     input  logic [1:0]  pass,
@@ -56,12 +57,15 @@ module tile_minimum #(
     logic [3:0]  candidate_row;
     logic [3:0]  candidate_column;
     logic        better;
+    logic        best_load;
+    logic        best_clock;
     logic        best_found;
     logic [23:0] best_sad;
     logic [3:0]  best_distance;
     logic [3:0]  best_row;
     logic [3:0]  best_column;
     logic        done;
+    logic        result_clock;
 
     // Pass information
     always_ff @(posedge clk or negedge rst_n) begin
@@ -135,6 +139,8 @@ module tile_minimum #(
                       || candidate_sad < best_sad
                       || (candidate_sad == best_sad && candidate_distance < best_distance));
 
+    assign best_load = candidate_live && better;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_found <= 1'b0;
@@ -143,39 +149,56 @@ module tile_minimum #(
             done <= candidate_live && candidate_last;
             if (start_delayed) begin
                 best_found <= 1'b0;
-            end else if (candidate_live && better) begin
+            end else if (best_load) begin
                 best_found <= 1'b1;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (candidate_live && better) begin
-            best_sad <= candidate_sad;
-            best_distance <= candidate_distance;
-            best_row <= candidate_row;
-            best_column <= candidate_column;
-        end
+    // Least so far
+    clock_gate u_best_gate (
+        .clk      (clk),
+        .enable   (best_load),
+        .test_mode(test_mode),
+        .gated_clk(best_clock)
+    );
+
+    always_ff @(posedge best_clock) begin
+        best_sad <= candidate_sad;
+        best_distance <= candidate_distance;
+        best_row <= candidate_row;
+        best_column <= candidate_column;
     end
 
     // Result registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             min_valid <= 1'b0;
+        end else begin
+            min_valid <= done;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk      (clk),
+        .enable   (done),
+        .test_mode(test_mode),
+        .gated_clk(result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge rst_n) begin
+        if (!rst_n) begin
             min_found <= 1'b0;
             min_sad <= '0;
             min_distance <= '0;
             min_row <= '0;
             min_column <= '0;
         end else begin
-            min_valid <= done;
-            if (done) begin
-                min_found <= best_found;
-                min_sad <= best_sad;
-                min_distance <= best_distance;
-                min_row <= best_row;
-                min_column <= best_column;
-            end
+            min_found <= best_found;
+            min_sad <= best_sad;
+            min_distance <= best_distance;
+            min_row <= best_row;
+            min_column <= best_column;
         end
     end
 
