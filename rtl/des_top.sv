@@ -199,6 +199,7 @@ module des_top (
     stream_in u_stream_in (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .test_mode    (test_mode),
         .enable       (enable),
         .width_regions(width_regions),
         .idle         (stream_in_idle),
@@ -290,6 +291,7 @@ module des_top (
     log_convert u_log_convert (
         .clk                 (clk),
         .rst_n               (core_rst_n),
+        .test_mode           (test_mode),
         .restart             (restart),
         .height_regions      (height_regions),
         .idle                (log_idle),
@@ -603,6 +605,7 @@ module des_top (
     min_merge u_min_merge (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .restart       (restart),
         .cmd_valid     (cmd_valid),
         .cmd_null      (cmd_null),
@@ -703,6 +706,7 @@ module des_top (
     vector_smooth u_vector_smooth (
         .clk                (clk),
         .rst_n              (core_rst_n),
+        .test_mode          (test_mode),
         .restart            (restart),
         .vector_raw         (vector_raw),
         .vector_zero        (vector_zero),

@@ -6,6 +6,7 @@
 module log_convert (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     input  logic        restart,
     input  logic [3:0]  height_regions,
@@ -88,12 +89,19 @@ module log_convert (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            beat_data <= raw_pad ? 64'd0 : raw_data;
-            beat_last <= raw_last;
-            beat_first_line <= line_zero;
-        end
+    logic beat_clock;
+
+    clock_gate u_beat_gate (
+        .clk      (clk),
+        .enable   (accept),
+        .test_mode(test_mode),
+        .gated_clk(beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+        beat_data <= raw_pad ? 64'd0 : raw_data;
+        beat_last <= raw_last;
+        beat_first_line <= line_zero;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -134,6 +142,7 @@ module log_convert (
     logic [1:0]  coarse_shift;
     logic        coarse_last;
     logic        coarse_first_line;
+    logic        coarse_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -143,13 +152,18 @@ module log_convert (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (issue) begin
-            coarse_value <= after_four;
-            coarse_shift <= {shift_eight, shift_four};
-            coarse_last <= beat_last && issue_lane == 2'd3;
-            coarse_first_line <= beat_first_line;
-        end
+    clock_gate u_coarse_gate (
+        .clk      (clk),
+        .enable   (issue),
+        .test_mode(test_mode),
+        .gated_clk(coarse_clock)
+    );
+
+    always_ff @(posedge coarse_clock) begin
+        coarse_value <= after_four;
+        coarse_shift <= {shift_eight, shift_four};
+        coarse_last <= beat_last && issue_lane == 2'd3;
+        coarse_first_line <= beat_first_line;
     end
 
     // Fine normalisation by 2 and 1
@@ -168,6 +182,9 @@ module log_convert (
 
     // Table access. The select and write flops clear synchronously, like every
     // SRAM control flop, so a reset never changes them between clock edges.
+    // The address and write registers stay on the free-running clock, because
+    // gated registers are clocked ahead of the rest and would eat into the
+    // table's input hold margin.
 
     logic        address_valid;
     logic [3:0]  address_exponent;
@@ -286,6 +303,7 @@ module log_convert (
     logic        product_zero;
     logic        product_last;
     logic        product_first_line;
+    logic        product_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -295,15 +313,20 @@ module log_convert (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (word_valid) begin
-            product <= word[31:16] * word_fraction;
-            product_base <= word[15:0];
-            product_exponent <= word_exponent;
-            product_zero <= word_zero;
-            product_last <= word_last;
-            product_first_line <= word_first_line;
-        end
+    clock_gate u_product_gate (
+        .clk      (clk),
+        .enable   (word_valid),
+        .test_mode(test_mode),
+        .gated_clk(product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+        product <= word[31:16] * word_fraction;
+        product_base <= word[15:0];
+        product_exponent <= word_exponent;
+        product_zero <= word_zero;
+        product_last <= word_last;
+        product_first_line <= word_first_line;
     end
 
     // Sum and saturation
@@ -318,14 +341,14 @@ module log_convert (
 
     // Output FIFO, filled one lane at a time
 
-    logic [63:0] fifo_data [FIFO_DEPTH];
-    logic        fifo_last [FIFO_DEPTH];
-    logic        fifo_sof [FIFO_DEPTH];
-    logic [1:0]  fill_lane;
-    logic [1:0]  write_pointer;
-    logic [1:0]  read_pointer;
-    logic [2:0]  fifo_count;
-    logic        push;
+    logic [FIFO_DEPTH-1:0][63:0] fifo_data;
+    logic [FIFO_DEPTH-1:0]       fifo_last;
+    logic [FIFO_DEPTH-1:0]       fifo_sof;
+    logic [1:0]                  fill_lane;
+    logic [1:0]                  write_pointer;
+    logic [1:0]                  read_pointer;
+    logic [2:0]                  fifo_count;
+    logic                        push;
 
     assign push = product_valid && fill_lane == 2'd3;
     assign pop = log_valid && log_ready;
@@ -334,18 +357,35 @@ module log_convert (
     // word, so each FIFO entry is written whole.
     logic [47:0] lanes_held;
 
-    always_ff @(posedge clk) begin
-        if (product_valid) begin
-            for (int lane = 0; lane < 3; lane++) begin
-                if (fill_lane == 2'(lane)) begin
-                    lanes_held[16 * lane +: 16] <= log_value;
-                end
-            end
+    for (genvar lane = 0; lane < 3; lane++) begin : g_held_lane
+        logic lanes_held_clock;
+
+        clock_gate u_lanes_held_gate (
+            .clk      (clk),
+            .enable   (product_valid && fill_lane == 2'(lane)),
+            .test_mode(test_mode),
+            .gated_clk(lanes_held_clock)
+        );
+
+        always_ff @(posedge lanes_held_clock) begin
+            lanes_held[16 * lane +: 16] <= log_value;
         end
-        if (push) begin
-            fifo_data[write_pointer] <= {log_value, lanes_held};
-            fifo_last[write_pointer] <= product_last;
-            fifo_sof[write_pointer] <= product_first_line;
+    end
+
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_entry
+        logic fifo_clock;
+
+        clock_gate u_fifo_gate (
+            .clk      (clk),
+            .enable   (push && write_pointer == 2'(entry)),
+            .test_mode(test_mode),
+            .gated_clk(fifo_clock)
+        );
+
+        always_ff @(posedge fifo_clock) begin
+            fifo_data[entry] <= {log_value, lanes_held};
+            fifo_last[entry] <= product_last;
+            fifo_sof[entry] <= product_first_line;
         end
     end
 

@@ -5,6 +5,7 @@
 module min_merge (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             restart,
 
     input  logic             cmd_valid,
@@ -103,28 +104,35 @@ module min_merge (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int t = 0; t < 4; t++) begin
-            if (min_valid[t]) begin
-                held_found[t] <= min_found[t];
-                held_sad[t] <= min_sad[t];
-                held_distance[t] <= min_distance[t];
-                held_row[t] <= min_row[t];
-                held_column[t] <= min_column[t];
-            end
+    for (genvar t = 0; t < 4; t++) begin : g_held_tile
+        logic held_clock;
+
+        clock_gate u_held_gate (
+            .clk      (clk),
+            .enable   (min_valid[t]),
+            .test_mode(test_mode),
+            .gated_clk(held_clock)
+        );
+
+        always_ff @(posedge held_clock) begin
+            held_found[t] <= min_found[t];
+            held_sad[t] <= min_sad[t];
+            held_distance[t] <= min_distance[t];
+            held_row[t] <= min_row[t];
+            held_column[t] <= min_column[t];
         end
     end
 
     // Vector queue
-    logic [11:0] vector_block [DEPTH];
-    logic        vector_row_last [DEPTH];
-    logic        vector_frame_last [DEPTH];
-    logic [15:0] vector_data [DEPTH];
-    logic [1:0]  vector_write;
-    logic [1:0]  vector_read;
-    logic [2:0]  vector_count;
-    logic        vector_push;
-    logic [15:0] vector_push_data;
+    logic [DEPTH-1:0][11:0] vector_block;
+    logic [DEPTH-1:0]       vector_row_last;
+    logic [DEPTH-1:0]       vector_frame_last;
+    logic [DEPTH-1:0][15:0] vector_data;
+    logic [1:0]             vector_write;
+    logic [1:0]             vector_read;
+    logic [2:0]             vector_count;
+    logic                   vector_push;
+    logic [15:0]            vector_push_data;
 
     // Merge sequence
     typedef enum logic [1:0] {
@@ -210,6 +218,8 @@ module min_merge (
             unit_row_last <= command_row_last[command_read];
             unit_frame_last <= command_frame_last[command_read];
         end
+        // The best group keeps its load multiplexer. Its enable is the SAD
+        // comparison, which settles too late for a gate clocked ahead of it.
         if (state == MERGE_COMPARE && better) begin
             best_sad <= held_sad[tile];
             best_distance <= held_distance[tile];
@@ -224,12 +234,21 @@ module min_merge (
                             ? {8'(best_row) - 8'd7, 8'(best_column) - 8'd7}
                             : 16'd0;
 
-    always_ff @(posedge clk) begin
-        if (vector_push) begin
-            vector_block[vector_write] <= unit_block;
-            vector_row_last[vector_write] <= unit_row_last;
-            vector_frame_last[vector_write] <= unit_frame_last;
-            vector_data[vector_write] <= vector_push_data;
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_vector_entry
+        logic vector_clock;
+
+        clock_gate u_vector_gate (
+            .clk      (clk),
+            .enable   (vector_push && vector_write == 2'(entry)),
+            .test_mode(test_mode),
+            .gated_clk(vector_clock)
+        );
+
+        always_ff @(posedge vector_clock) begin
+            vector_block[entry] <= unit_block;
+            vector_row_last[entry] <= unit_row_last;
+            vector_frame_last[entry] <= unit_frame_last;
+            vector_data[entry] <= vector_push_data;
         end
     end
 

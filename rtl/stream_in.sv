@@ -6,6 +6,7 @@
 module stream_in (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     input  logic        enable,
     input  logic [3:0]  width_regions,
@@ -56,7 +57,8 @@ module stream_in (
     // Port buffer
     // Port signals go straight into the two entries, and tready is a flop
     // computed from the next fill level, so one beat a cycle flows with no
-    // path from a port to another port.
+    // path from a port to another port. The entries are port registers, so
+    // they stay on the free-running clock with the other port registers.
     logic [63:0] entry_data [2];
     logic        entry_last [2];
     logic [1:0]  entry_dest [2];
@@ -281,31 +283,66 @@ module stream_in (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (load[0]) begin
-            raw_data <= emit_data;
-            raw_last <= emit_last;
-            raw_sof <= current_sof;
-            raw_pad <= emit_flag;
-        end
-        if (load[1]) begin
-            blk_data <= emit_data;
-            blk_last <= emit_last;
-            blk_sof <= current_sof;
-            blk_bad <= emit_flag;
-        end
-        if (load[2]) begin
-            win_data <= emit_data;
-            win_last <= emit_last;
-            win_sof <= current_sof;
-            win_bad <= emit_flag;
-        end
-        if (load[3]) begin
-            pair_data <= emit_data;
-            pair_last <= emit_last;
-            pair_sof <= current_sof;
-            pair_pad <= emit_flag;
-        end
+    // Channel beats
+    logic raw_clock;
+    logic blk_clock;
+    logic win_clock;
+    logic pair_clock;
+
+    clock_gate u_raw_gate (
+        .clk      (clk),
+        .enable   (load[0]),
+        .test_mode(test_mode),
+        .gated_clk(raw_clock)
+    );
+
+    clock_gate u_blk_gate (
+        .clk      (clk),
+        .enable   (load[1]),
+        .test_mode(test_mode),
+        .gated_clk(blk_clock)
+    );
+
+    clock_gate u_win_gate (
+        .clk      (clk),
+        .enable   (load[2]),
+        .test_mode(test_mode),
+        .gated_clk(win_clock)
+    );
+
+    clock_gate u_pair_gate (
+        .clk      (clk),
+        .enable   (load[3]),
+        .test_mode(test_mode),
+        .gated_clk(pair_clock)
+    );
+
+    always_ff @(posedge raw_clock) begin
+        raw_data <= emit_data;
+        raw_last <= emit_last;
+        raw_sof <= current_sof;
+        raw_pad <= emit_flag;
+    end
+
+    always_ff @(posedge blk_clock) begin
+        blk_data <= emit_data;
+        blk_last <= emit_last;
+        blk_sof <= current_sof;
+        blk_bad <= emit_flag;
+    end
+
+    always_ff @(posedge win_clock) begin
+        win_data <= emit_data;
+        win_last <= emit_last;
+        win_sof <= current_sof;
+        win_bad <= emit_flag;
+    end
+
+    always_ff @(posedge pair_clock) begin
+        pair_data <= emit_data;
+        pair_last <= emit_last;
+        pair_sof <= current_sof;
+        pair_pad <= emit_flag;
     end
 
     assign idle = !port_in_packet && fill == 2'd0 && phase == START && channel_valid == 4'd0;

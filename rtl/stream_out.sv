@@ -135,6 +135,8 @@ module stream_out (
     end
 
     // Output and skid registers
+    // The skid register loads on m_axis_tready, so it is a port register
+    // and stays on the free-running clock like the m_axis registers.
     logic [63:0] skid_data;
     logic        skid_last;
     logic [1:0]  skid_dest;

@@ -9,6 +9,7 @@
 module vector_smooth (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
 
     input  logic         restart,
     input  logic         vector_raw,
@@ -249,6 +250,7 @@ module vector_smooth (
     logic        sorted_sof;
     logic        sorted_raw;
     logic [11:0] sorted [2][4];
+    logic        sorted_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -265,9 +267,17 @@ module vector_smooth (
         sorted_last <= token_last[TOKEN_DELAY - 1];
         sorted_sof <= token_top[TOKEN_DELAY - 1];
         sorted_raw <= token_raw[TOKEN_DELAY - 1];
-        if (token_valid[TOKEN_DELAY - 1] && token_word[TOKEN_DELAY - 1]) begin
-            sorted <= column_sorted;
-        end
+    end
+
+    clock_gate u_sorted_gate (
+        .clk      (clk),
+        .enable   (token_valid[TOKEN_DELAY - 1] && token_word[TOKEN_DELAY - 1]),
+        .test_mode(test_mode),
+        .gated_clk(sorted_clock)
+    );
+
+    always_ff @(posedge sorted_clock) begin
+        sorted <= column_sorted;
     end
 
     // Column window and partial medians
@@ -278,13 +288,19 @@ module vector_smooth (
     logic [11:0] right_column;
     logic [11:0] columns [3];
     logic [3:0]  partial_next [2][4][3];
+    logic        current_clock;
 
-    always_ff @(posedge clk) begin
-        if (sorted_valid && sorted_word) begin
-            current <= sorted;
-            previous[0] <= current[0][3];
-            previous[1] <= current[1][3];
-        end
+    clock_gate u_current_gate (
+        .clk      (clk),
+        .enable   (sorted_valid && sorted_word),
+        .test_mode(test_mode),
+        .gated_clk(current_clock)
+    );
+
+    always_ff @(posedge current_clock) begin
+        current <= sorted;
+        previous[0] <= current[0][3];
+        previous[1] <= current[1][3];
     end
 
     always_comb begin
@@ -311,6 +327,7 @@ module vector_smooth (
     logic        partial_last;
     logic        partial_sof;
     logic [3:0]  partial [2][4][3];
+    logic        partial_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -320,12 +337,17 @@ module vector_smooth (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sorted_valid && sorted_beat) begin
-            partial <= partial_next;
-            partial_last <= sorted_last;
-            partial_sof <= sorted_sof;
-        end
+    clock_gate u_partial_gate (
+        .clk      (clk),
+        .enable   (sorted_valid && sorted_beat),
+        .test_mode(test_mode),
+        .gated_clk(partial_clock)
+    );
+
+    always_ff @(posedge partial_clock) begin
+        partial <= partial_next;
+        partial_last <= sorted_last;
+        partial_sof <= sorted_sof;
     end
 
     // Final median
@@ -342,21 +364,30 @@ module vector_smooth (
 
     // Output FIFO
 
-    logic [31:0] fifo_data [FIFO_DEPTH];
-    logic [31:0] fifo_head;
-    logic        fifo_last [FIFO_DEPTH];
-    logic        fifo_sof [FIFO_DEPTH];
-    logic [1:0]  write_pointer;
-    logic [1:0]  read_pointer;
-    logic [2:0]  fifo_count;
+    logic [FIFO_DEPTH-1:0][31:0] fifo_data;
+    logic [31:0]                 fifo_head;
+    logic [FIFO_DEPTH-1:0]       fifo_last;
+    logic [FIFO_DEPTH-1:0]       fifo_sof;
+    logic [1:0]                  write_pointer;
+    logic [1:0]                  read_pointer;
+    logic [2:0]                  fifo_count;
 
     assign pop = row_valid && row_ready;
 
-    always_ff @(posedge clk) begin
-        if (partial_valid) begin
-            fifo_data[write_pointer] <= smoothed;
-            fifo_last[write_pointer] <= partial_last;
-            fifo_sof[write_pointer] <= partial_sof;
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo_entry
+        logic fifo_clock;
+
+        clock_gate u_fifo_gate (
+            .clk      (clk),
+            .enable   (partial_valid && write_pointer == 2'(entry)),
+            .test_mode(test_mode),
+            .gated_clk(fifo_clock)
+        );
+
+        always_ff @(posedge fifo_clock) begin
+            fifo_data[entry] <= smoothed;
+            fifo_last[entry] <= partial_last;
+            fifo_sof[entry] <= partial_sof;
         end
     end
 
