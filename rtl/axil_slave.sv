@@ -9,6 +9,7 @@ module axil_slave (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        core_rst_n,
+    input  logic        test_mode,
 
     input  logic [11:0] s_axil_awaddr,
     input  logic        s_axil_awvalid,
@@ -197,14 +198,26 @@ module axil_slave (
     end
 
     // Link to the core domain
-    always_ff @(posedge clk) begin
+    // The clear is part of the gate's enable, because a gate that stayed
+    // shut through a core reset would leave the last request standing and
+    // replay it afterwards.
+    logic link_clock;
+
+    clock_gate u_link_gate (
+        .clk      (clk),
+        .enable   (((issue_write || issue_read) && !abandon) || link_clear),
+        .test_mode(test_mode),
+        .gated_clk(link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
         if (link_clear) begin
             link_request <= 1'b0;
             link_write <= 1'b0;
             link_address <= '0;
             link_wdata <= '0;
             link_wstrb <= '0;
-        end else if ((issue_write || issue_read) && !abandon) begin
+        end else begin
             link_request <= !link_request;
             link_write <= issue_write;
             link_address <= issue_write ? write_address : read_address;

@@ -77,6 +77,7 @@ module des_top (
         .clk             (s_axil_aclk),
         .rst_n           (axil_rst_n),
         .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
         .s_axil_awaddr   (s_axil_awaddr),
         .s_axil_awvalid  (s_axil_awvalid),
         .s_axil_awready  (s_axil_awready),
@@ -140,6 +141,7 @@ module des_top (
         .clk             (clk),
         .rst_n           (core_rst_n),
         .axil_rst_n      (axil_rst_n),
+        .test_mode       (test_mode),
         .link_request    (link_request),
         .link_write      (link_write),
         .link_address    (link_address),
@@ -736,6 +738,7 @@ module des_top (
     subtract u_subtract (
         .clk                    (clk),
         .rst_n                  (core_rst_n),
+        .test_mode              (test_mode),
         .enable                 (enable),
         .restart                (restart),
         .weight_hold            (weight_hold),

@@ -544,12 +544,32 @@ module match_feed #(
         block1_address <= (block_write_request && beat_slot) ? block_count[5:0] : pixel_count[7:2];
         window0_address <= (window_write_request && !receive_slot) ? window_count : window_read_address;
         window1_address <= (window_write_request && receive_slot) ? window_count : window_read_address;
-        if (block_write_request) begin
-            block_data_held <= blk_data;
-        end
-        if (window_write_request) begin
-            window_data_held <= win_data;
-        end
+    end
+
+    // Write data, clocked only on a write
+    logic block_data_held_clock;
+    logic window_data_held_clock;
+
+    clock_gate u_block_data_held_gate (
+        .clk      (clk),
+        .enable   (block_write_request),
+        .test_mode(test_mode),
+        .gated_clk(block_data_held_clock)
+    );
+
+    clock_gate u_window_data_held_gate (
+        .clk      (clk),
+        .enable   (window_write_request),
+        .test_mode(test_mode),
+        .gated_clk(window_data_held_clock)
+    );
+
+    always_ff @(posedge block_data_held_clock) begin
+        block_data_held <= blk_data;
+    end
+
+    always_ff @(posedge window_data_held_clock) begin
+        window_data_held <= win_data;
     end
 
     assign block0_write_data = block_data_held;
@@ -694,19 +714,48 @@ module match_feed #(
     logic [63:0] current_y;
     logic [15:0] feed_nxt;
     logic [15:0] feed_tail;
+    logic        next_x_clock;
+    logic        current_word_clock;
+    logic        feed_clock;
 
+    clock_gate u_next_x_gate (
+        .clk      (clk),
+        .enable   (group_delay[3]),
+        .test_mode(test_mode),
+        .gated_clk(next_x_clock)
+    );
+
+    clock_gate u_current_word_gate (
+        .clk      (clk),
+        .enable   (group_delay[4]),
+        .test_mode(test_mode),
+        .gated_clk(current_word_clock)
+    );
+
+    clock_gate u_feed_gate (
+        .clk      (clk),
+        .enable   (shift_delay[5]),
+        .test_mode(test_mode),
+        .gated_clk(feed_clock)
+    );
+
+    always_ff @(posedge next_x_clock) begin
+        next_x <= slot_delay[3] ? window1_capture : window0_capture;
+    end
+
+    always_ff @(posedge current_word_clock) begin
+        current_x <= next_x;
+        current_y <= slot_delay[4] ? window1_capture : window0_capture;
+    end
+
+    always_ff @(posedge feed_clock) begin
+        feed_nxt <= lane(current_x, lane_delay[5]);
+        feed_tail <= tail_from_x_delay[5] ? lane(current_x, 2'd3) : lane(current_y, lane_delay[5]);
+    end
+
+    // The chain words and the pixel broadcast stay on the register tree,
+    // because their clock arrival counts in the tile's input budgets.
     always_ff @(posedge clk) begin
-        if (group_delay[3]) begin
-            next_x <= slot_delay[3] ? window1_capture : window0_capture;
-        end
-        if (group_delay[4]) begin
-            current_x <= next_x;
-            current_y <= slot_delay[4] ? window1_capture : window0_capture;
-        end
-        if (shift_delay[5]) begin
-            feed_nxt <= lane(current_x, lane_delay[5]);
-            feed_tail <= tail_from_x_delay[5] ? lane(current_x, 2'd3) : lane(current_y, lane_delay[5]);
-        end
         if (chain_shift) begin
             chain_nxt <= feed_nxt;
             chain_tail <= feed_tail;
@@ -715,11 +764,20 @@ module match_feed #(
 
     // Pixel broadcast
     logic [63:0] block_word;
+    logic        block_word_clock;
+
+    clock_gate u_block_word_gate (
+        .clk      (clk),
+        .enable   (block_read_delay[3]),
+        .test_mode(test_mode),
+        .gated_clk(block_word_clock)
+    );
+
+    always_ff @(posedge block_word_clock) begin
+        block_word <= slot_delay[3] ? block1_capture : block0_capture;
+    end
 
     always_ff @(posedge clk) begin
-        if (block_read_delay[3]) begin
-            block_word <= slot_delay[3] ? block1_capture : block0_capture;
-        end
         if (pixel_delay[4]) begin
             bcast_pixel <= lane(block_word, pixel_lane_delay[4]);
         end

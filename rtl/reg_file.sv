@@ -11,6 +11,7 @@ module reg_file #(
     input  logic             clk,
     input  logic             rst_n,
     input  logic             axil_rst_n,
+    input  logic             test_mode,
 
     input  logic             link_request,
     input  logic             link_write,
@@ -86,13 +87,24 @@ module reg_file #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The gate opens on the core reset as well as on a capture, so that the
+    // group still clears and no old command runs again after the reset.
+    logic command_clock;
+
+    clock_gate u_command_gate (
+        .clk      (clk),
+        .enable   (capture || !rst_n),
+        .test_mode(test_mode),
+        .gated_clk(command_clock)
+    );
+
+    always_ff @(posedge command_clock) begin
         if (!rst_n) begin
             command_write <= 1'b0;
             command_address <= '0;
             command_wdata <= '0;
             command_wstrb <= '0;
-        end else if (capture) begin
+        end else begin
             command_write <= link_write;
             command_address <= link_address;
             command_wdata <= link_wdata;
@@ -231,12 +243,22 @@ module reg_file #(
 
     assign answer_clear = !core_reset_copy || !axil_rst_n || !axil_reset_copy;
 
-    always_ff @(posedge clk) begin
+    // Answer gate, open on the clear too
+    logic answer_clock;
+
+    clock_gate u_answer_gate (
+        .clk      (clk),
+        .enable   (answer || answer_clear),
+        .test_mode(test_mode),
+        .gated_clk(answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
         if (answer_clear) begin
             link_acknowledge <= 1'b0;
             link_error <= 1'b0;
             link_rdata <= '0;
-        end else if (answer) begin
+        end else begin
             link_acknowledge <= request_seen;
             link_error <= finish_error;
             link_rdata <= finish_rdata;

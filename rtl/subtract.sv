@@ -8,6 +8,7 @@
 module subtract (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     input  logic        enable,
     input  logic        restart,
@@ -66,9 +67,12 @@ module subtract (
     logic        reload;
     logic        stop_writeback;
 
-    logic [63:0] beat_data [2];
-    logic        beat_sof [2];
-    logic        beat_pad [2];
+    logic [63:0] beat_data0;
+    logic [63:0] beat_data1;
+    logic        beat_sof0;
+    logic        beat_sof1;
+    logic        beat_pad0;
+    logic        beat_pad1;
     logic        beat_write_index;
     logic        beat_read_index;
     logic [1:0]  beat_count;
@@ -162,7 +166,9 @@ module subtract (
 
     logic [1:0]  lane_count;
     logic [5:0]  res_beat_count;
-    logic [47:0] lanes;
+    logic [15:0] lane0;
+    logic [15:0] lane1;
+    logic [15:0] lane2;
     logic        output_blocked;
 
     // Pair beat buffer
@@ -170,17 +176,38 @@ module subtract (
     assign pair_ready = beat_count != 2'd2;
     assign beat_push = pair_valid && pair_ready;
     assign head_valid = beat_count != 2'd0;
-    assign head_data = beat_data[beat_read_index];
-    assign head_sof = beat_sof[beat_read_index];
-    assign head_pad = beat_pad[beat_read_index];
+    assign head_data = beat_read_index ? beat_data1 : beat_data0;
+    assign head_sof = beat_read_index ? beat_sof1 : beat_sof0;
+    assign head_pad = beat_read_index ? beat_pad1 : beat_pad0;
     assign beat_pop = advance && step_issue && step_count[0];
 
-    always_ff @(posedge clk) begin
-        if (beat_push) begin
-            beat_data[beat_write_index] <= pair_data;
-            beat_sof[beat_write_index] <= pair_sof;
-            beat_pad[beat_write_index] <= pair_pad;
-        end
+    logic beat_data0_clock;
+    logic beat_data1_clock;
+
+    clock_gate u_beat_data0_gate (
+        .clk      (clk),
+        .enable   (beat_push && !beat_write_index),
+        .test_mode(test_mode),
+        .gated_clk(beat_data0_clock)
+    );
+
+    clock_gate u_beat_data1_gate (
+        .clk      (clk),
+        .enable   (beat_push && beat_write_index),
+        .test_mode(test_mode),
+        .gated_clk(beat_data1_clock)
+    );
+
+    always_ff @(posedge beat_data0_clock) begin
+        beat_data0 <= pair_data;
+        beat_sof0 <= pair_sof;
+        beat_pad0 <= pair_pad;
+    end
+
+    always_ff @(posedge beat_data1_clock) begin
+        beat_data1 <= pair_data;
+        beat_sof1 <= pair_sof;
+        beat_pad1 <= pair_pad;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -341,14 +368,30 @@ module subtract (
     always_ff @(posedge clk) begin
         if (table_issue) begin
             region_table_address <= tbl_addr;
-            region_table_write_data <= tbl_wdata;
-            region_table_write_mask <= {{8{tbl_wstrb[3]}}, {8{tbl_wstrb[2]}}, {8{tbl_wstrb[1]}}, {8{tbl_wstrb[0]}}};
         end else if (writeback_issue) begin
             region_table_address <= visit_entry;
-            region_table_write_data <= {energy, 4'd0, weight};
-            region_table_write_mask <= WRITEBACK_MASK;
         end else if (read_issue) begin
             region_table_address <= target_entry;
+        end
+    end
+
+    // Write word, clocked only on a write
+    logic region_table_data_clock;
+
+    clock_gate u_region_table_data_gate (
+        .clk      (clk),
+        .enable   (table_issue || writeback_issue),
+        .test_mode(test_mode),
+        .gated_clk(region_table_data_clock)
+    );
+
+    always_ff @(posedge region_table_data_clock) begin
+        if (table_issue) begin
+            region_table_write_data <= tbl_wdata;
+            region_table_write_mask <= {{8{tbl_wstrb[3]}}, {8{tbl_wstrb[2]}}, {8{tbl_wstrb[1]}}, {8{tbl_wstrb[0]}}};
+        end else begin
+            region_table_write_data <= {energy, 4'd0, weight};
+            region_table_write_mask <= WRITEBACK_MASK;
         end
     end
 
@@ -435,11 +478,31 @@ module subtract (
         end
     end
 
+    // Operand delays
+    // H and L, where they only travel beside the products, take a gated
+    // clock. The multiplier registers, the prediction and the correction
+    // stay on the register tree next to the weight loop.
+    logic operand_clock;
+
+    clock_gate u_operand_gate (
+        .clk      (clk),
+        .enable   (advance),
+        .test_mode(test_mode),
+        .gated_clk(operand_clock)
+    );
+
+    always_ff @(posedge operand_clock) begin
+        stage0_high <= step_high;
+        stage1_high <= stage0_high;
+        stage1_low <= stage0_low;
+        stage2_high <= stage1_high;
+        stage2_low <= stage1_low;
+    end
+
     // Stage 0, beside the weight it uses
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            stage0_high <= step_high;
             stage0_low <= step_low;
         end
     end
@@ -448,8 +511,6 @@ module subtract (
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            stage1_high <= stage0_high;
-            stage1_low <= stage0_low;
             stage1_product_low <= weight * stage0_low[7:0] + 24'd8192;
             stage1_product_high <= weight * stage0_low[15:8];
         end
@@ -464,8 +525,6 @@ module subtract (
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            stage2_high <= stage1_high;
-            stage2_low <= stage1_low;
             stage2_prediction <= prediction;
         end
     end
@@ -555,16 +614,55 @@ module subtract (
     end
 
     // Residual beats
+    // Each lane register and the beat register take a clock only in their
+    // own lane slot.
+    logic lane0_clock;
+    logic lane1_clock;
+    logic lane2_clock;
+    logic res_data_clock;
 
-    always_ff @(posedge clk) begin
-        if (advance && stage3_valid) begin
-            case (lane_count)
-                2'd0: lanes[15:0] <= stage3_residual;
-                2'd1: lanes[31:16] <= stage3_residual;
-                2'd2: lanes[47:32] <= stage3_residual;
-                default: res_data <= {stage3_residual, lanes};
-            endcase
-        end
+    clock_gate u_lane0_gate (
+        .clk      (clk),
+        .enable   (advance && stage3_valid && lane_count == 2'd0),
+        .test_mode(test_mode),
+        .gated_clk(lane0_clock)
+    );
+
+    clock_gate u_lane1_gate (
+        .clk      (clk),
+        .enable   (advance && stage3_valid && lane_count == 2'd1),
+        .test_mode(test_mode),
+        .gated_clk(lane1_clock)
+    );
+
+    clock_gate u_lane2_gate (
+        .clk      (clk),
+        .enable   (advance && stage3_valid && lane_count == 2'd2),
+        .test_mode(test_mode),
+        .gated_clk(lane2_clock)
+    );
+
+    clock_gate u_res_data_gate (
+        .clk      (clk),
+        .enable   (advance && stage3_valid && lane_count == 2'd3),
+        .test_mode(test_mode),
+        .gated_clk(res_data_clock)
+    );
+
+    always_ff @(posedge lane0_clock) begin
+        lane0 <= stage3_residual;
+    end
+
+    always_ff @(posedge lane1_clock) begin
+        lane1 <= stage3_residual;
+    end
+
+    always_ff @(posedge lane2_clock) begin
+        lane2 <= stage3_residual;
+    end
+
+    always_ff @(posedge res_data_clock) begin
+        res_data <= {stage3_residual, lane2, lane1, lane0};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
