@@ -713,14 +713,56 @@ fast) exceed a flip-flop's clock-to-output. Insertion delay is at most 5.1 ns
 and skew at most 0.6 ns to every flip-flop and SRAM clock pin, tiles
 included.
 
-The four clock gates in ``match_feed`` and any SRAM clock that the register
-tree cannot serve early enough take their clock from tap buffers at the
-head of the register tree, through delay cells of their own. Placement
+The top's clock gates (see Clock gating) are sinks of the register tree,
+which is built after the trees behind them and so allows for their delay.
+Any SRAM clock that the register tree cannot serve early enough takes its
+clock from tap buffers at the head of the register tree, through delay
+cells of its own. Placement
 estimates miss the routed clock wires by up to 0.3 ns, so the tiles, the
 gated registers and the SRAM clocks are balanced again after detailed
 routing, on the extracted design, by adding or removing single buffers (the
 flow's README describes the trim). Flat timing of both levels then measures
 the result against these limits.
+
+Clock gating
+~~~~~~~~~~~~
+
+Most of the top's registers hold their value in most cycles, and a scan
+flip-flop on a free-running clock costs about 5.5 uW at 160 MHz whether its
+data changes or not. Every group of about 16 flip-flops or more that loads
+on one enable therefore takes its clock from a ``clock_gate`` whose enable
+is that load enable, and the registers behind it load on every gated edge.
+The enable is the signal that the function already uses, so a stuck enable
+changes an output. A group with a synchronous clear takes ``enable = load ||
+clear``, since the clear would otherwise never be clocked in (the register
+port's link group in ``axil_slave`` and the command and answer groups in
+``reg_file``).
+
+=======================  =====  ==========  =========================================
+unit                     gates  flip-flops  groups
+=======================  =====  ==========  =========================================
+``log_convert``          10     428         beat, coarse value, product, held lanes,
+                                            FIFO entries
+``stream_in``            4      258         raw, block, window and pair beats
+``min_merge``            8      220         held minimum per tile, vector FIFO entries
+``vector_smooth``        7      450         sorted, current and previous rows,
+                                            partial sums, FIFO entries
+``match_feed``           10     676         the four SRAM captures, next and current
+                                            words, NXT and TAIL feed, block word,
+                                            held block and window data
+``subtract``             8      388         beat FIFO entries, lanes, residual beat,
+                                            region-table write data, operands
+``reg_file``             2      81          command and answer groups
+``axil_slave``           1      48          link group (register clock)
+``tile_minimum``         2      73          best and result registers, in each tile
+=======================  =====  ==========  =========================================
+
+Some groups stay on the free clock. The port registers keep the port
+register mean. Registers that load on nearly every cycle, or whose value in
+a bubble is used, gain nothing; the weight loop and its feeders stay as
+they are, because ``correction``'s zero in a bubble is what keeps w still.
+Registers that capture SRAM read data every cycle have no load enable to
+reuse. ``test_mode`` opens every gate in shift.
 
 Timing budgets
 ~~~~~~~~~~~~~~

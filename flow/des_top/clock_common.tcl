@@ -79,11 +79,29 @@ proc register_pins {clock} {
 
 
 # Clock gates of the core clock
+# A gate's clock pin is traced up through the tree's buffers, so that the
+# register clock's gate is left out once its tree is built.
+proc clock_source_net {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "no clock source within 64 cells of [$net getName]"
+}
+
 proc core_clock_gates {} {
     set gates {}
     set register_clock [[$::block findBTerm s_axil_aclk] getNet]
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm CLK] getNet] ne $register_clock} {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [clock_source_net [[$inst findITerm CLK] getNet]] ne $register_clock} {
             lappend gates $inst
         }
     }
