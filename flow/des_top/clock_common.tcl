@@ -4,9 +4,11 @@
 # its pin at the slow corner. Flat timing of the routed top on both levels'
 # sign-off parasitics, with the pin driven by its clock buffer, measured
 # 1.16 ns on tile run 5 and 1.064 ns on tile run 7, the first built at
-# 6.25 ns. Flat timing fails when the tiles stray from this value.
+# 6.25 ns. The small leaf inverters of tile run 10 add 0.06 ns, measured on
+# the tile alone against run 9. Flat timing fails when the tiles stray from
+# this value.
 set tile_pins {u_tile0/clk u_tile1/clk u_tile2/clk u_tile3/clk}
-set tile_latency 1.06
+set tile_latency 1.12
 
 # Clock arrival at a pin, midway between early and late, at the slow corner
 proc arrival {pin_name} {
