@@ -74,6 +74,14 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 4    ECO 2     sign-off (FAIL)  +0.327    0        +0.054    n/a       0      516,327      ``des_top_vector_zero_01_eco.rst``
 5    ECO 2     sign-off and     +0.327    0        +0.054    n/a       0      516,327      ``des_top_vector_zero_01_eco.rst``
                 release (PASS)
+27   des_top   sign-off checks  +0.419    0        +0.142    0         n/a    n/a          ``des_power_30.rst``
+                (power, slack,
+                clocks)
+10   des_tile  sign-off (FAIL)  +0.547    0        +0.084    0         0      305,170      ``des_power_30.rst``
+11   des_tile  sign-off (FAIL)  +0.535    0        +0.086    0         0      304,490      ``des_power_30.rst``
+28   des_top   sign-off checks  +0.337    0        +0.124    0         n/a    n/a          ``des_power_30.rst``
+                (power, slack,
+                clocks)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -117,3 +125,9 @@ constraints.
 ``weight_loop.txt`` and ``weight_loop_weight_hold.txt`` are those of
 releases 1.0 and 1.1, and ``signoff/des_top_weight_hold.txt`` the excerpt of
 release 1.1's ECO run.
+
+Tile runs 10 and 11 and top runs 27 and 28 belong to release 3.0's power
+work. Both tile runs failed only the record check, since their power moved
+by more than 2% from the recorded release 2.1 figure. Top runs 27 and 28
+ran the power, slack, clocks and electrical checks only, at 160 MHz.
+
