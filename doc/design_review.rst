@@ -228,3 +228,59 @@ VZ-4   minor     The control register is left out of scan.       It is a spare f
 VZ-5   minor     Release 2.0's register runs write ones above    Bit 4 now reads back, so the ECO's bench        ``test=registers`` and
                  ``vector_raw`` and expect 8.                    expects 0x18 there.                             ``test=hold_writes`` of the ECO's bench.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Release 3.0: the 160 MHz grade at 125 mW
+----------------------------------------
+
+Release 3.0 recovers power at 160 MHz with clock gates on the top's holding
+registers and in the tiles' running minimum, small inverters at the leaves
+of both levels' clock trees and SRAM read enables that follow the select.
+The plan was reviewed before work on it. The first table holds those
+findings, the second the findings of the release 2.1 review.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+PR-1   serious   A gated group with a synchronous clear keeps    ``enable = load || clear`` in the register      ``test=reset_core``, ``test=reset_axil``
+                 its value through a core reset, so the last     port's link group and in ``reg_file``'s         and ``test=reset_both`` on the RTL and
+                 register write runs again after it.             command and answer groups. The link group,      both netlists (bench, gatesim); the
+                                                                 which crosses to the core clock, is the only    four-state reset check on each final
+                                                                 crossing group on a gate. Groups at SRAM pins   netlist.
+                                                                 were gated only where they have no clear.
+PR-2   serious   Holding ``subtract``'s ``correction`` adds the  The weight loop and its feeders stay on the     ``test=workload``, ``test=stalls`` and
+                 last correction again on each drain step.       free clock, as in release 2.1.                  ``test=interleave``, bit-exact against the
+                                                                                                                 model on the RTL and both netlists.
+PR-3   serious   New power-only enables drop the top below the   Each gate's enable is the load enable that the  ``--only lock,design,bench,mutants`` on
+                 mutant bar.                                     function used, and the gated registers load     each lever's RTL and at the release
+                                                                 on every gated edge. The draw and seed are as   (``runs/des_power_30.rst``). The top
+                                                                 before.                                         catches 26 of 30, exactly the bar.
+PR-4   serious   The workload's edges make the tile's element    No lever gates excluded candidates. Each        The estimates table of
+                 work a poor guide to a full frame.              estimate is given at both proportions.          ``runs/des_power_30.rst``.
+PR-5   serious   The project could choose the corner, mode or    The locked limits set workload, mode and        The lock check; the power items of each
+                 a window of the power figure.                   corner. The project sets no other power key.    sign-off report.
+PR-6   minor     Data gating and SRAM select levers were         The levers are the top's clock pins, both       ``make power-breakdown`` before and
+                 already in the RTL.                             trees, the SRAM read enable and the running     after.
+                                                                 minimum.
+PR-7   minor     A longer run lowers the figure.                 The goals hold the cycles a block and the       The goals check of ``des_top_160``.
+                                                                 power at release 2.1's rate.
+PR-8   minor     Each gate adds simulation time.                 The bench time is recorded for each lever's     The bench check, in the run record.
+                                                                 RTL.
+=====  ========  ==============================================  ==============================================  ==========================================
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+RR-1   minor     The README had grown to 20 kB.                  It opens with the design, the picture, the      The README.
+                                                                 targets and the status; earlier releases
+                                                                 moved to ``doc/releases.rst``.
+RR-2   minor     CI was timed while a sign-off shared the        CI is timed again on a clean clone with an      The landing's CI run.
+                 machine.                                        empty HOME.
+RR-3   minor     The strict antenna ratio is 199.93 of 200 on    The clock gates no longer hang on the taps      The strict antenna reading of the
+                 a delay cell of a clock tap net.                with delay cells. The aim of 190 is not met     release's top.
+                                                                 (199.64 on top run 28).
+RR-4   minor     ``make handoff`` was not rerun whole after the  The release run runs it whole.                  ``make handoff`` from the clean checkout.
+                 read-back fix.
+SP-1   minor     The power check prices SRAM clock edges from    The breakdown prices them from the states       ``scripts/power_breakdown.py`` on the
+                 independent pin duties, which misreads the      that the wrappers' logic gives and prints the   release's run (120.37 mW on top run 28).
+                 new read enable as three times rarer reads.     corrected total beside sign-off's.
+=====  ========  ==============================================  ==============================================  ==========================================
