@@ -481,6 +481,41 @@ beside the one set of views (see Hand-off views). The Liberty views were
 written with the 160 MHz constraints. The period enters no arc of a timing
 model, but no view was written at 140 MHz to compare.
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 with the vector zero folded into its sources and
+its power at 160 MHz cut, mostly by clock gating. Both levels are laid out
+again, and it is designed to replace release 2.1 without a change at the
+chip. The ports, outline, pin sides and order, supply pins, tile
+placements, the ten SRAMs, modes, reset and test scheme, port budgets, both
+grades, the 0.31 ns offset tolerance between the clock pins and the band of
+3.69 and 1.57 +/- 0.05 ns for the mean clock arrival at the port registers
+are those of release 2.1. What changed for the chip:
+
+* ``CTRL.vector_zero`` works as in release 2.1's top, but it is now built
+  from ordinary cells in the base layout, and no ECO top is handed off.
+* The top has 50 clock gates (46 new, beside the four capture gates of
+  ``match_feed``) and each tile 18 (two new in its running minimum), all
+  behind the ``clock_gate`` wrapper. ``test_mode`` opens every gate, so it
+  must be 1 for the whole scan shift and 0 in function, as before.
+* The SRAM wrappers drive ``A_REN`` only while the macro is selected and not
+  writing, where release 2.1 drove it as the inverse of ``A_WEN``. The BIST
+  pins stay tied off.
+* Both levels' clock trees drive their leaves with ``sg13g2_inv_2``. The
+  tile's own tree grew by 0.06 ns, and the top's clock is balanced to a
+  tile latency of 1.12 ns.
+* The engine takes 115.26 mW at 160 MHz in the workload run at the typical
+  corner, with each tile at 21.906 mW, against 139.75 mW for release 2.1
+  and the limit of 125 mW. The figure is sign-off's power check on top run
+  28 with tile run 11 (``--only power``), and it is an estimate for the
+  reasons given under Power. The power check prices the SRAMs' clock edges
+  as if their pins switched independently. Priced by the states that the
+  wrappers' logic gives, the total is 120.37 mW (``runs/des_power_30.rst``).
+
+The chain lengths, flat timing and hand-off figures of release 3.0's
+layouts are not given here yet.
+
 Release 2.1
 -----------
 
@@ -516,10 +551,10 @@ with every spare cell's name, master, place, ties and dont_touch flag, and
 each spare flip-flop's clock, reset and scan neighbours. Cells are named
 ``spare_<site><NN>_<role>`` (``spare_fifo02_nand2_a``), so a query on the
 database finds the clusters of a site. A spare that is still tied has all
-its inputs on its cluster's ``*_tie_?_out`` nets. ECO 2 uses 23 spares of
-the top's 950, all at the ``fifo``, ``regs``, ``residual`` and ``logic``
-sites, and its plan (``build/des_top_vector_zero/11_eco_plan.txt``) lists
-them. The ECO's own spare list shows them connected.
+its inputs on its cluster's ``*_tie_?_out`` nets. In release 2.1, ECO 2
+used 23 spares of the top's 950, at the ``fifo``, ``regs``, ``residual`` and
+``logic`` sites. Release 3.0 carries the vector zero in ordinary cells, so
+its spares are all still tied.
 
 An ECO uses a spare by clearing its dont_touch, moving its inputs off the
 tie nets and connecting it, and then routes only the changed nets, with

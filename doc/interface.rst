@@ -90,9 +90,9 @@ address    name              access  contents
 All registers reset to 0 except ``STATUS.idle``, which reads 1 after reset.
 The ``CTRL`` bits are reset by ``rst_n`` alone, so ``s_axil_aresetn`` leaves
 them as they are. The tables are not reset. Release 1.0 reads
-``CTRL.weight_hold`` as 0 and ignores writes to it. Releases before 2.1, and
-the base layout of release 2.1 before ECO 2, read ``CTRL.vector_zero`` as 0
-and ignore writes to it.
+``CTRL.weight_hold`` as 0 and ignores writes to it. Releases before 2.1 and
+release 2.1's base layout read ``CTRL.vector_zero`` as 0 and ignore writes
+to it.
 
 Field meanings
 ~~~~~~~~~~~~~~

@@ -244,8 +244,9 @@ is subtracted without registration. This serves calibration with a static
 phantom and checks of the subtraction alone. The bit is written only while
 the engine is idle and is kept otherwise, so it never changes within a row,
 and it is reset to 0 by ``rst_n`` alone. In ``vector_smooth`` it forces the
-32-bit head of the output FIFO to 0. Release 2.0 and the base layout of
-release 2.1 do not have the bit, and ECO 2 (``eco/vector_zero``) adds it.
+32-bit head of the output FIFO to 0. Release 2.1 added the bit as ECO 2, in
+metal only (see Engineering changes), and since release 3.0 it is part of
+the RTL.
 
 Subtraction and the weight loop
 -------------------------------
@@ -799,40 +800,25 @@ A release is a commit whose layouts passed sign-off with the release bars.
 A functional change after a release is made as an engineering change order
 (ECO) on the released top's routed database, so the tile, the floorplan and
 every placed cell stay as they are. The released RTL, model, testbench and
-layout scripts are never edited, so ``make`` still rebuilds the released
+layout scripts are not edited, so ``make`` still rebuilds the released
 databases. The RTL, model and testbench changes of an ECO are patches in
 ``eco/NAME/``, which ``make eco-sources`` applies to copies under
-``build/eco/NAME/``.
+``build/eco/NAME/``. No ECO is open at present, and ``ECO_NAMES`` in the
+Makefile is empty.
 
-From release 2.1 an ECO is made in metal only, on the spare cells of the
-base. It connects spare cells and moves pins, and nothing else: no cell is
-added, removed, moved or resized (fill and antenna diodes included), and the
-power grid and the layers from Via4 up stay as the base has them. The change
-then costs seven masks, Metal1 to Metal4 and Via1 to Via3. ECO 2, the vector
-zero (``CTRL.vector_zero``, ``eco/vector_zero``), is built in these steps
-(``make LEVEL=des_top ECO=vector_zero``):
+The next ECO will be made in metal only, on the spare cells of the base. It
+connects spare cells and moves pins, and nothing else: no cell is added,
+removed, moved or resized (fill and antenna diodes included), and the power
+grid and the layers from Via4 up stay as the base has them. The change then
+costs seven masks, Metal1 to Metal4 and Via1 to Via3. The flow builds it in
+these steps (``make LEVEL=des_top ECO=NAME``):
 
 1. The patched RTL is synthesized by the flow's own synthesis script.
-2. The ECO's plan script (``eco/vector_zero/plan.py``) finds the points
-   where the change cuts in, by function on drawn values of the base's
-   routed netlist and never by a generated name. Synthesis folds the vector
-   FIFO's four-way read multiplexer into the stream output's beat
-   multiplexer, so the FIFO head has no nets of its own. What the netlist
-   does hold are the FIFO's four read selects, one for each entry, each
-   decoded once and spread by a buffer tree over the entry's 32 data terms
-   and its last and sof terms. The cut is therefore made at these four
-   decodes, ahead of their trees: a spare inverter and a spare NAND2 OR
-   ``vector_zero`` into each select, which turns off all 32 data terms of
-   that entry, and the last and sof terms move to the ungated inverter, so
-   they are sent as before. Nothing is added on the ``m_axis_tready`` path
-   into the output registers.
-3. The control bit's register is a spare flip-flop at the FIFO site, which
-   is already a ``clk`` sink on the synchronized core reset and in a chain.
-   A spare MUX2 makes its write multiplexer on the enable that writes
-   ``CTRL.vector_raw`` (found as the select of that register's hold
-   multiplexer) and ``command_wdata[4]``. The read-back joins bit 4 of the
-   read data register through a spare AND2, A21OI and inverter, on the
-   decode and capture nets that carry ``vector_raw`` into bit 2.
+2. The ECO's plan script (``eco/NAME/plan.py``) finds the points where the
+   change cuts in, by function on drawn values of the base's routed netlist
+   and never by a generated name.
+3. A new control bit's register is a spare flip-flop at the site, which is
+   already a ``clk`` sink on the synchronized core reset and in a chain.
 4. A new load on a released net more than 40 um from its driver takes a
    spare buffer beside the driver, so that no driver sized for its old
    loads gets a long new wire. Every new net longer than 150 um on a spare
@@ -856,15 +842,32 @@ zero (``CTRL.vector_zero``, ``eco/vector_zero``), is built in these steps
    unrouted net. The ECO's database is read back from the spliced DEF.
 7. The finish, stream and view stages then run as for any layout.
 
-Drawn values rarely reach a ``CTRL`` read, so they cannot tell a wrong
+Drawn values rarely reach a register read, so they cannot tell a wrong
 read-back term from a right one. Sign-off's equivalence check proves the
 ECO's netlist against the patched synthesis, so such a miss fails there.
-The ECO's sign-off configurations (``signoff/des_top_vector_zero.toml`` and
-``signoff/des_top_vector_zero_160.toml``) hold the top's locked limits of
-their grade and freeze the ports, pins, pin order, outline, placement, base
-layers and clock tree of the base's routed top, and the layers from Via4 up,
-with goals of no cell added, removed, moved or resized and a bound on the
-nets routed again.
+Each ECO gets a sign-off configuration for each grade, with the top's locked
+limits of that grade. It freezes the ports, pins, pin order, outline,
+placement, base layers and clock tree of the base's routed top, and the
+layers from Via4 up, with goals of no cell added, removed, moved or resized
+and a bound on the nets routed again.
+
+ECO 2, the vector zero (``CTRL.vector_zero``), was made this way on release
+2.1's routed top, and the flow last ran at commit ``8df27e9``. Synthesis
+folds the vector FIFO's four-way read multiplexer into the stream output's
+beat multiplexer, so the FIFO head has no nets of its own. What the netlist
+does hold are the FIFO's four read selects, each decoded once and spread by
+a buffer tree over the entry's 32 data terms and its last and sof terms. The
+plan therefore cut in at these four decodes, ahead of their trees. A spare
+inverter and a spare NAND2 ORed ``vector_zero`` into each select, which
+turns off all 32 data terms of that entry, and the last and sof terms moved
+to the ungated inverter, so nothing was added on the ``m_axis_tready`` path
+into the output registers. The bit's register was a spare flip-flop at the
+FIFO site, written through a spare MUX2 on the enable that writes
+``CTRL.vector_raw``, and its read-back joined bit 4 of the read data
+register through a spare AND2, A21OI and inverter. Its plan script
+(``eco/vector_zero/plan.py``) stays as a starting point for the next. Since
+release 3.0 the bit is part of ``rtl/``, ``model/`` and ``tb/``, and the
+base layout carries it in ordinary cells.
 
 Release 1.0 is commit 18b4033, and release 1.1 (fb893df) is release 1.0
 with ECO 1, the weight hold, made by copying the patched cone into the
