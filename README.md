@@ -20,65 +20,37 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 2.1** is release 2.0 laid out again with spare cells in both
-levels' base layers, and ECO 2, the vector zero (`CTRL.vector_zero`), made
-in metal only on the spares of the base's routed top. Its layouts are the
-tile and base top of commit `8df27e9` and the ECO's top made on that base.
-A clean checkout, cloned at `16acbf2`, ran `make signoff release handoff
-THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, 204 minutes); commit `8df27e9`
-then only connects the spares' supply pins at insertion instead of at
-stitching, and rebuilds the same final DEFs byte for byte (SHA-256
-`c7c340d9e944` tile, `11609654584b` base top, `60e6b7c0930d` ECO top).
-The sign-off command gave `SIGNOFF PASS` at all six configurations:
-`des_tile` (28 passed), `des_tile_160` (28), `des_top` (30), `des_top_160`
-(30), `des_top_vector_zero` (31) and `des_top_vector_zero_160`
-(31). The runs wrote their figures to `runs/signoff.csv`
-(`--record`), so their record check did not compare. Every own script passed on the base and on the ECO: flat timing and the
-weight loop at both grades and corners, the strict antenna reading (no
-marker, highest ratio 199.93 on both tops), utilization, scan shift through
-every chain (the ECO's chains unchanged against the base's), the
-four-state reset check on each final netlist, and both second benches (8
-of 8 on the base, 12 of 12 on the ECO). The
-release bars, which compare the record too, gave `SIGNOFF PASS` at all six (29, 29, 31, 31, 32 and 32 passed), with nothing pending. `make handoff`
-collected every view, but its read-back failed on the spare cells' open
-outputs, which have no net and so no parasitics: the check counted them as
-unannotated drivers with loads. The read-back now treats a driver without
-a net as one without a load (`scripts/handoff_read.tcl`,
-`scripts/handoff.py`), and `make handoff-check` in the same checkout then
-read back every view: 19 checks of the tile, 23 of the base top and 23 of
-the ECO's top, each with its spare list. The excerpts in [runs/signoff/](runs/signoff/) come from that
-checkout.
+**Release 3.0** (160 MHz grade at 125 mW) is the commit that holds this
+README; its layouts are those of commit `ed7662d`. A clean checkout of
+`ed7662d` ran `make signoff release handoff THREADS=8 SIGNOFF_FLAGS=--record`
+(2026-12-24, 122 minutes, exit 0): `SIGNOFF PASS` at `des_tile` (28),
+`des_tile_160` (28), `des_top` (30) and `des_top_160` (30), every own script
+passed (flat timing, weight loop, strict antenna, utilization, scan shift,
+four-state reset, second bench), the release bars gave `SIGNOFF PASS` at all
+four (29, 29, 31, 31) with nothing pending, and `make handoff` built and
+read back every view. `runs/signoff.csv` holds that run's figures.
 
-**Release 2.0** (160 MHz grade, ECO 1 folded in) is commit `486247c`,
-**release 1.1** (140 MHz, release 1.0 with ECO 1 made on its routed top) is
-commit `fb893df`, and **release 1.0** is commit `18b4033`. Each was signed
-off from a clean checkout and rebuilds from its commit (see the release
-notes).
-
-| item | state | evidence |
+| figure (sign-off, workload, typical corner) | release 2.1 | release 3.0 |
 |---|---|---|
-| specification, interface, review table | closed | [doc/](doc/plan.rst): DR-1 to DR-11, EC-1 to EC-6, GR-1 to GR-6, SR-1 to SR-8 and VZ-1 to VZ-5, each with a test or run |
-| spare cells in both base layers | closed | 50 clusters (950 cells) at the top, 16 (304) in the tile, as the specification's Spare cells section sets; the spare rules of the floorplan check pass on both levels and fail on `tests/cases/spare_list_bad`; spare lists in the hand-off |
-| base layouts, both grades | closed | `SIGNOFF PASS` at `des_tile`, `des_tile_160`, `des_top` and `des_top_160` (tile run 9, top run 26) |
-| drop-in: outline, pins, tile placements, starting utilization | closed | release 2.0's, kept by the floorplan settings |
-| drop-in: port register mean | closed | `make flat-timing` at 160 MHz: 3.665 ns slow, 1.566 ns fast, against 3.69 and 1.57 +/- 0.05 ns |
-| ECO 2 in metal only: no cell added, removed, moved or resized | closed | `frozen` of both ECO configurations (ports, pins, pin order, outline, placement, base layers, clock tree, and Via4 to TopMetal2 unchanged); goals: every cell figure 0, 51 nets routed again of at most 57 |
-| seven masks (Metal1 to Metal4, Via1 to Via3) | closed | the frozen layers above; the splice refuses new wiring above Metal4 |
-| ECO 2 function | closed | `equiv` against the patched synthesis and `rtl` against the patched RTL; the ECO's bench 16 of 16 and gatesim 24 of 24; its second bench 12 of 12 |
-| release 2.0's runs unchanged on the ECO | partly | ten of the twelve main runs and seven of the eight hold runs pass unchanged. `test=registers` and `test=hold_writes` write ones above `vector_raw` and read `CTRL` back, and bit 4 now answers, so the ECO's bench expects 0x18 there (VZ-5) |
-| ECO's own checks | closed | flat timing, weight loop, strict antenna, scan shift (no chain changed), four-state reset on its netlist, second bench |
-| Liberty views by grade | closed | [runs/views_by_grade_des_tile.txt](runs/views_by_grade_des_tile.txt), [runs/views_by_grade_des_top.txt](runs/views_by_grade_des_top.txt): written under each grade's constraints and compared: the top's are identical byte for byte, and the tile's differ only in the minimum period on its clock pin in the slow view, 5.97572 against 5.97571 ns, so one set of views serves both grades |
-| mutant survivors | within the bars | as in release 2.0; the ECO's configurations catch 90.0% (27 of 30) and 95.0% in control, and the new logic left no survivor |
-| equivalence of 69 of 15,684 compare points | open | the rtl check of `des_top_160` rests them on 20,000 random cycles, not a proof (multiplier product bits in `log_convert` and `subtract`) |
-| layout density; the kit's extra DRC rules at the top | not run | sign-off leaves density out at both levels, and the extra rules out above 10,000 cells, also at a release, and says so |
+| `power_mw`, `des_top_160` (goal at most 125) | 139.75 mW | 115.26 mW |
+| `power_mw`, `des_top` (140 MHz) | 122.30 mW | 100.87 mW |
+| tile, 160 / 140 MHz | 23.23 / 20.33 mW | 21.91 / 19.17 mW |
+| cycles a block (at most 1,110) | 1,103.6 | 1,103.6 |
+| setup / hold slack, top at 160 MHz | +0.327 / +0.054 ns | +0.337 / +0.124 ns |
 
-`signoff/pending` holds no row, and `tb/pending` holds only the locked `*`
-row, which lists nothing. Thin figures that a chip team should know: the
-strict antenna reading's highest ratio is 199.93 against 200 (197.22 in
-release 2.0, 199.85 in release 1.0), on a delay cell's input on a clock tap
-net that reaches its buffer only on Metal5; a diode beside each tap load
-did not lower it (top run 25). The sign-off hold figure, +0.054 ns, is the
-shift-mode removal check from `s_axil_aresetn`.
+The levers, their estimates and the runs are in
+[runs/des_power_30.rst](runs/des_power_30.rst), with the breakdowns in
+`runs/power_breakdown_*.txt`. Open: the power check prices SRAM clock edges
+from independent pin duties; priced with the states that the wrappers'
+logic gives, top run 28 reads 120.37 mW (estimate), still under the goal.
+The strict antenna reading's highest ratio stays near 200 (199.64 on top
+run 28), above the aim of 190. The top's mutant figure is 26 of 30, exactly
+the bar. CI passed on a clean clone of `ed7662d` with an empty HOME in 26.5
+minutes, but shared the machine with the release run, so it was not timed
+alone. Later commits change documents and run records only.
+
+Earlier releases, their notes and how each rebuilds are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Release notes
 
