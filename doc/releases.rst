@@ -2,9 +2,102 @@ Releases
 ========
 
 Each release of the engine is one commit of this repository, signed off from
-a clean checkout of that commit. The newest release is described in the
-README. This page keeps the notes of the earlier ones and says how each
-rebuilds.
+a clean checkout of that commit. This page keeps the notes of every release,
+newest first, and says how each rebuilds. The README gives the newest
+release's status and its targets against the measured figures.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 with the vector zero folded into its sources and
+the power at 160 MHz cut, mostly by clock gating, with both levels laid out
+again. The function, the cycles a block, the ports, outline, pins, tile
+placements, SRAMs, modes, both grades and every drop-in term of release 2.1
+stay. Its layouts are those of commit ``ed7662d``. A clean checkout of that
+commit ran ``make signoff release handoff THREADS=8 SIGNOFF_FLAGS=--record``
+(2026-12-24, 122 minutes, exit 0), which the README calls the release 3.0
+run. It gave ``SIGNOFF PASS`` at ``des_tile`` (28 passed), ``des_tile_160``
+(28), ``des_top`` (30) and ``des_top_160`` (30), and the release bars
+``SIGNOFF PASS`` at all four (29, 29, 31 and 31) with nothing pending. Every
+own script passed, and ``make handoff`` built and read back the views of
+both levels (23 checks of the top). Its layouts are tile run 12 and top run
+29 of the run list.
+
+What changed:
+
+- ECO 2, the vector zero (``CTRL`` bit 4), is part of ``rtl/``, ``model/``
+  and ``tb/``, and its four bench runs stand in the top's second bench.
+  ECO 2's configurations, design files and patches retired, so four
+  configurations judge the release: ``des_tile``, ``des_tile_160``,
+  ``des_top`` and ``des_top_160``. The metal-only ECO flow stays for the
+  next ECO.
+- The top's holding registers load on 46 new clock gates (50 with the four
+  capture gates), and each tile's running minimum on two more, all behind
+  the ``clock_gate`` wrapper and enabled by the load conditions that the
+  function already uses. The trees behind the gates are built before the
+  register tree, so no gate hangs on a delayed tap.
+- Both levels' clock trees drive their leaves with ``sg13g2_inv_2``, and
+  the top's clock is balanced to a tile latency of 1.12 ns.
+- The SRAM wrappers drive ``A_REN`` only while the macro is selected.
+- Sign-off's ``power_mw`` fell from 139.75 to 115.26 mW at 160 MHz (goal at
+  most 125 mW) and from 122.30 to 100.87 mW at 140 MHz. The breakdown, the
+  levers and their runs are in runs/des_power_30.rst.
+
+Figures of the release 3.0 run, from the sign-off command and the project's
+own scripts on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140 MHz
+     - 160 MHz
+   * - setup slack, top and tile
+     - +1.229 and +0.868 ns
+     - +0.337 and +0.535 ns
+   * - hold slack, top and tile
+     - +0.124 and +0.086 ns
+     - +0.124 and +0.086 ns
+   * - ``power_mw``, top (each tile)
+     - 100.87 mW (19.17 mW)
+     - 115.26 mW (21.91 mW)
+   * - flat timing, setup and hold
+     - +1.074 and +0.071 ns
+     - +0.182 and +0.071 ns
+   * - weight loop setup, slow and fast
+     - +1.543 and +4.717 ns
+     - +0.651 and +3.825 ns
+   * - port register mean, slow and fast
+     - 3.687 and 1.595 ns
+     - 3.687 and 1.595 ns
+   * - ``cell_area_um2``, top and tile
+     - 526,412 and 304,489 um2
+     - the same layouts
+
+Thin figures that a chip team should know. Flat setup at 160 MHz is
++0.182 ns, on the crossing from ``clk`` to ``s_axil_aclk``
+(``u_core_reset.second_stage`` to ``u_axil_slave.s_axil_rdata[3]``) with the
+0.31 ns pin offset, where the top's own sign-off reads +0.337 ns on the same
+path (release 2.1: +0.263 ns flat). The fast-corner port register mean,
+1.595 ns, has 25 ps left in its band. The strict antenna reading's highest
+ratio is 199.64 against 200, with no marker.
+
+What stays open:
+
+- 67 of 15,687 compare points of the ``rtl`` check rest on 20,000 random
+  cycles, not a proof (multiplier product bits in ``log_convert`` and
+  ``subtract``). Density and the kit's extra rules at the top are not run.
+- The power check prices each SRAM clock edge from independent pin duties.
+  Priced with the states that the wrappers' logic gives, the same top
+  layout reads 120.37 mW (an estimate, runs/des_power_30.rst).
+- The top's mutant figure is 26 of 30, exactly the bar.
+
+How to rebuild: ``git checkout ed7662d``, then ``make signoff release
+handoff THREADS=8 SIGNOFF_FLAGS=--record`` with the ``build`` link on an
+empty cache folder. The views are in ``build/handoff/des_tile/`` and
+``build/handoff/des_top/``. The hand-off manifest of the release 3.0 run
+names the tree as not clean, because ``--record`` rewrites
+``runs/signoff.csv``.
 
 Release 2.1 status
 ------------------
@@ -332,6 +425,9 @@ empty cache folder. The views land in ``build/handoff/``.
    * - release
      - commit
      - top's views
+   * - 3.0
+     - ``ed7662d``
+     - ``build/handoff/des_top/``
    * - 2.1
      - ``2336206`` (layouts of ``8df27e9``)
      - ``build/handoff/des_top_vector_zero/``, on the base in ``build/handoff/des_top/``
