@@ -82,6 +82,8 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 28   des_top   sign-off checks  +0.337    0        +0.124    0         n/a    n/a          ``des_power_30.rst``
                 (power, slack,
                 clocks)
+12   des_tile  sign-off (PASS)  +0.535    0        +0.086    0         0      304,489      ``des_power_30.rst``
+29   des_top   sign-off (PASS)  +0.337    0        +0.124    0         0      526,412      ``des_power_30.rst``
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -129,5 +131,15 @@ release 1.1's ECO run.
 Tile runs 10 and 11 and top runs 27 and 28 belong to release 3.0's power
 work. Both tile runs failed only the record check, since their power moved
 by more than 2% from the recorded release 2.1 figure. Top runs 27 and 28
-ran the power, slack, clocks and electrical checks only, at 160 MHz.
+ran only the power, slack and clocks checks, at 160 MHz.
+
+Tile run 12 and top run 29 are release 3.0: the clean checkout of
+``ed7662d`` that ran ``make signoff release handoff THREADS=8
+SIGNOFF_FLAGS=--record``. All four configurations passed, and so did their
+release bars, each in a run of its own. The final DEFs are byte for byte
+those that the sign-off runs of tile run 11 and top run 28 judged (SHA-256
+``0a3752705cdd`` and ``eb7027652bab``). The top's global route ended with 7
+gcell edges over their derated capacity, all with free tracks, as in
+release 2.1, and the detailed route with no violation, so its overflow is
+given as 0.
 
