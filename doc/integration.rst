@@ -481,6 +481,31 @@ beside the one set of views (see Hand-off views). The Liberty views were
 written with the 160 MHz constraints. The period enters no arc of a timing
 model, but no view was written at 140 MHz to compare.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells in both levels'
+base layers, and ECO 2, the vector zero, made in metal only on the spares
+of the base's routed top. The ports, outline, pin sides and order, supply
+pins, tile placements, modes, reset and test scheme and port budgets are
+release 2.0's, at both grades. What changed for the chip:
+
+* ``CTRL`` bit 4, ``vector_zero``, makes every vector row carry (0, 0)
+  (see the Pongola-DES interface). Software that wrote 1s to reserved bits
+  of ``CTRL`` must write 0 at bit 4 now.
+* The spare flip-flops are in the chains from the start. The tile's chains
+  are 767 and 768 flip-flops long, the top's chains 16 to 22 are 586 and
+  587 and chain 23 is 156, and every one of the 16,547 flip-flops of the
+  top with its tiles is on a chain.
+* The mean clock arrival at the port registers is 3.665 ns (slow) and
+  1.566 ns (fast), within the band of 3.69 and 1.57 +/- 0.05 ns, from flat
+  timing of top run 24 at 160 MHz.
+* The timing views were written under both grades' constraints and
+  compared (``runs/views_by_grade_des_tile.txt`` and ``_des_top.txt``). The
+  top's are identical byte for byte, and the tile's differ only in the
+  minimum period on its clock pin in the slow view (5.97572 against
+  5.97571 ns), so one set serves both grades.
+
 Release 3.0
 -----------
 
@@ -506,40 +531,39 @@ are those of release 2.1. What changed for the chip:
   tile's own tree grew by 0.06 ns, and the top's clock is balanced to a
   tile latency of 1.12 ns.
 * The engine takes 115.26 mW at 160 MHz in the workload run at the typical
-  corner, with each tile at 21.906 mW, against 139.75 mW for release 2.1
-  and the limit of 125 mW. The figure is sign-off's power check on top run
-  28 with tile run 11 (``--only power``), and it is an estimate for the
+  corner, with each tile at 21.91 mW, against 139.75 mW for release 2.1
+  and the limit of 125 mW (100.87 mW at 140 MHz). The figure is sign-off's
+  power check in the release 3.0 run, and it is an estimate for the
   reasons given under Power. The power check prices the SRAMs' clock edges
   as if their pins switched independently. Priced by the states that the
-  wrappers' logic gives, the total is 120.37 mW (``runs/des_power_30.rst``).
+  wrappers' logic gives, the same top layout reads 120.37 mW
+  (``runs/des_power_30.rst``).
+* The chains keep release 2.1's lengths: 767 and 768 flip-flops in each
+  tile's four, 586 and 587 in the top's chains 16 to 22, and 156 in
+  chain 23 on ``s_axil_aclk``. All 16,548 flip-flops of the top with its
+  tiles are on a chain, one more than in release 2.1 because
+  ``CTRL.vector_zero`` is now an ordinary register.
 
-The chain lengths, flat timing and hand-off figures of release 3.0's
-layouts are not given here yet.
+The clock figures for the chip come from flat timing of the release 3.0
+run's layouts (tile run 12, top run 29) on their 160 MHz sign-off
+parasitics. One layout serves both grades, so they hold at 140 MHz too.
 
-Release 2.1
------------
+=====================================  ==============  ==============
+figure                                 slow            fast
+=====================================  ==============  ==============
+``clk`` mean at the port registers     3.687 ns        1.595 ns
+``clk`` insertion delay, every sink    3.298 to        1.414 to
+                                       3.843 ns        1.665 ns
+``clk`` skew                           0.545 ns        reference only
+tile latency behind its clock pin      1.142 ns        0.475 ns
+=====================================  ==============  ==============
 
-Release 2.1 is release 2.0 laid out again with spare cells in both levels'
-base layers, and ECO 2, the vector zero, made in metal only on the spares
-of the base's routed top. The ports, outline, pin sides and order, supply
-pins, tile placements, modes, reset and test scheme and port budgets are
-release 2.0's, at both grades. What changed for the chip:
-
-* ``CTRL`` bit 4, ``vector_zero``, makes every vector row carry (0, 0)
-  (see the Pongola-DES interface). Software that wrote 1s to reserved bits
-  of ``CTRL`` must write 0 at bit 4 now.
-* The spare flip-flops are in the chains from the start. The tile's chains
-  are 767 and 768 flip-flops long, the top's chains 16 to 22 are 586 and
-  587 and chain 23 is 156, and every one of the 16,547 flip-flops of the
-  top with its tiles is on a chain.
-* The mean clock arrival at the port registers is 3.665 ns (slow) and
-  1.566 ns (fast), within the band of 3.69 and 1.57 +/- 0.05 ns, from flat
-  timing of top run 24 at 160 MHz.
-* The timing views were written under both grades' constraints and
-  compared (``runs/views_by_grade_des_tile.txt`` and ``_des_top.txt``). The
-  top's are identical byte for byte, and the tile's differ only in the
-  minimum period on its clock pin in the slow view (5.97572 against
-  5.97571 ns), so one set serves both grades.
+Beyond the 0.31 ns offset tolerance, flat timing at 160 MHz leaves
++0.618 ns of setup from ``s_axil_aclk`` to ``clk`` and +0.182 ns the other
+way, and +0.279 and +0.250 ns of hold. Static IR drop at 160 MHz is 0.14%
+at the top and 0.06% in the tile. ``make handoff`` wrote and read back the
+views of both levels (19 checks of the tile, 23 of the top), and no ECO
+top is handed off.
 
 Spare cells for a later change
 ------------------------------
