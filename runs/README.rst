@@ -110,18 +110,21 @@ sign-off command's release bars, each in a run of its own. A clean checkout
 of release 1.0 rebuilt tile run 5 and top run 19 to the same DEFs and
 passed ``make signoff``, ``make release`` and ``make handoff`` on them. A
 clean checkout of release 1.1 rebuilt tile run 5, top run 19 and ECO run 3
-to the same DEFs and passed the same three targets, and the excerpts in
-``signoff/`` come from it.
+to the same DEFs and passed the same three targets, and
+``signoff/des_top_weight_hold.txt`` comes from it.
 
-``signoff/`` holds excerpts of the last full and release runs of each
-level, written by ``make signoff-excerpt``. ``signoff.csv`` holds the
-figures of the last recorded sign-off run, which the sign-off command
-compares every later run against. ``cell_counts.txt`` (``make
-cell-counts``) counts each level's cells by class at every checkpoint, and
-``weight_loop_140.txt`` and ``weight_loop_160.txt`` (``make loop-excerpt``)
-are the weight loop's reports of release 2.1's base at both corners of each
-grade, and ``weight_loop_vector_zero_140.txt`` and ``_160.txt`` those of the
-ECO's top. ``views_by_grade_des_tile.txt`` and ``_des_top.txt`` (``make
+``signoff/`` holds excerpts of the full and release runs of the four
+configurations in release 3.0's run (tile run 12, top run 29), written by
+``make signoff-excerpt``. ``signoff.csv`` holds the figures of the last
+recorded sign-off run, which the sign-off command compares every later run
+against. ``cell_counts.txt`` (``make cell-counts``) counts each level's
+cells by class at every checkpoint. ``weight_loop_140.txt`` and
+``weight_loop_160.txt`` (``make loop-excerpt``) are the weight loop's
+reports of release 3.0 at both corners of each grade. Release 2.1's ECO
+top has no configuration now, and its records stay as they were:
+``signoff/des_top_vector_zero.txt`` and ``_160.txt`` are the excerpts of
+ECO run 5, and ``weight_loop_vector_zero_140.txt`` and ``_160.txt`` its
+weight loop reports. ``views_by_grade_des_tile.txt`` and ``_des_top.txt`` (``make
 compare-views``) compare the timing views written under each grade's
 constraints.
 ``weight_loop.txt`` and ``weight_loop_weight_hold.txt`` are those of
