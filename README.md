@@ -57,10 +57,12 @@ The notes of every release, with what changed and how each rebuilds, are in
 
 ## Targets and results
 
-Figures from the sign-off runs of the release 3.0 run, on tile run 12 and
-top run 29, at the configuration named in the last column. Slow corner
-1.08 V, 125 C; fast 1.32 V, -40 C; typical 1.2 V, 25 C; 5% OCV and 0.2 ns
-setup uncertainty in.
+Figures from the release 3.0 run, on tile run 12 and top run 29. The last
+column names the sign-off configuration or the project's own script in that
+run that gave the figure. Flat timing and the weight loop ran on both
+levels' sign-off netlists and parasitics of each grade. Slow corner 1.08 V,
+125 C; fast 1.32 V, -40 C; typical 1.2 V, 25 C; 5% OCV and 0.2 ns setup
+uncertainty in.
 
 | target | limit | 140 MHz | 160 MHz | run |
 |---|---|---|---|---|
@@ -68,10 +70,33 @@ setup uncertainty in.
 | hold, every mode and corner | at least 0 | +0.124 ns (top), +0.086 ns (tile) | the same | the same four |
 | pair of 1,024 x 1,024 frames | at most 33.3 ms | 32.28 ms | 28.25 ms (1,103.6 cycles a block, at most 1,110) | `des_top`; `des_top_160` |
 | power, workload, typical corner | at most 125 mW at 160 MHz | 100.87 mW (tiles 4 x 19.17 mW) | 115.26 mW (tiles 4 x 21.91 mW) | the four |
+| flat timing across the hierarchy | no violation | setup +1.074 ns, hold +0.071 ns | setup +0.182 ns, hold +0.071 ns | `make flat-timing` |
+| crossings with the 0.31 ns offset | at least 0 | setup +1.510 ns from `s_axil_aclk` to `clk` and +1.074 ns the other way, hold +0.279 and +0.250 ns | setup +0.618 and +0.182 ns, hold +0.279 and +0.250 ns | `make flat-timing` |
+| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns | 3.687 and 1.595 ns | the same | `make flat-timing` |
+| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.298 to 3.843 ns slow, 1.414 to 1.665 ns fast | the same | `make flat-timing` |
+| skew, same | at most 0.6 ns | 0.545 ns slow (0.251 ns fast) | the same | `make flat-timing` |
+| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.543 ns slow, +4.717 ns fast; hold +0.904 ns slow, +0.328 ns fast | setup +0.651 ns slow, +3.825 ns fast; hold the same | `make loop-report` |
 | outlines | die at most 6.05e6 and 4.86e5 um2 | 6.038e6 um2 (top), 4.843e5 um2 (tile) | the same | the four |
 | top's own cells | at most 32,000 | 16,605 at synthesis; 29,851 placed, 950 spares among them | the same | `des_top_160` |
 | tile cells | at most 30,000 | 11,991 at synthesis; 14,477 placed, 304 spares among them | the same | `des_tile_160` |
+| utilization at the start | 53% and 60% (+/- 1) | 52.2% (top), 60.3% (tile); placed with spares 54.7% and 65.0% | the same | `make utilization` |
+| static IR drop | 3% per rail; the top's share 2%, the tile's 1% | 0.123% (top), 0.052% (tile) | 0.140% (top), 0.060% (tile) | the four |
 | DRC and LVS | clean, no waiver | clean | clean | the four |
+| strict antenna reading | no marker over the rule | none, highest ratio 199.64 | the same layout | `make antenna-check` |
+| coverage | 90% of lines and branches | 99.5% lines and 98.9% branches (top), 100% and 100% (tile) | the same | the four |
+| mutants | 85% all, 70% control | 86.7% (26 of 30) and 95.0% (19 of 20) at the top, 93.3% (28 of 30) and 85.0% (17 of 20) in the tile | the same | the four |
+| scan chains | at most 1,000 flip-flops each | 24 chains of 156 to 768 flip-flops, all 16,548 of the top with its tiles | the same | `make scan-shift` |
+
+Cells by class in the final databases of the release 3.0 run. The run
+keeps no cell count, so `make cell-counts-level` (`scripts/cell_counts.tcl`)
+was run afterwards on its databases. The classes are those of
+`runs/cell_counts.txt`: spares count with the cells of their kind, and fill
+cells and macros are left out.
+
+| level | logic | flop | gate | tie | port | scan | clock | design | rebuffer | setup | hold | antenna | total | area (um2) |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| `des_tile` | 8,608 | 3,071 | 18 | 467 | 167 | 4 | 654 | 124 | 1,158 | 55 | 135 | 16 | 14,477 | 304,489 |
+| `des_top` | 12,008 | 4,264 | 50 | 2,335 | 209 | 5 | 1,478 | 311 | 3,269 | 343 | 5,508 | 71 | 29,851 | 526,412 |
 
 ## Building and testing
 
