@@ -11,7 +11,7 @@ registers do is given in the Pongola-DES interface, and how the engine works
 in the Pongola-DES specification.
 
 Unless another source is named, the figures come from top run 19 and tile
-run 5 of the run list, the layouts of release 1.0 (the README names its
+run 5 of the run list, the layouts of release 1.0 (the release notes name its
 commit). A figure that rests on an abstract view or on the typical corner
 alone is marked as an estimate.
 
