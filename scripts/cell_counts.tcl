@@ -290,6 +290,18 @@ proc net_branch {net} {
     return $branch
 }
 
+# Clock cells by master and by the tree that they stand in
+set clock_trees {}
+foreach inst [dict get $members clock] {
+    set output [cell_output $inst]
+    set branch [expr {$output eq "" ? {none {} {}} : [net_branch [$output getNet]]}]
+    set tree [expr {[lindex $branch 0] eq "gate" ? "behind gates" : [lindex $branch 1]}]
+    dict lappend clock_trees [list [[$inst getMaster] getName] $tree] $inst
+}
+dict for {key insts} $clock_trees {
+    dict set record clock_trees $key [tally $insts]
+}
+
 proc register_branch {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]} {

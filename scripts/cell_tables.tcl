@@ -109,6 +109,26 @@ foreach level $levels {
     puts $out "\nClock cells: tree buffers, tree inverters, delay and trim cells"
     puts $out [table {stage buffers um2 inverters um2 {delay, trim} um2} $rows]
 
+    set trees [get $level $last clock_trees]
+    if {[dict size $trees]} {
+        set roots [lsort -unique [lmap key [dict keys $trees] {lindex $key 1}]]
+        set rows {}
+        foreach master [lsort -unique [lmap key [dict keys $trees] {lindex $key 0}]] {
+            set row [list $master]
+            foreach root $roots {
+                set entry [expr {[dict exists $trees [list $master $root]] ? [dict get $trees [list $master $root]] : {0 0}}]
+                lappend row [lindex $entry 0] [um2 [lindex $entry 1]]
+            }
+            lappend rows $row
+        }
+        set header {master}
+        foreach root $roots {
+            lappend header $root um2
+        }
+        puts $out "\nClock cells at $last by master and tree: the trees behind the clock gates, and the ungated trees by their clock port"
+        puts $out [table $header $rows]
+    }
+
     foreach class {clock hold} {
         set masters [get $level $last masters $class]
         if {[dict size $masters]} {
