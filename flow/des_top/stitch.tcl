@@ -128,6 +128,64 @@ proc serpentine {flops row_height upward} {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Clock branches
+# Until the tree is built, a gated flip-flop's clock net is the output of its
+# clock gate, and every other flip-flop hangs on the clock port's net.
+set branch_of {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SCAN_CELL)} {
+        continue
+    }
+    set branch ""
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^sg13g2_s?lgcp} [[[$iterm getInst] getMaster] getName]]} {
+            set branch [[$iterm getInst] getName]
+        }
+    }
+    dict set branch_of [$inst getName] $branch
+}
+
+# Branches kept together
+# A link between flip-flops behind different branches sees the derated tree
+# below their branch point, and at the fast corner that needs more than a
+# flip-flop's clock-to-output, so each such link takes hold cells. The
+# registers of one clock gate therefore run consecutively, in the order that
+# the serpentine gives them, and the gate's run stands where the middle of
+# its registers falls along the path.
+proc by_branch {order} {
+    set units {}
+    set groups {}
+    set index 0
+    foreach inst $order {
+        set branch [dict get $::branch_of [$inst getName]]
+        if {$branch eq ""} {
+            lappend units [list $index [list $inst]]
+        } else {
+            dict lappend groups $branch [list $index $inst]
+        }
+        incr index
+    }
+    dict for {branch entries} $groups {
+        set middle [lindex $entries [expr {[llength $entries] / 2}] 0]
+        lappend units [list $middle [lmap entry $entries { lindex $entry 1 }]]
+    }
+    concat {*}[lmap unit [lsort -real -index 0 $units] { lindex $unit 1 }]
+}
+
+proc branch_changes {order} {
+    set changes 0
+    set previous [dict get $::branch_of [[lindex $order 0] getName]]
+    foreach inst [lrange $order 1 end] {
+        set branch [dict get $::branch_of [$inst getName]]
+        if {$branch ne $previous} {
+            incr changes
+        }
+        set previous $branch
+    }
+    return $changes
+}
+
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set row_height [$site getHeight]
 set chain $first_chain
@@ -135,14 +193,51 @@ set ordered_chains {}
 dict for {clock flops} $domains {
     set columns [dict get $chains_of $clock]
     set by_x [lmap entry [lsort -integer -index 0 [lmap inst $flops { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
+
+    # Columns by place, each clock gate's registers wholly in the column
+    # that holds most of them
+    set column_of {}
+    set votes {}
+    set index 0
+    foreach inst $by_x {
+        set column [expr {$index * $columns / [llength $by_x]}]
+        dict set column_of [$inst getName] $column
+        set branch [dict get $branch_of [$inst getName]]
+        if {$branch ne ""} {
+            set count [expr {[dict exists $votes $branch $column] ? [dict get $votes $branch $column] + 1 : 1}]
+            dict set votes $branch $column $count
+        }
+        incr index
+    }
+    set home {}
+    dict for {branch counts} $votes {
+        set best ""
+        dict for {column count} $counts {
+            if {$best eq "" || $count > [dict get $counts $best]} {
+                set best $column
+            }
+        }
+        dict set home $branch $best
+    }
+    set column_members {}
     for {set column 0} {$column < $columns} {incr column} {
-        set start [expr {$column * [llength $by_x] / $columns}]
-        set end [expr {($column + 1) * [llength $by_x] / $columns}]
-        set members [lrange $by_x $start [expr {$end - 1}]]
+        dict set column_members $column {}
+    }
+    foreach inst $by_x {
+        set branch [dict get $branch_of [$inst getName]]
+        set column [expr {$branch eq "" ? [dict get $column_of [$inst getName]] : [dict get $home $branch]}]
+        dict lappend column_members $column $inst
+    }
+
+    for {set column 0} {$column < $columns} {incr column} {
+        set members [dict get $column_members $column]
+        if {[llength $members] > $limit} {
+            error "chain $chain would hold [llength $members] flip-flops, more than $limit"
+        }
         set middle [expr {[llength $members] / 2}]
-        set order [concat \
+        set order [by_branch [concat \
             [serpentine [lrange $members 0 [expr {$middle - 1}]] $row_height 1] \
-            [serpentine [lrange $members $middle end] $row_height 0]]
+            [serpentine [lrange $members $middle end] $row_height 0]]]
 
         # A flip-flop fed straight from an input port can be a synchroniser's
         # first stage, and crossing checks fail a chain that ends there.
@@ -192,8 +287,8 @@ foreach entry $ordered_chains {
     lassign [centre [lindex $order end]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "Chain %d (%s): %d flip-flops, from %s to %s" $chain $clock [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    puts [format "Chain %d (%s): %d flip-flops, %d branch changes, from %s to %s" $chain $clock [llength $order] \
+        [branch_changes $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
