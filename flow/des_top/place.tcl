@@ -77,6 +77,77 @@ foreach register $captured {
     $register setPlacementStatus PLACED
 }
 
+# SRAM ties
+# The tie repair above gives each SRAM test and delay pin a cell of its own.
+# Up to eight neighbours along a macro's pin edge share one instead, the
+# middle one, and the net is marked so that no later repair splits it again.
+set tie_share_limit 8
+set tie_share_span [expr {round(60.0 * $dbu)}]
+set tie_cells_before 0
+set tie_cells_after 0
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+foreach sram $srams {
+    set tied {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getBTerms]] > 0} continue
+        set tie ""
+        set loads 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tie [$other getInst]
+            } elseif {[$other isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$tie eq "" || $loads != 1} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend tied [list [expr {$pin_x + $pin_y}] [[$tie getMaster] getName] $iterm $tie]
+    }
+    incr tie_cells_before [llength $tied]
+
+    # Runs along the edge, high and low ties apart
+    set groups {}
+    foreach kind {sg13g2_tielo sg13g2_tiehi} {
+        set group {}
+        foreach entry [lsort -integer -index 0 $tied] {
+            lassign $entry place master
+            if {$master ne $kind} continue
+            if {[llength $group] == $tie_share_limit || ([llength $group] > 0 && $place - [lindex $group 0 0] > $tie_share_span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $entry
+        }
+        if {[llength $group] > 0} {
+            lappend groups $group
+        }
+    }
+
+    foreach group $groups {
+        set kept [lindex $group [expr {[llength $group] / 2}] 3]
+        set output [lindex [lmap iterm [$kept getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        set net [$output getNet]
+        foreach entry $group {
+            lassign $entry place master iterm tie
+            if {$tie eq $kept} continue
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+        }
+        $net setDoNotTouch 1
+        incr tie_cells_after
+    }
+}
+puts "SRAM ties: $tie_cells_before pins share $tie_cells_after tie cells"
+
 # Spare cells
 source flow/spares.tcl
 
