@@ -174,6 +174,15 @@ export CLOCK_TRUNK_DELAY ?= 0
 # and the top's clock trim sets likewise before it extracts
 export CUT_RESISTANCE ?= Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
 export SETUP_MARGIN ?= 0.05
+# The top's logic shrinks at global route only where setup keeps the 0.25 ns
+# floor plus the 0.07 ns by which flat timing reads its stream ports worse.
+DOWNSIZE_MARGIN_des_top = 0.32
+export DOWNSIZE_MARGIN ?= $(DOWNSIZE_MARGIN_$(LEVEL))
+# Behind the top's clock trim, hold is repaired on sign-off's own extraction,
+# which read within 0.01 ns of sign-off on release 3.0's top, so the margin
+# there need only keep 0.02 ns over the 0.05 ns that sign-off asks for.
+TRIM_HOLD_MARGIN_des_top = 0.07
+export TRIM_HOLD_MARGIN ?= $(TRIM_HOLD_MARGIN_$(LEVEL))
 export HOLD_MARGIN ?= 0.05
 export SURPLUS_SETUP ?= 0.5
 export GRT_ADJUST_METAL2 ?= 0.65
@@ -184,7 +193,7 @@ export ANTENNA_MARGIN ?= 10
 export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SINK_BUFFER) $(CLOCK_TILE_LEAD) $(CLOCK_SRAM_LEAD) $(CLOCK_TRUNK_DELAY) $(CUT_RESISTANCE) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SURPLUS_SETUP) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
-	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)
+	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)$(if $(DOWNSIZE_MARGIN), $(DOWNSIZE_MARGIN))$(if $(TRIM_HOLD_MARGIN), $(TRIM_HOLD_MARGIN))
 
 define write_late_key
 @{ cat $(filter-out FORCE,$^); echo '$(KEY_TEXT) $(LATE_KEY_TEXT)'; } | sha256sum > $@.new

@@ -292,7 +292,7 @@ foreach candidate [lsort -real -index 0 $candidates] {
     if {![string is double -strict $hold] || $delay eq ""} {
         continue
     }
-    if {$hold - $delay >= $::env(HOLD_MARGIN)} {
+    if {$hold - $delay >= $::env(TRIM_HOLD_MARGIN)} {
         remove_buffers $name
         incr removed
     }
@@ -328,7 +328,7 @@ unset_path_exceptions -hold -from [get_ports $::reset_ports] -to $::first_stages
 # therefore repaired on the extracted design first, and the hold repair then
 # keeps it.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(TRIM_HOLD_MARGIN)
 read_sdc $::env(SDC_FILE)
 detailed_placement
 foreach inst $locked {
