@@ -72,8 +72,11 @@ export CLOCK_SRAM_LEAD = 0.5
 # The trunk delay sets the mean arrival at the port registers, which must
 # stay within 0.05 ns of release 1.x's 3.69 ns (slow) and 1.57 ns (fast).
 # With the spares the routed tree came out about 0.08 ns later than in
-# release 2.0, so one trunk buffer (0.094 ns) serves where two did.
-export CLOCK_TRUNK_DELAY = 0.1
+# release 2.0, so one trunk buffer (0.094 ns) served where two did. With the
+# gated trees' leaves held at their small size (release 3.1) the top's tree
+# is deeper, and the mean came out 3.795 ns with that buffer and 3.670 ns
+# in flat timing without it.
+export CLOCK_TRUNK_DELAY = 0
 
 # Hold at the core clock's outputs is repaired after the clock trim as if
 # the data had to stay this much longer after the reference edge, since

@@ -153,9 +153,38 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $gated_roots \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
     -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+
+# The register tree's balance sized the gated trees' leaves up to
+# sg13g2_inv_16 (576 of 601) to make them earlier, which cost about
+# 12,000 um2 and their clock power. Held at CTS_SINK_BUFFER, the gated
+# branches are met by the levels above them instead.
+set gated_leaves [get_cells clkbuf_leaf*]
+set_dont_touch $gated_leaves
 clock_tree_synthesis -clk_nets [list clock_register_root [$register_clock_net getName]] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
     -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+unset_dont_touch $gated_leaves
+
+# Clock gate inputs
+# The register tree drives some clock gates from its smallest leaf cells.
+# Behind one of those, a gate and its tree came out 0.3 ns later once routed
+# than estimated here, and the trim can only add delay, so every gate's clock
+# pin gets a driver of at least four times the smallest size. A gate that
+# is then early is trimmed.
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4}
+set resized 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [dict exists $stronger [[$driver getMaster] getName]]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+            incr resized
+        }
+    }
+}
+puts "clock: $resized clock gate drivers resized"
+detailed_placement
 estimate_parasitics -placement
 
 # Each net of a tree is listed with the arrival at its driver. Nets at the
@@ -233,12 +262,21 @@ set top_mean [mean_arrival $free_pins]
 set tile_mean [expr {[mean_arrival $tile_pins] + $tile_latency}]
 puts [format "clock: top registers %.3f ns, tile registers %.3f ns before balancing" $top_mean $tile_mean]
 
+# A delay cell that drives the whole branch itself gives a slew of over 1 ns
+# and far more delay than its own (1.52 ns for 0.97 wanted), so a trunk
+# buffer behind it takes the load.
 proc delay_branch {net_name reference_pin shift name} {
     set start [arrival $reference_pin]
     set count 0
     while {[set missing [expr {$shift - ([arrival $reference_pin] - $start)}]] > 0.1} {
-        set cell [expr {$missing > 0.6 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-        lappend ::delay_cells [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets $net_name] -buffer_name ${name}_delay]]
+        if {$missing > 0.6} {
+            set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets $net_name] -buffer_name ${name}_delay]
+            lappend ::delay_cells [get_full_name $delay]
+            set driven [get_nets -of_objects [get_pins [get_full_name $delay]/X]]
+            lappend ::delay_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_16 -net $driven -buffer_name ${name}_delay]]
+        } else {
+            lappend ::delay_cells [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $net_name] -buffer_name ${name}_delay]]
+        }
         estimate_parasitics -placement
         incr count
     }
