@@ -688,14 +688,25 @@ scan-shift:
 # bench checks run on the 160 MHz configurations, whose period the bench
 # takes.
 SIGNOFF_JOBS ?= 8
-.PHONY: check check-model check-bench check-top-early
+.PHONY: check check-model check-bench check-top-early bench-mutants bench-tests
 
 check-model:
 	python3 -m pytest -q model
 
+# The top's mutants take most of the time, so they run beside the benches of
+# both levels, with the machine's 15 cores shared out between the two.
+MUTANT_JOBS ?= 10
+BENCH_JOBS ?= 5
+
 check-bench:
-	signoff run signoff/des_top_160.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/des_top_160.bench
-	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_tile_160.bench
+	$(MAKE) -j 2 bench-mutants bench-tests
+
+bench-mutants:
+	signoff run signoff/des_top_160.toml --only lock,design,mutants -j $(MUTANT_JOBS) --out build/signoff/des_top_160.mutants
+
+bench-tests:
+	signoff run signoff/des_top_160.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out build/signoff/des_top_160.bench
+	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/des_tile_160.bench
 	$(MAKE) eco-sources
 	for eco in $(ECO_NAMES); do \
 		signoff run signoff/des_top_$${eco}_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$${eco}_160.bench || exit 1; \
