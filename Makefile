@@ -958,8 +958,22 @@ HANDOFF_INPUTS = 10_final.odb 10_final.def 10_final.v 10_final_power.v
 handoff_grade = --grade $(1) $(LEVEL)$(ECO_SUFFIX)$(GRADE_CONFIG_$(1)) $(GRADE_PERIODS_$(1)) \
 	$(if $(filter des_top,$(LEVEL)),--loop-report $(1) $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)_$(1))
 HANDOFF_LEVEL = --level $(LEVEL) --build $(B) --build-grade $(BUILD_GRADE) \
-	$(foreach grade,$(GRADES),$(call handoff_grade,$(grade)))
-.PHONY: handoff handoff-level handoff-check handoff-check-level
+	$(foreach grade,$(GRADES),$(call handoff_grade,$(grade))) --scan-resets $(RESET_PORTS) --scan-limit $(SCAN_CHAIN_LIMIT)
+.PHONY: handoff handoff-level handoff-check handoff-check-level scan-list
+
+# Scan description
+# The chains of the final netlist in shift order, traced as the scan shift
+# check traces them. The read-back traces the hand-off's netlists again and
+# compares.
+SCAN_LIST = $(B)/10_final_scan_chains.txt
+SCAN_LIST_NETLISTS = $(call LEVEL_NETLISTS,$(B)/10_final.v)
+
+$(SCAN_LIST): $(SCAN_LIST_NETLISTS) scripts/chains.py
+	python3 scripts/chains.py --top $(DESIGN_TOP) $(foreach file,$(SCAN_LIST_NETLISTS),--netlist $(file)) \
+		$(foreach file,$(SCAN_LIBERTY),--liberty $(file)) --resets $(RESET_PORTS) --limit $(SCAN_CHAIN_LIMIT) \
+		--chain-list $@ > $(LOGS)/scan_chains.log || { cat $(LOGS)/scan_chains.log; exit 1; }
+
+scan-list: $(SCAN_LIST)
 
 handoff:
 	$(MAKE) LEVEL=des_tile handoff-level
@@ -969,7 +983,7 @@ handoff:
 
 handoff-level:
 	$(call need_files,$(addprefix $(B)/,$(HANDOFF_INPUTS)))
-	$(MAKE) $(addprefix -o ,$(wildcard $(B)/*.key)) views spare-list
+	$(MAKE) $(addprefix -o ,$(wildcard $(B)/*.key)) views spare-list scan-list
 	python3 scripts/handoff.py collect $(HANDOFF_LEVEL) --dir $(HANDOFF_FOLDER) --logs $(LOGS)/handoff
 
 # Every level and ECO is read back, also when an earlier one fails.

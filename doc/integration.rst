@@ -264,7 +264,10 @@ Full scan uses ``sg13g2_sdfrbpq_1`` flip-flops on 24 chains, each within one
 clock domain and at most 1,000 flip-flops long. The lengths below were
 traced in the final netlists of top run 19 and tile run 5 by the chain
 tracer of the scan shift check. No chain has an inverting link, and all
-16,432 flip-flops are on a chain.
+16,432 flip-flops are on a chain. The same tracer writes each level's
+chains in shift order into its hand-off (``des_top_scan_chains.txt``, see
+Hand-off views), and the read-back traces the handed-off netlists again and
+compares.
 
 ==========  ===================  =================  ===================================
 chains      flip-flops           clock              where
@@ -368,6 +371,10 @@ file                                    source
                                         (see below)
 ``des_top.v``                           final netlist without supply pins or filler cells
 ``des_top_power.v``                     final netlist with supply pins
+``des_top_scan_chains.txt``             every chain's number, clock, length, ``scan_in``
+                                        and ``scan_out`` port, and its flip-flops in
+                                        shift order, traced from the final netlists
+                                        by the chain tracer of the scan shift check
 ``des_top_slow_1p08V_125C.spef``,       sign-off's extraction of each corner, with the
 ``des_top_typ_1p20V_25C.spef``,         kit's resistance per cut and the nominal
 ``des_top_fast_1p32V_m40C.spef``        capacitance times 1.12 (slow), 1.0 (typical) and

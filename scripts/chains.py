@@ -455,6 +455,25 @@ def compare_chains(chains, reference, added):
     return failures, changes
 
 
+def chain_list(top, chains):
+    """The chains in shift order, as the hand-off carries them."""
+    lines = [f'# Scan chains of {top}, generated from its netlist by scripts/chains.py --chain-list',
+             '# Each chain line gives its number, clock, length and ports. Its flip-flops follow in shift order,',
+             '# from the one after scan_in to the one before scan_out, and "inverted" marks a flip-flop or scan_out',
+             '# that holds the complement of the bit shifted in.']
+    for chain, (order, links, _, domains) in enumerate(chains):
+        inverted = links[0]
+        flops = []
+        for place, path in enumerate(order, 1):
+            flops.append(f'{place} {plain(path)}' + (' inverted' if inverted else ''))
+            inverted = inverted != links[place]
+        lines.append('')
+        lines.append(f'chain {chain} clock {" ".join(sorted(domains))} length {len(order)} '
+                     f'scan_in scan_in[{chain}] scan_out scan_out[{chain}]' + (' inverted' if inverted else ''))
+        lines += flops
+    return '\n'.join(lines) + '\n'
+
+
 def bit_literal(bits):
     value = sum(1 << index for index, bit in enumerate(bits) if bit)
     return f"{len(bits)}'h{value:x}"
@@ -468,6 +487,7 @@ def main():
     parser.add_argument('--limit', type=int, default=1000, help='most flops a chain may hold')
     parser.add_argument('--resets', nargs='+', default=['rst_n'], help='reset ports that the bench pulses')
     parser.add_argument('--header', help='SystemVerilog parameters for the bench')
+    parser.add_argument('--chain-list', help='the chains in shift order, one flop a line, for the hand-off')
     parser.add_argument('--reference', action='append', help='netlist files of the layout that an ECO started from, '
                         'the top level first')
     parser.add_argument('--eco-plan', help='the ECO plan, whose register lines name the flops that the ECO adds')
@@ -575,6 +595,9 @@ def main():
         lines.append(f'localparam bit [LONGEST:0] CHAIN_INVERTED [CHAINS] = \'{{{", ".join(inverted)}}};')
         lines.append(f'localparam bit [LONGEST-1:0] CHAIN_CLEARED [CHAINS] = \'{{{", ".join(cleared)}}};')
         Path(args.header).write_text('\n'.join(lines) + '\n')
+
+    if args.chain_list:
+        Path(args.chain_list).write_text(chain_list(args.top, chains))
 
 
 if __name__ == '__main__':

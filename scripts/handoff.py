@@ -226,6 +226,8 @@ class Level:
                      self.build / "10_final_power.v"))
         rows.append((f"{name}_spares.txt", "spares", "spare cells with their ties, clocks and places", "", "", "",
                      self.build / "10_final_spares.txt"))
+        rows.append((f"{name}_scan_chains.txt", "scan", "scan chains in shift order, traced from the final netlist",
+                     "", "", "", self.build / "10_final_scan_chains.txt"))
         for corner in self.corners:
             rows.append((f"{name}_{corner}.spef", "spef", "parasitics as sign-off timed them at every grade",
                          corner, "", "", self.built.spef(corner)))
@@ -245,6 +247,10 @@ class Level:
 
     def grade_of(self, name):
         return next(grade for grade in self.grades if grade.name == name)
+
+    def hardened(self):
+        """The project's own hardened macros inside the level, whose hand-off the level's reads."""
+        return [macro["name"] for macro in self.config.get("macro", []) if "gds" in macro]
 
 
 def run_session(tool, script, settings, log, threads=1):
@@ -374,7 +380,8 @@ def collect(level, logs):
         if not source.exists() or source.stat().st_size == 0:
             hint = f": run make GRADE={grade_name} loop-report" if view == "loop" else ""
             raise Failure(f"{source} is missing or empty{hint}")
-        if view in ("lef", "liberty", "netlist", "power", "spares") and source.stat().st_mtime < final.stat().st_mtime:
+        if view in ("lef", "liberty", "netlist", "power", "spares", "scan") and \
+                source.stat().st_mtime < final.stat().st_mtime:
             raise Failure(f"{source} is older than {final}")
         if view == "loop":
             judge_loop(level, level.grade_of(grade_name), source)
@@ -624,9 +631,11 @@ def sdc_statements(path, load_scale=1.0):
 
 
 class Check:
-    def __init__(self, level, logs, jobs, macros):
+    def __init__(self, level, logs, jobs, macros, scan_resets, scan_limit):
         self.level = level
         self.macros = Path(macros)
+        self.scan_resets = scan_resets
+        self.scan_limit = scan_limit
         self.logs = Path(logs)
         self.jobs = jobs
         self.results = []
@@ -741,7 +750,7 @@ class Check:
             problems.append(f"macros not in the layout: {missing}")
 
         # A hardened macro of the project must be the one handed off with it.
-        hardened = [macro["name"] for macro in self.level.config.get("macro", []) if "gds" in macro]
+        hardened = self.level.hardened()
         for name in hardened:
             try:
                 same_layout(path, name, self.macros / name / f"{name}.gds")
@@ -881,6 +890,53 @@ class Check:
         return (f"{len(spares.cells)} cells in {sum(found.values())} clusters "
                 f"({', '.join(f'{site} {count}' for site, count in sorted(found.items()))}) as {config} sets")
 
+    def scan_chains(self):
+        path = self.need(f"{self.level.name}_scan_chains.txt")
+        netlists = [self.need(self.netlist.name)] + [self.macros / name / f"{name}.v" for name in self.level.hardened()]
+        missing = [str(netlist) for netlist in netlists if not netlist.exists()]
+        if missing:
+            raise Failure(f"{' '.join(missing)} missing")
+
+        # The hand-off netlists are traced again as the list was traced from
+        # the build's, and the two must agree line for line.
+        traced = self.logs / "scan_chains.txt"
+        log = self.logs / "scan_chains.log"
+        traced.unlink(missing_ok=True)
+        command = [sys.executable, "scripts/chains.py", "--top", self.level.name, "--limit", str(self.scan_limit),
+                   "--resets", *self.scan_resets, "--chain-list", str(traced)]
+        for netlist in netlists:
+            command += ["--netlist", str(netlist)]
+        for library in self.level.libraries("slow"):
+            command += ["--liberty", library]
+        try:
+            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                    timeout=SESSION_SECONDS)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"the chain tracer did not finish in {SESSION_SECONDS} s")
+        log.write_text(result.stdout)
+        if result.returncode != 0 or not traced.exists():
+            lines = result.stdout.splitlines()
+            errors = [line for line in lines if line.startswith("error")]
+            raise Failure(f"the chain tracer failed ({(errors or lines or ['no output'])[0]}), see {log}")
+
+        handed = path.read_text().splitlines()
+        again = traced.read_text().splitlines()
+        names = " ".join(netlist.name for netlist in netlists)
+        if handed != again:
+            line = next((index for index, (first, second) in enumerate(zip(handed, again)) if first != second),
+                        min(len(handed), len(again)))
+            ours = handed[line] if line < len(handed) else "the end of the file"
+            theirs = again[line] if line < len(again) else "the end of the file"
+            heading = next((text for text in reversed(again[:line + 1]) if text.startswith("chain ")), "")
+            within = f" (chain {heading.split()[1]})" if heading else ""
+            raise Failure(f"line {line + 1}{within} reads '{ours}' where the chains traced again from {names} give "
+                          f"'{theirs}'")
+        lengths = [int(line.split()[5]) for line in again if line.startswith("chain ")]
+        if not lengths:
+            raise Failure("no chain")
+        return (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flip-flops, {sum(lengths)} in all, "
+                f"the same line for line as traced again from {names}")
+
     def sdc(self, mode, grade):
         path = self.need(self.level.sdc_name(mode, grade))
         facts = self.session("sta", "sdc", path, f"sdc_{mode}_{grade.name}",
@@ -927,7 +983,8 @@ class Check:
             self.record("signoff", grade.name, lambda grade=grade: self.signoff(grade))
         self.record("manifest", "", self.manifest)
         self.record("netlist", "", self.netlist_view)
-        work = [("gds", "", self.gds), ("lef", "", self.lef), ("power", "", self.power), ("spares", "", self.spares)]
+        work = [("gds", "", self.gds), ("lef", "", self.lef), ("power", "", self.power), ("spares", "", self.spares),
+                ("scan", "", self.scan_chains)]
         work += [("liberty", view, lambda view=view: self.liberty(view)) for view in LIBERTY_VIEWS]
         work += [("spef", corner, lambda corner=corner: self.spef(corner)) for corner in self.level.corners]
         work += [("sdc", f"{mode} {grade.name}", lambda mode=mode, grade=grade: self.sdc(mode, grade))
@@ -959,6 +1016,8 @@ def main():
     parser.add_argument("--runs", default="build/signoff", help="the folder of the sign-off runs")
     parser.add_argument("--loop-report", nargs=2, action="append", default=[], metavar=("MHZ", "REPORT"),
                         help="a grade's weight loop report without .txt and .rpt, handed off with the level")
+    parser.add_argument("--scan-resets", nargs="+", required=True, help="reset ports, for tracing the chains again")
+    parser.add_argument("--scan-limit", type=int, required=True, help="most flip-flops a chain may hold")
     args = parser.parse_args()
     try:
         reports = dict(args.loop_report)
@@ -972,7 +1031,8 @@ def main():
         if args.action == "collect":
             collect(level, args.logs)
             return 0
-        return 0 if Check(level, args.logs, args.jobs, args.macros).run() else 1
+        check = Check(level, args.logs, args.jobs, args.macros, args.scan_resets, args.scan_limit)
+        return 0 if check.run() else 1
     except Failure as failure:
         print(f"FAIL {args.level} {args.action}: {failure}")
         return 1
