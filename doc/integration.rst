@@ -572,6 +572,45 @@ at the top and 0.06% in the tile. ``make handoff`` wrote and read back the
 views of both levels (19 checks of the tile, 23 of the top), and no ECO
 top is handed off.
 
+Release 3.1
+-----------
+
+Release 3.1 lays out release 3.0's top again to recover cell area. It keeps
+release 3.0's function, ports, outline, pins and both grades, and the tile
+keeps release 3.0's layout. For the chip, the change is the order of the
+top's scan chains.
+
+The stitch now orders each of chains 16 to 23 by clock gate. The flip-flops
+of one gate run consecutively, and each gate's registers stay together in
+one chain, so the top's chains are no longer of equal length. The chain
+count, the limit of 1,000 flip-flops a chain, the chain numbers of each
+clock and the tiles' chains are unchanged. The lengths below were traced in
+the final netlist of top run 34 with release 3.0's tile:
+
+==========  ===================  =================  ===================================
+chains      flip-flops           clock              where
+==========  ===================  =================  ===================================
+0 to 15     767 or 768 each      ``clk``            chains 4t to 4t+3 in ``u_tile<t>``
+16          751                  ``clk``            the top's core-clock flip-flops
+17          537                  ``clk``
+18          409                  ``clk``
+19          664                  ``clk``
+20          555                  ``clk``
+21          558                  ``clk``
+22          634                  ``clk``
+23          156                  ``s_axil_aclk``    the register port
+==========  ===================  =================  ===================================
+
+The longest chain is still a tile's 768 flip-flops, so a load still takes
+768 shift cycles (15.36 us at 20 ns), and the shift procedure under Test is
+unchanged. The flip-flops within chains 16 to 23 are in a new order, so
+patterns made for release 3.0's chains do not fit release 3.1. They must be
+generated again from release 3.1's scan list (``des_top_scan_chains.txt``
+in the hand-off). The scan shift check passed on top run 34 with
+``scan-shift: PASS, 24 chains of 156 to 768 flip-flops, 39948 bits compared
+over 2353 cycles``, and all 16,548 flip-flops of the top with its tiles are
+on a chain, as in release 3.0.
+
 Spare cells for a later change
 ------------------------------
 

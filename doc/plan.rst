@@ -409,6 +409,13 @@ and ``scan_out[3:0]``. The top has 24 chains: chains 4t to 4t+3 run through
 chain 23 through its register-clock flip-flops. The RTL declares the scan
 ports and ties the outputs to 0 until the chains are stitched in layout.
 
+The top stitches each chain in a column of the core, up its west half and
+back down its east half in serpentine rows, and orders it by clock gate. The
+flip-flops of one gate run consecutively in that serpentine order, placed in
+the chain where the middle of their registers falls and all in the column
+that holds most of them, because every link from one clock branch to
+another needs hold cells at the fast corner.
+
 Throughput
 ----------
 
