@@ -284,3 +284,53 @@ SP-1   minor     The power check prices SRAM clock edges from    The breakdown p
                  independent pin duties, which misreads the      that the wrappers' logic gives and prints the   release's run (120.37 mW on top run 28).
                  new read enable as three times rarer reads.     corrected total beside sign-off's.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Release 3.1: area recovery at the top
+-------------------------------------
+
+Release 3.1 recovers cell area at the top. The top's chains are ordered by
+clock gate, which removes hold cells at their cause, the SRAMs' tie cells
+are shared, and logic and repair buffers are downsized at global route. The
+tile keeps release 3.0's layout. The plan was reviewed before work on it.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+AR-1   serious   The draft goal of 475,000 um2 needed 51,412     The goal is the levers' estimated sum less a    The area breakdown before any change
+                 um2 back. Hold cells down to release 2.1's      margin, so ``cell_area_um2`` of                 (``runs/area_breakdown_30.txt``, and
+                 count give about 28,000, the ties at most       ``des_top_160`` must be at most 485,000 um2.    ``runs/cell_counts.txt`` from ``make
+                 about 10,700 and every repair buffer at the                                                     cell-counts``), each lever's result beside
+                 smallest size only 10,300 more, so about                                                        its estimate in ``runs/des_area_31.rst``,
+                 12,000 um2 of logic would have had to be                                                        and the goals check of ``des_top_160``.
+                 downsized under the +0.25 ns floor.
+AR-2   serious   The ``RESET_B`` ties were already shared by     The SRAMs' test and delay pins share one tie    The cell counts by class at every
+                 the repair. The ties left were the 1,298        among up to eight pins of one kind along the    checkpoint, and sign-off's electrical and
+                 tie-low cells at the SRAMs' test and delay      pin edge, on dont_touch nets that no repair     antenna checks and the strict antenna
+                 pins, one a pin, because the repair gives each  splits (``flow/des_top/place.tcl``). The 1,544  reading.
+                 tie net into a block its own cell.              pins hang on 218 tie cells.
+AR-3   serious   Downsizing after routing would follow the only  Downsizing (``repair_timing -recover_power``    Sign-off's antenna check and the strict
+                 antenna repair, and a smaller load raises its   with a 0.32 ns setup margin) runs at global     antenna reading on the release layout.
+                 net's ratio (``buf_4`` to ``buf_2`` by 1.48),   route in ``flow/des_top/groute.tcl``, ahead of
+                 so a net at 140 of 200 would read 207.          the antenna repair.
+AR-4   minor     Ordering a chain towards an earlier clock       The top's chains are ordered by clock gate. A   The scan shift simulation through every
+                 can't work before the tree exists, and a        gate's flip-flops run consecutively in          chain, which passed on top run 34, and the
+                 single-wire link from one clock branch to       serpentine order, where the middle of its       hold chains by end pin and clock branch in
+                 another needs hold cells either way. A lockup   registers falls and in the column that holds    the cell counts.
+                 latch would need a new cell and a change of     most of them, which leaves 83 branch changes
+                 the chain tracer.                               over the eight chains. No lockup latch is
+                                                                 used.
+AR-5   minor     A new tile layout gains about 250 um2 of ties   The tile keeps release 3.0's layout, and its    The tile's final DEF, byte for byte
+                 and moves the tile's clock latency, which the   area is recorded only. None of the tile's flow  release 3.0's, and flat timing across the
+                 top's balance at 1.12 ns and flat timing's      inputs changed.                                 hierarchy.
+                 0.05 ns tolerance would have to follow.
+AR-6   minor     Flat timing reads the ``m_axis_tready`` path    Downsizing keeps 0.32 ns of setup on every      Flat timing at 160 MHz on top run 34.
+                 about 0.064 ns worse than the top alone, so a   path of the top, the 0.25 ns floor plus 0.07    Sign-off of the top alone gives setup
+                 downsizer that stops at +0.25 ns at the top     ns for the stream ports, and a layout is        +0.393 ns, but flat timing reads +0.187 ns
+                 leaves about +0.19 ns across the hierarchy.     judged by flat timing before it is kept.        on ``s_axis_tvalid`` into
+                                                                                                                 ``u_stream_in.entry_data`` and +0.206 ns
+                                                                                                                 from ``m_axis_tready``, below the +0.25 ns
+                                                                                                                 floor. This is open. Release 3.0 read
+                                                                                                                 +0.185 ns on the same path by the same
+                                                                                                                 measure. The crossings keep at least
+                                                                                                                 +0.322 ns.
+=====  ========  ==============================================  ==============================================  ==========================================
