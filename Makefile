@@ -688,25 +688,28 @@ scan-shift:
 # bench checks run on the 160 MHz configurations, whose period the bench
 # takes.
 SIGNOFF_JOBS ?= 8
-.PHONY: check check-model check-bench check-top-early bench-mutants bench-tests
+.PHONY: check check-model check-bench check-top-early bench-mutants bench-top bench-tile
 
 check-model:
 	python3 -m pytest -q model
 
-# The top's mutants take most of the time, so they run beside the benches of
-# both levels, with the machine's 15 cores shared out between the two.
-MUTANT_JOBS ?= 10
-BENCH_JOBS ?= 5
+# The top's mutants, the top's bench with coverage and the tile's bench run
+# side by side, with the machine's 15 cores shared out between them.
+MUTANT_JOBS ?= 8
+BENCH_JOBS ?= 4
+TILE_BENCH_JOBS ?= 3
 
 check-bench:
-	$(MAKE) -j 2 bench-mutants bench-tests
+	$(MAKE) -j 3 bench-mutants bench-top bench-tile
 
 bench-mutants:
 	signoff run signoff/des_top_160.toml --only lock,design,mutants -j $(MUTANT_JOBS) --out build/signoff/des_top_160.mutants
 
-bench-tests:
+bench-top:
 	signoff run signoff/des_top_160.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out build/signoff/des_top_160.bench
-	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/des_tile_160.bench
+
+bench-tile:
+	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(TILE_BENCH_JOBS) --out build/signoff/des_tile_160.bench
 	$(MAKE) eco-sources
 	for eco in $(ECO_NAMES); do \
 		signoff run signoff/des_top_$${eco}_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$${eco}_160.bench || exit 1; \
