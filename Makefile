@@ -701,6 +701,10 @@ TILE_BENCH_JOBS ?= 3
 
 check-bench:
 	$(MAKE) -j 3 bench-mutants bench-top bench-tile
+	$(MAKE) eco-sources
+	for eco in $(ECO_NAMES); do \
+		signoff run signoff/des_top_$${eco}_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$${eco}_160.bench || exit 1; \
+	done
 
 bench-mutants:
 	signoff run signoff/des_top_160.toml --only lock,design,mutants -j $(MUTANT_JOBS) --out build/signoff/des_top_160.mutants
@@ -710,10 +714,6 @@ bench-top:
 
 bench-tile:
 	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(TILE_BENCH_JOBS) --out build/signoff/des_tile_160.bench
-	$(MAKE) eco-sources
-	for eco in $(ECO_NAMES); do \
-		signoff run signoff/des_top_$${eco}_160.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/des_top_$${eco}_160.bench || exit 1; \
-	done
 
 check-top-early:
 	$(MAKE) LEVEL=des_tile views
