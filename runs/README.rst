@@ -84,6 +84,16 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 clocks)
 12   des_tile  sign-off (PASS)  +0.535    0        +0.086    0         0      304,489      ``des_power_30.rst``
 29   des_top   sign-off (PASS)  +0.337    0        +0.124    0         0      526,412      ``des_power_30.rst``
+30   des_top   final database   +0.19     0        +0.14     n/a       0      504,704      ``des_area_31.rst``
+31   des_top   final database   n/a       n/a      n/a       n/a       0      500,221      ``des_area_31.rst``
+32   des_top   sign-off checks  +0.278    0        +0.076    n/a       n/a    491,046      ``des_area_31.rst``
+                (flat FAIL)
+33   des_top   flat timing      +0.237    0        +0.071    n/a       n/a    491,597      ``des_area_31.rst``
+                (FAIL)
+34   des_top   sign-off checks  +0.393    0        +0.114    n/a       n/a    472,172      ``des_area_31.rst``
+                (size, power,
+                slack, clocks,
+                electrical)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -135,6 +145,17 @@ Tile runs 10 and 11 and top runs 27 and 28 belong to release 3.0's power
 work. Both tile runs failed only the record check, since their power moved
 by more than 2% from the recorded release 2.1 figure. Top runs 27 and 28
 ran only the power, slack and clocks checks, at 160 MHz.
+
+Top runs 30 to 34 belong to release 3.1's area work. Their area is the
+top's standard-cell area from the cell counts of the final database, the
+sum that sign-off's ``cell_area_um2`` takes. Runs 30 and 31 give the
+flow's own slack of the final database, run 32 sign-off's size, power,
+slack, clocks and electrical checks with flat timing, which failed the
+port-register mean and the skew, run 33 flat timing alone, whose setup
+column is the register-port crossing (skew and an SRAM lead failed), and
+run 34 sign-off's size, power, slack, clocks and electrical checks, with
+flat timing passing its own limits. The clock trials T1 to T12 of the
+record ran in a scratch copy and have no row.
 
 Tile run 12 and top run 29 are release 3.0: the clean checkout of
 ``ed7662d`` that ran ``make signoff release handoff THREADS=8

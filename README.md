@@ -104,9 +104,10 @@ The test command, which `.ci/run` calls on every landing:
 
     make check
 
-It runs the model's unit tests, the testbench with mutants and coverage
-(`signoff run signoff/des_top_160.toml --only
-lock,design,bench,mutants,coverage`), the tile tested where it stands, the
+It runs the model's unit tests, then the top's mutants, the top's bench
+with coverage and the tile's bench side by side (three `signoff run
+--only` calls on `des_top_160` and `des_tile_160`, with 8, 4 and 3 jobs),
+then the tile tested where it stands, the
 tile's flow through placement with its design checks, equivalence, early
 sign-off and layout checks with the spare rules, the top's synthesis with
 its early sign-off and its placement with the spare rules, the spare check
