@@ -199,7 +199,7 @@ T9       antenna repair margin 25 in place of 10              199.54     not cou
 T10      a diode beside every gate on a port net, and beside  199.73     11
          every SRAM input, tile pin and tile-driven gate on
          a net over 100 um (919 diodes, about 5,000 um2)
-T11      T10 with a repair margin of 50                       see below  the router found nothing
+T11      T10 with a repair margin of 50                       199.73     the router found nothing
 =======  ===================================================  =========  ===========================
 
 The router's own check finds no net over its limit even at a margin of 50
@@ -215,7 +215,9 @@ gates it lists. That was not built.
 What was not run
 ----------------
 
-The strict reading of T11 is in this record only if it finished before
-the release. Chain lengths are less even than before (409 to 751 on the
-top's core-clock chains), within the limit of 1,000 and under the tiles'
-768, so a load still takes 768 shift cycles.
+An ECO stage that puts diodes beside the gates listed by the strict
+reading was not built. The ``RESET_B`` tie lever was not built (worth
+about 700 um2), and neither was a cut of the 157 ``scan_en`` buffers over
+what the fanout limit needs. Chain lengths are less even than before (409
+to 751 on the top's core-clock chains), within the limit of 1,000 and under
+the tiles' 768, so a load still takes 768 shift cycles.
