@@ -82,7 +82,13 @@ changes of clock branch over the eight chains, in place of about 1,950
 cross-branch links, and the hold cells fell from 5,508 to 3,654. The ties
 were shared in runs along each pin edge, but the low and high ties
 alternate there, so 1,544 pins still needed 618 cells. Top run 31 grouped
-each kind on its own and needed 218.
+each kind on its own and needed 218. The shared nets are marked so that no
+repair splits them, and the cell counts of top run 34 show 809 tie cells
+at every checkpoint from stitching on. Its global route left 3 gcell edges
+one track over their derated capacity, all with free tracks and none in the
+capture columns (release 3.0: 7). Of the 261 gates that the strict antenna
+reading puts at 150 or more, 58 lie in macros, and none of those is on a
+shared tie net.
 
 Top runs 30 and 31 also showed the post-route hold repair behind the
 clock trim as the largest source of hold cells left: 2,134 of them on 589
