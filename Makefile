@@ -177,12 +177,12 @@ export SETUP_MARGIN ?= 0.05
 # The top's logic shrinks at global route only where setup keeps the 0.25 ns
 # floor plus the 0.07 ns by which flat timing reads its stream ports worse.
 DOWNSIZE_MARGIN_des_top = 0.32
-export DOWNSIZE_MARGIN ?= $(DOWNSIZE_MARGIN_$(LEVEL))
+export DOWNSIZE_MARGIN = $(DOWNSIZE_MARGIN_$(LEVEL))
 # Behind the top's clock trim, hold is repaired on sign-off's own extraction,
 # which read within 0.01 ns of sign-off on release 3.0's top, so the margin
 # there need only keep 0.02 ns over the 0.05 ns that sign-off asks for.
 TRIM_HOLD_MARGIN_des_top = 0.07
-export TRIM_HOLD_MARGIN ?= $(TRIM_HOLD_MARGIN_$(LEVEL))
+export TRIM_HOLD_MARGIN = $(TRIM_HOLD_MARGIN_$(LEVEL))
 export HOLD_MARGIN ?= 0.05
 export SURPLUS_SETUP ?= 0.5
 export GRT_ADJUST_METAL2 ?= 0.65
