@@ -450,10 +450,61 @@ def case_malformed():
     return script
 
 
+def near_tie_block(rng, bit):
+    """A window and current block whose best candidate sums to 2**bit - 1
+    modulo 2**(bit + 1) and whose runner-up, one more, lies in another tile.
+
+    The two candidates share dx and lie 8 to 14 rows of dy apart, so the
+    window repeats with that period, they fall to different tiles or passes
+    and no third copy fits in the search. Bit ``bit`` of the best sum is 0
+    and of the runner-up's is 1, so a result register whose bit is inverted
+    or stuck in every tile turns the order round at the merge."""
+    period = int(rng.integers(8, 15))
+    low_dy = int(rng.integers(-7, 8 - period))
+    dx = int(rng.integers(-7, 8))
+    rows = [low_dy, low_dy + period]
+    if rng.integers(2):
+        rows.reverse()
+    best, other = (rows[0], dx), (rows[1], dx)
+    pattern = rng.integers(20000, 60000, (period, 32))
+    window = pattern[[y % period for y in range(30)], :]
+    a, b = best[0] + 7, best[1] + 7
+    noise = rng.integers(-24, 25, (16, 16))
+    current = window[a:a + 16, b:b + 16] + noise
+    sads = model.block_sads(current, window)
+    assert sads[best] == sads[other]
+    # Move the common sum to the wanted residue through one pixel, which
+    # both copies see against the same window value.
+    step = (2 ** bit - 1 - sads[best]) % 2 ** (bit + 1)
+    if current[0][0] >= window[a][b]:
+        current[0][0] += step
+    else:
+        current[0][0] -= step
+    # One more for the runner-up, in a window pixel that it alone covers.
+    y = other[0] + 7 + (15 if other[0] > best[0] else 0)
+    y_current = y - (other[0] + 7)
+    if current[y_current][0] >= window[y][b]:
+        window[y][b] -= 1
+    else:
+        window[y][b] += 1
+    sads = model.block_sads(current, window)
+    ranked = sorted(sads.items(), key=lambda item: item[1])
+    assert ranked[0] == (best, ranked[0][1]) and ranked[1] == (other, ranked[0][1] + 1)
+    assert ranked[2][1] > ranked[1][1]
+    assert ranked[0][1] % 2 ** (bit + 1) == 2 ** bit - 1
+    assert (best[0] + 7) // 2 != (other[0] + 7) // 2
+    return window, current, best
+
+
 def case_ties():
     """Exact ties at a random sum, so that every stuck sum bit and every
-    comparison in the running minimum shows in the chosen vector."""
+    comparison in the running minimum shows in the chosen vector. Every
+    second block after the first 225 inner ones holds instead a near tie
+    across tiles (``near_tie_block``), cycling through bits 0 to 11, so that
+    a wrong bit of a tile's result sum shows at the merge."""
     rng = np.random.default_rng(110)
+    near = np.random.default_rng(111)
+    inner = 0
     width = height = 320
     columns = rows = width // 16
     low = rng.integers(20000, 60000, (height, width))
@@ -500,6 +551,9 @@ def case_ties():
                     best = min(sads.values())
                     assert sads[(dy, dx)] == best
                     assert sum(1 for value in sads.values() if value == best) >= 2
+                if inner >= 225 and (inner - 225) % 2 == 0:
+                    window, current, _ = near_tie_block(near, (inner - 225) // 2 % 12)
+                inner += 1
             else:
                 allowed = [v for v in shifts if model.candidate_allowed(bx, by, v[0], v[1], width, height)]
                 dy, dx = allowed[rng.integers(len(allowed))]
