@@ -313,8 +313,8 @@ AR-3   serious   Downsizing after routing would follow the only  Downsizing (``r
                  net's ratio (``buf_4`` to ``buf_2`` by 1.48),   route in ``flow/des_top/groute.tcl``, ahead of
                  so a net at 140 of 200 would read 207.          the antenna repair.
 AR-4   minor     Ordering a chain towards an earlier clock       The top's chains are ordered by clock gate. A   The scan shift simulation through every
-                 can't work before the tree exists, and a        gate's flip-flops run consecutively in          chain, which passed on top run 34, and the
-                 single-wire link from one clock branch to       serpentine order, where the middle of its       hold chains by end pin and clock branch in
+                 can't work before the tree exists, and a        gate's flip-flops run consecutively in          chain, which passed on top runs 34 and 35, and
+                 single-wire link from one clock branch to       serpentine order, where the middle of its       the hold chains by end pin and clock branch in
                  another needs hold cells either way. A lockup   registers falls and in the column that holds    the cell counts.
                  latch would need a new cell and a change of     most of them, which leaves 83 branch changes
                  the chain tracer.                               over the eight chains. No lockup latch is
@@ -323,7 +323,7 @@ AR-5   minor     A new tile layout gains about 250 um2 of ties   The tile keeps 
                  and moves the tile's clock latency, which the   area is recorded only. None of the tile's flow  release 3.0's, and flat timing across the
                  top's balance at 1.12 ns and flat timing's      inputs changed.                                 hierarchy.
                  0.05 ns tolerance would have to follow.
-AR-6   minor     Flat timing reads the ``m_axis_tready`` path    Downsizing keeps 0.32 ns of setup on every      Flat timing at 160 MHz on top run 34.
+AR-6   minor     Flat timing reads the ``m_axis_tready`` path    Downsizing keeps 0.32 ns of setup on every      Flat timing at 160 MHz on top runs 34 and 35.
                  about 0.064 ns worse than the top alone, so a   path of the top, the 0.25 ns floor plus 0.07    Sign-off of the top alone gives setup
                  downsizer that stops at +0.25 ns at the top     ns for the stream ports, and a layout is        +0.393 ns, but flat timing reads +0.187 ns
                  leaves about +0.19 ns across the hierarchy.     judged by flat timing before it is kept.        on ``s_axis_tvalid`` into

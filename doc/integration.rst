@@ -585,7 +585,8 @@ of one gate run consecutively, and each gate's registers stay together in
 one chain, so the top's chains are no longer of equal length. The chain
 count, the limit of 1,000 flip-flops a chain, the chain numbers of each
 clock and the tiles' chains are unchanged. The lengths below were traced in
-the final netlist of top run 34 with release 3.0's tile:
+the final netlists of top run 34 and of the release 3.1 run (top run 35,
+the same stage keys) with release 3.0's tile:
 
 ==========  ===================  =================  ===================================
 chains      flip-flops           clock              where
@@ -606,7 +607,8 @@ The longest chain is still a tile's 768 flip-flops, so a load still takes
 unchanged. The flip-flops within chains 16 to 23 are in a new order, so
 patterns made for release 3.0's chains do not fit release 3.1. They must be
 generated again from release 3.1's scan list (``des_top_scan_chains.txt``
-in the hand-off). The scan shift check passed on top run 34 with
+in the hand-off). The scan shift check passed on top run 34 and on the
+release 3.1 run with
 ``scan-shift: PASS, 24 chains of 156 to 768 flip-flops, 39948 bits compared
 over 2353 cycles``, and all 16,548 flip-flops of the top with its tiles are
 on a chain, as in release 3.0.
