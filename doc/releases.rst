@@ -6,6 +6,96 @@ a clean checkout of that commit. This page keeps the notes of every release,
 newest first, and says how each rebuilds. The README gives the newest
 release's status and its targets against the measured figures.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the top's standard-cell area cut from
+526,412 to 472,172 um2 (goal at most 485,000 um2 for ``des_top_160``), and
+release 3.0's records made true. The RTL, the function, the cycles a block,
+the ports, outline, pins, tile placements, the ten SRAMs, modes, port
+budgets, both grades, the spares and every drop-in term of release 3.0
+stay, and so does the tile's layout, byte for byte. Its layouts are those
+of commit ``930deb4``. A clean checkout of that commit ran ``make signoff
+release handoff THREADS=8 SIGNOFF_FLAGS=--record`` (2026-12-24, 244
+minutes while other ``signoff run --only`` calls shared the machine;
+make ran to its last step with no error), which the README calls the release 3.1 run. It gave
+``SIGNOFF PASS`` at ``des_tile`` (28 passed), ``des_tile_160`` (28),
+``des_top`` (30) and ``des_top_160`` (30), and the release bars
+``SIGNOFF PASS`` at all four (29, 29, 31 and 31) with nothing pending. Every own
+script passed, and ``make handoff`` built and read back the views of both
+levels. Its layouts are tile run 13 and top run 35 of the run list.
+
+What changed:
+
+- The top's scan chains run by clock gate: the flip-flops of one gate are
+  consecutive, ordered by place within the gate, so the top's eight chains
+  change clock branch 83 times in all instead of about 1,950 times. The
+  chain count (24), the
+  limit (1,000) and the chain numbers by domain stay. No lockup latch is
+  used.
+- The SRAMs' tie pins are shared by kind, up to eight within 60 um along
+  each macro's pin edge, on nets that no repair may split: 809 tie cells
+  at the top instead of 2,135.
+- The gated clock trees keep their small leaf inverters while the register
+  tree is built, each clock gate's clock pin has a driver of at least four
+  times the smallest, and the trunk's delay cell is gone.
+- The hold repair behind the routed clock trim keeps 0.07 ns instead of
+  0.1 ns, still 0.02 ns over the 0.05 ns that sign-off asks for.
+- Logic and repair buffers are downsized at global route, ahead of the
+  antenna repair, where their paths keep 0.32 ns of setup.
+- ``make cell-counts`` gives area by class and cause at every checkpoint
+  (``runs/area_breakdown_30.txt`` and ``_31.txt``), and ``make scan-list``
+  writes the hand-off's scan chain description.
+- The ``ties`` test case holds near ties across tiles, which catch a tile
+  mutant (bit 5 of the result sum inverted) that had survived since
+  release 3.0 (commit ``5acafd7``, after the release run; its bench and
+  mutant checks were run again on the release layouts, see the README).
+
+Figures of the release 3.1 run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 140 MHz
+     - 160 MHz
+   * - ``cell_area_um2``, top and tile
+     - 472,172 and 304,489 um2
+     - the same layouts
+   * - setup slack, top and tile
+     - +1.285 and +0.868 ns
+     - +0.393 and +0.535 ns
+   * - hold slack, top and tile
+     - +0.114 and +0.086 ns
+     - +0.114 and +0.086 ns
+   * - ``power_mw``, top (each tile)
+     - 99.99 mW (19.17 mW)
+     - 114.25 mW (21.91 mW)
+   * - flat timing, setup and hold
+     - +1.079 and +0.071 ns
+     - +0.187 and +0.071 ns
+   * - weight loop setup, slow and fast
+     - +1.808 and +4.847 ns
+     - +0.916 and +3.955 ns
+   * - port register mean, slow and fast
+     - 3.670 and 1.567 ns
+     - 3.670 and 1.567 ns
+   * - strict antenna reading, highest ratio
+     - 199.54, no marker
+     - the same layout
+
+What stays open: flat setup at 160 MHz is +0.187 ns, under the +0.25 ns
+floor across the hierarchy (release 3.0: +0.182 ns), and the strict antenna
+reading's highest ratio, 199.54, is above the aim of 190 after three
+attempts. Both are in runs/des_area_31.rst with their trials. The
+``RESET_B`` tie lever and a cut of the ``scan_en`` buffers were not built.
+
+How to rebuild: ``git checkout 930deb4``, then ``make signoff release
+handoff THREADS=8 SIGNOFF_FLAGS=--record`` with the ``build`` link on an
+empty cache folder. The views are in ``build/handoff/des_tile/`` and
+``build/handoff/des_top/``. Later commits rebuild the same layouts, since
+no input of a stage changed after ``930deb4``.
+
 Release 3.0
 -----------
 
@@ -425,6 +515,9 @@ empty cache folder. The views land in ``build/handoff/``.
    * - release
      - commit
      - top's views
+   * - 3.1
+     - ``930deb4`` (``5acafd7`` adds the near ties to the ``ties`` case)
+     - ``build/handoff/des_top/``
    * - 3.0
      - ``ed7662d``
      - ``build/handoff/des_top/``

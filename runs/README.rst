@@ -94,6 +94,10 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 (size, power,
                 slack, clocks,
                 electrical)
+13   des_tile  sign-off and     +0.535    0        +0.086    0         0      304,489      ``des_area_31.rst``
+                release (PASS)
+35   des_top   sign-off and     +0.393    0        +0.114    0         0      472,172      ``des_area_31.rst``
+                release (PASS)
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -167,3 +171,14 @@ gcell edges over their derated capacity, all with free tracks, as in
 release 2.1, and the detailed route with no violation, so its overflow is
 given as 0.
 
+Tile run 13 and top run 35 are release 3.1: the clean checkout of
+``930deb4`` that ran ``make signoff release handoff THREADS=8
+SIGNOFF_FLAGS=--record``. All four configurations passed, and so did their
+release bars, each in a run of its own. Every stage key of both levels
+equals that of tile run 12 and top run 34 (10_final keys ``e20be071705b``
+and ``14090f7cef9a``), so the flow took the same inputs, and the sign-off
+figures of top run 34 came out again to the last digit. The tile's final
+DEF is byte for byte release 3.0's (SHA-256 ``0a3752705cdd``); the top's is
+``21f2a1706285``. The top's global route ended with 3 gcell edges one
+track over their derated capacity, all with free tracks, and the detailed
+route with no violation, so its overflow is given as 0.

@@ -167,6 +167,26 @@ between different gates and between macros and registers (678 chains,
 1,132 cells) and the stream outputs (68 chains, 120 cells), each against a
 clock lead or a budget that this release keeps.
 
+Release run
+-----------
+
+A clean checkout of ``930deb4`` ran ``make signoff release handoff
+THREADS=8 SIGNOFF_FLAGS=--record`` (tile run 13, top run 35). Every stage
+key of both levels equals that of top run 34 and release 3.0's tile, and
+sign-off gave the same figures: ``cell_area_um2`` 472,172 um2, setup
++0.393 ns and hold +0.114 ns at 160 MHz, power 114.25 mW at 160 MHz and
+99.99 mW at 140 MHz. Flat timing read setup +0.187 ns and hold +0.071 ns
+at 160 MHz (+1.079 and +0.071 ns at 140 MHz), skew 0.518 ns, the port
+register mean 3.670 and 1.567 ns, and the strict antenna reading 199.54.
+The table above gives flat hold +0.085 ns for top run 34, from a reading
+whose report was not kept; on the same stage keys the release run reads
++0.071 ns, the figure that the README takes.
+An earlier clean checkout, of ``050cb77``, stopped at the top's global
+route: the downsizing margin was empty there, because the parent make of
+``make signoff`` exported it empty for the tile and the top's ``?=`` kept
+that value. ``930deb4`` sets the per-level margins with a plain
+assignment.
+
 Flat setup across the hierarchy
 -------------------------------
 

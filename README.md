@@ -20,44 +20,106 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 3.0** (160 MHz grade at 125 mW) is signed off on the layouts of
-commit `ed7662d`. A clean checkout of `ed7662d` ran `make signoff release
-handoff THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, 122 minutes, exit 0),
-which we call the release 3.0 run below: `SIGNOFF PASS` at `des_tile` (28),
-`des_tile_160` (28), `des_top` (30) and `des_top_160` (30), every own script
-passed (flat timing, weight loop, strict antenna, utilization, scan shift,
-four-state reset, second bench), the release bars gave `SIGNOFF PASS` at all
-four (29, 29, 31, 31) with nothing pending, and `make handoff` built and
-read back every view. Its layouts are tile run 12 and top run 29 in
-[runs/README.rst](runs/README.rst), and `runs/signoff.csv` holds its figures.
+**Release 3.1** (area recovery at the top) is signed off on the layouts of
+commit `930deb4`. A clean checkout of `930deb4` ran `make signoff release
+handoff THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, 244 minutes while
+other `signoff run --only` calls shared the machine; make ran to its
+last step with no error), which we call the release 3.1 run below: `SIGNOFF PASS` at `des_tile`
+(28), `des_tile_160` (28), `des_top` (30) and `des_top_160` (30), with the
+area goal (`cell_area_um2` of `des_top_160` at most 485,000 um2) and the
+power goal met; every own script passed (flat timing, weight loop, strict
+antenna, utilization, scan shift, four-state reset, second bench); the
+release bars gave `SIGNOFF PASS` at all four (29, 29, 31 and 31) with nothing
+pending; and `make handoff` built and read back every view. Its layouts are
+tile run 13 and top run 35 in [runs/README.rst](runs/README.rst), and
+`runs/signoff.csv` holds its figures. The tile's layout is release 3.0's,
+byte for byte.
 
-| figure (sign-off, workload, typical corner) | release 2.1 | release 3.0 |
+Commit `5acafd7` then changed only the `ties` test case and its generator
+(a near tie across tiles, which catches a tile mutant that had survived
+since release 3.0; see [tb/README.rst](tb/README.rst)). The layouts do not
+depend on it. Its bench, coverage and mutant checks were run again on the
+release 3.1 layouts with `signoff run --only`: `des_tile_160` (lock,
+design, bench, mutants: 28 of 30 and 17 of 20 caught, the new catch by
+`test=ties`) and `des_top_160` (lock, design, bench, coverage, mutants:
+26 of 30 and 19 of 20 caught, 99.5% of lines and 98.9% of branches, as in
+the release run), and the gate-level runs of both (`--only
+lock,design,gatesim`: 24 of 24 runs passed at each level). The tile's
+coverage, run again apart (`--only lock,design,bench,coverage`), stays at
+100% of lines and branches.
+
+Area of the top's own standard cells by class, from `make cell-counts`
+(`runs/cell_counts.txt`) on the final databases of the release 3.0 and 3.1
+runs; the sum is sign-off's `cell_area_um2`:
+
+| class (um2) | release 3.0 | release 3.1 | change |
+|---|---|---|---|
+| flip-flops | 267,606 | 267,606 | 0 |
+| logic | 102,806 | 104,426 | +1,620 |
+| synthesis buffers (design) | 2,762 | 2,805 | +43 |
+| repair buffers (rebuffer) | 26,606 | 26,247 | -359 |
+| setup repair (resized, cloned) | 3,458 | 1,441 | -2,017 |
+| port buffers | 2,130 | 2,099 | -31 |
+| scan | 42 | 45 | +3 |
+| hold cells | 51,476 | 23,386 | -28,090 |
+| tie cells | 15,495 | 5,871 | -9,624 |
+| clock cells | 40,127 | 24,320 | -15,807 |
+| clock gates | 1,542 | 1,542 | 0 |
+| spares | 12,247 | 12,247 | 0 |
+| antenna diodes | 114 | 136 | +22 |
+| **top, `cell_area_um2` (goal at most 485,000)** | **526,412** | **472,172** | **-54,240** |
+| tile, unchanged layout | 304,489 | 304,489 | 0 |
+
+| figure (sign-off, workload, typical corner) | release 3.0 | release 3.1 |
 |---|---|---|
-| `power_mw`, `des_top_160` (goal at most 125) | 139.75 mW | 115.26 mW |
-| `power_mw`, `des_top` (140 MHz) | 122.30 mW | 100.87 mW |
-| tile, 160 / 140 MHz | 23.23 / 20.33 mW | 21.91 / 19.17 mW |
-| cycles a block (at most 1,110) | 1,103.6 | 1,103.6 |
-| setup / hold slack, top at 160 MHz | +0.327 / +0.054 ns | +0.337 / +0.124 ns |
+| `power_mw`, `des_top_160` (goal at most 125) | 115.26 mW | 114.25 mW |
+| `power_mw`, `des_top` (140 MHz) | 100.87 mW | 99.99 mW |
+| tile, 160 / 140 MHz | 21.91 / 19.17 mW | 21.91 / 19.17 mW |
+| hold cells at the top | 5,508 | 2,297 |
+| setup / hold slack, top at 160 MHz | +0.337 / +0.124 ns | +0.393 / +0.114 ns |
 
-The levers, their estimates and the runs are in
-[runs/des_power_30.rst](runs/des_power_30.rst), with the breakdowns in
-`runs/power_breakdown_*.txt`. Open: the power check prices SRAM clock edges
-from independent pin duties; priced with the states that the wrappers'
-logic gives, top run 28 reads 120.37 mW (estimate), still under the goal.
-The strict antenna reading's highest ratio stays near 200 (199.64 on top
-run 28), above the aim of 190. The top's mutant figure is 26 of 30, exactly
-the bar. CI passed on a clean clone of `ed7662d` with an empty HOME in 26.5
-minutes, but shared the machine with the release run, so it was not timed
-alone. Later commits change documents and run records, and add release
-3.1's area goal for `des_top_160`, which `tb/pending` lists until a layout
-meets it.
+The breakdown of release 3.0, each lever with its plan estimate, its
+measured effect and its run (failed trials too), and the figures of top
+run 34, which the release run rebuilt with the same stage keys, are in
+[runs/des_area_31.rst](runs/des_area_31.rst), with the tables by cause in
+`runs/area_breakdown_30.txt` and `runs/area_breakdown_31.txt`.
+
+Closed: the area goal; release 3.0's records (targets, Tools, release
+notes, drop-in figures, pictures, excerpts, cell counts, survivors); the
+chains ordered by clock gate with the hand-off's scan description; the
+SRAM ties shared by kind; downsizing at global route ahead of the antenna
+repair; the review findings AR-1 to AR-5 (doc/design_review.rst).
+
+Open, and not met:
+
+- Setup across the hierarchy at 160 MHz is +0.187 ns in flat timing
+  (`s_axis_tvalid` into `u_stream_in.entry_data`), under the +0.25 ns floor,
+  where the top alone reads +0.483 ns on that path and sign-off +0.393 ns
+  on the top. Release 3.0 read +0.182 ns flat. One trial that tightened the
+  stream inputs' budget in the top's repairs reached +0.207 ns and was not
+  kept (runs/des_area_31.rst). AR-6 stays open with it.
+- The strict antenna reading's highest ratio is 199.54 (an SRAM write-data
+  input, `u_window0.u_macro` `A_DIN[17]`), with no marker, above the aim
+  of 190. Three attempts (a repair margin of 25, diodes at every port,
+  block and tile-driven gate, and those with a margin of 50) missed; each is
+  in runs/des_area_31.rst. A fix needs the strict reading inside an ECO
+  stage, which was not built.
+- Not built: the `RESET_B` tie lever (about 700 um2, since those ties were
+  already shared) and a cut of the `scan_en` buffers over what the fanout
+  limit needs. The top's core-clock chains run from 409 to 751 flip-flops,
+  less even than before, within the limit of 1,000.
+- As in release 3.0: 64 of 15,687 compare points of the `rtl` check rest on
+  20,000 random cycles, not a proof; the power check prices SRAM clock
+  edges from independent pin duties; the top's mutant figure is 26 of 30,
+  exactly the bar; density and the kit's extra DRC rules at the top are
+  not run.
 
 The notes of every release, with what changed and how each rebuilds, are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-Figures from the release 3.0 run, on tile run 12 and top run 29. The last
+Figures from the release 3.1 run, on tile run 13 and top run 35. The last
 column names the sign-off configuration or the project's own script in that
 run that gave the figure. Flat timing and the weight loop ran on both
 levels' sign-off netlists and parasitics of each grade. Slow corner 1.08 V,
@@ -66,37 +128,37 @@ uncertainty in.
 
 | target | limit | 140 MHz | 160 MHz | run |
 |---|---|---|---|---|
-| core clock, setup | 7.142 ns; 6.25 ns | +1.229 ns (top), +0.868 ns (tile) | +0.337 ns (top), +0.535 ns (tile) | `des_top`, `des_tile`; `des_top_160`, `des_tile_160` |
-| hold, every mode and corner | at least 0 | +0.124 ns (top), +0.086 ns (tile) | the same | the same four |
+| core clock, setup | 7.142 ns; 6.25 ns; margin at least +0.25 ns at 160 MHz | +1.285 ns (top), +0.868 ns (tile) | +0.393 ns (top), +0.535 ns (tile) | `des_top`, `des_tile`; `des_top_160`, `des_tile_160` |
+| hold, every mode and corner | at least 0 | +0.114 ns (top), +0.086 ns (tile) | the same | the same four |
+| top's own cell area | at most 485,000 um2 | 472,172 um2 | the same layout | `des_top_160` |
 | pair of 1,024 x 1,024 frames | at most 33.3 ms | 32.28 ms | 28.25 ms (1,103.6 cycles a block, at most 1,110) | `des_top`; `des_top_160` |
-| power, workload, typical corner | at most 125 mW at 160 MHz | 100.87 mW (tiles 4 x 19.17 mW) | 115.26 mW (tiles 4 x 21.91 mW) | the four |
-| flat timing across the hierarchy | no violation | setup +1.074 ns, hold +0.071 ns | setup +0.182 ns, hold +0.071 ns | `make flat-timing` |
-| crossings with the 0.31 ns offset | at least 0 | setup +1.510 ns from `s_axil_aclk` to `clk` and +1.074 ns the other way, hold +0.279 and +0.250 ns | setup +0.618 and +0.182 ns, hold +0.279 and +0.250 ns | `make flat-timing` |
-| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns | 3.687 and 1.595 ns | the same | `make flat-timing` |
-| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.298 to 3.843 ns slow, 1.414 to 1.665 ns fast | the same | `make flat-timing` |
-| skew, same | at most 0.6 ns | 0.545 ns slow (0.251 ns fast) | the same | `make flat-timing` |
-| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.543 ns slow, +4.717 ns fast; hold +0.904 ns slow, +0.328 ns fast | setup +0.651 ns slow, +3.825 ns fast; hold the same | `make loop-report` |
+| power, workload, typical corner | at most 125 mW at 160 MHz | 99.99 mW (tiles 4 x 19.17 mW) | 114.25 mW (tiles 4 x 21.91 mW) | the four |
+| flat timing across the hierarchy | no violation; +0.25 ns setup margin at 160 MHz | setup +1.079 ns, hold +0.071 ns | setup +0.187 ns (margin not met), hold +0.071 ns | `make flat-timing` |
+| crossings with the 0.31 ns offset | at least 0 | setup +1.549 ns from `s_axil_aclk` to `clk` and +1.214 ns the other way, hold +0.271 and +0.278 ns | setup +0.657 and +0.322 ns, hold the same | `make flat-timing` |
+| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns | 3.670 and 1.567 ns | the same | `make flat-timing` |
+| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.319 to 3.836 ns slow, 1.399 to 1.670 ns fast | the same | `make flat-timing` |
+| skew, same | at most 0.6 ns | 0.518 ns slow (0.271 ns fast) | the same | `make flat-timing` |
+| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.808 ns slow, +4.847 ns fast; hold +0.802 ns slow, +0.291 ns fast | setup +0.916 ns slow, +3.955 ns fast; hold the same | `make loop-report` |
 | outlines | die at most 6.05e6 and 4.86e5 um2 | 6.038e6 um2 (top), 4.843e5 um2 (tile) | the same | the four |
-| top's own cells | at most 32,000 | 16,605 at synthesis; 29,851 placed, 950 spares among them | the same | `des_top_160` |
+| top's own cells | at most 32,000 | 16,605 at synthesis; 25,465 placed, 950 spares among them | the same | `des_top_160` |
 | tile cells | at most 30,000 | 11,991 at synthesis; 14,477 placed, 304 spares among them | the same | `des_tile_160` |
-| utilization at the start | 53% and 60% (+/- 1) | 52.2% (top), 60.3% (tile); placed with spares 54.7% and 65.0% | the same | `make utilization` |
-| static IR drop | 3% per rail; the top's share 2%, the tile's 1% | 0.123% (top), 0.052% (tile) | 0.140% (top), 0.060% (tile) | the four |
+| utilization at the start | 53% and 60% (+/- 1) | 52.2% (top), 60.3% (tile); placed with spares 53.8% and 65.0% | the same | `make utilization` |
+| static IR drop | 3% per rail; the top's share 2%, the tile's 1% | 0.079% (top), 0.052% (tile) | 0.090% (top), 0.060% (tile) | the four |
 | DRC and LVS | clean, no waiver | clean | clean | the four |
-| strict antenna reading | no marker over the rule | none, highest ratio 199.64 | the same layout | `make antenna-check` |
+| strict antenna reading | no marker over the rule | none, highest ratio 199.54 | the same layout | `make antenna-check` |
 | coverage | 90% of lines and branches | 99.5% lines and 98.9% branches (top), 100% and 100% (tile) | the same | the four |
-| mutants | 85% all, 70% control | 86.7% (26 of 30) and 95.0% (19 of 20) at the top, 93.3% (28 of 30) and 85.0% (17 of 20) in the tile | the same | the four |
-| scan chains | at most 1,000 flip-flops each | 24 chains of 156 to 768 flip-flops, all 16,548 of the top with its tiles | the same | `make scan-shift` |
+| mutants | 85% all, 70% control | 86.7% (26 of 30) and 95.0% (19 of 20) at the top, 90.0% (27 of 30) and 85.0% (17 of 20) in the tile | the same | the four |
+| scan chains | at most 1,000 flip-flops each | 24 chains of 156 to 768 flip-flops, all 16,548 of the top with its tiles, spares included | the same | `make scan-shift` |
 
-Cells by class in the final databases of the release 3.0 run. The run
-keeps no cell count, so `make cell-counts-level` (`scripts/cell_counts.tcl`)
-was run afterwards on its databases. The classes are those of
-`runs/cell_counts.txt`: spares count with the cells of their kind, and fill
-cells and macros are left out.
+Cells by class in the final databases of the release 3.1 run, from `make
+cell-counts` (`scripts/cell_counts.tcl`, `runs/cell_counts.txt`). Spares
+have their own column here (release 3.0's table counted them with their
+kind), and fill cells and macros are left out.
 
-| level | logic | flop | gate | tie | port | scan | clock | design | rebuffer | setup | hold | antenna | total | area (um2) |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `des_tile` | 8,608 | 3,071 | 18 | 467 | 167 | 4 | 654 | 124 | 1,158 | 55 | 135 | 16 | 14,477 | 304,489 |
-| `des_top` | 12,008 | 4,264 | 50 | 2,335 | 209 | 5 | 1,478 | 311 | 3,269 | 343 | 5,508 | 71 | 29,851 | 526,412 |
+| level | flop | logic | design | rebuffer | setup | port | scan | hold | tie | clock | gate | spare | antenna | total | area (um2) |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| `des_tile` | 3,055 | 8,400 | 124 | 1,158 | 55 | 167 | 4 | 135 | 403 | 654 | 18 | 304 | 0 | 14,477 | 304,489 |
+| `des_top` | 4,214 | 11,578 | 338 | 3,368 | 154 | 209 | 6 | 2,297 | 809 | 1,467 | 50 | 950 | 25 | 25,465 | 472,172 |
 
 ## Building and testing
 
@@ -141,7 +203,8 @@ Other targets:
 
 A release is rebuilt and judged from a clean checkout by `make signoff
 release handoff THREADS=8`, which took 122 minutes on 15 cores for release
-3.0. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the four runs,
+3.0 with the machine to itself, and 244 minutes for release 3.1 while
+other sign-off runs shared it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the four runs,
 which is needed once after any change of layout.
 
 A stage runs again when the content of its inputs changes, and `THREADS` is
@@ -159,7 +222,7 @@ build`) before the first build. The flow is described in
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` at all four configurations signs release 3.0 off.
+only `SIGNOFF PASS` at all four configurations signs release 3.1 off.
 Synthesis, layout, simulation and equivalence run on the team's tools, which
 are named only in [tools/](tools/README.rst) with their versions. OpenROAD,
 Verilator, Yosys and KLayout from the machine (the strict antenna reading
