@@ -114,6 +114,19 @@ Open, and not met:
   exactly the bar; density and the kit's extra DRC rules at the top are
   not run.
 
+CI: `.ci/run` (which calls `make check`) passed on a clean clone of
+`bf9cdae` with an empty HOME and nothing else running on the machine, in
+1,907 s (31.8 minutes, 2026-12-24). That is above the 20 minutes aimed at,
+and it is open. The three bench streams that run side by side took about
+27 of those minutes: each Verilator model (the top's bench, its two
+coverage builds, the mutant builds and the tile's bench) took about 8
+minutes to compile while all of them compiled at once, and the top's bench
+and coverage runs, on 4 jobs, finished last, about 8 minutes after the
+mutants. The rest of `make check` took about 5 minutes. With the benches
+one after another, CI took 1,943 s alone at `565edf3`, so running them side
+by side gained almost nothing: the machine's 15 cores are the limit, not
+the order. No check was dropped to shorten it.
+
 The notes of every release, with what changed and how each rebuilds, are in
 [doc/releases.rst](doc/releases.rst).
 
