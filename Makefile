@@ -65,11 +65,27 @@ CONFIG_SUFFIX = $(GRADE_CONFIG_$(GRADE))
 # and layout stages.
 ECO ?=
 ECO_SUFFIX = $(if $(ECO),_$(ECO))
-DESIGN_FILE = designs/$(LEVEL)$(ECO_SUFFIX)$(CONFIG_SUFFIX).json
+# VARIANT=wide takes the top's wide-outline derivative (release 3.2): the
+# same RTL, bench and tile laid out again in a 2:1 die at the 160 MHz grade
+# only, with its design file (designs/des_top_wide_160.json), its settings
+# over the top's own (flow/des_top/wide.mk), its build folder
+# (build/des_top_wide) and its configuration (signoff/des_top_wide_160.toml).
+VARIANT ?=
+VARIANTS = wide
+VARIANT_SUFFIX = $(if $(VARIANT),_$(VARIANT))
+ifneq ($(VARIANT),)
+ifneq ($(LEVEL)$(GRADE),des_top160)
+$(error VARIANT=$(VARIANT) is a derivative of des_top at the 160 MHz grade only)
+endif
+endif
+OWN_SUFFIX = $(VARIANT_SUFFIX)$(ECO_SUFFIX)
+LEVEL_GRADES = $(if $(VARIANT),$(BUILD_GRADE),$(GRADES))
+DESIGN_FILE = designs/$(LEVEL)$(OWN_SUFFIX)$(CONFIG_SUFFIX).json
 # The flow's stages read the build grade's design file at any GRADE.
-FLOW_DESIGN_FILE = designs/$(LEVEL)$(ECO_SUFFIX)$(GRADE_CONFIG_$(BUILD_GRADE)).json
+FLOW_DESIGN_FILE = designs/$(LEVEL)$(OWN_SUFFIX)$(GRADE_CONFIG_$(BUILD_GRADE)).json
 LEVEL_CONFIG = flow/$(LEVEL)/config.mk
-include $(LEVEL_CONFIG)
+VARIANT_CONFIG = $(if $(VARIANT),flow/$(LEVEL)/$(VARIANT).mk)
+include $(LEVEL_CONFIG) $(VARIANT_CONFIG)
 
 export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["top"])')
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -85,7 +101,7 @@ export SYNTH_PARAMETERS ?=
 include tools/tools.mk
 
 # Build folders
-B = build/$(LEVEL)$(ECO_SUFFIX)
+B = build/$(LEVEL)$(OWN_SUFFIX)
 LOGS = $(B)/logs
 export RESULTS_DIR = $(B)
 export REPORTS_DIR = $(B)/reports
@@ -106,7 +122,7 @@ stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
 KEY_TEXT = $(LEVEL) $(THREADS) $(CLK_PERIOD_NS) $(AXIL_PERIOD_NS) $(SIGNOFF_MODE) $(SYNTH_DONT_USE) $(PLATFORM_DONT_USE) $(SCAN_CELL)
 
 # Synthesis
-$(B)/1_synth.key: $(RTL_FILES) $(FLOW_DESIGN_FILE) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_CONFIG) FORCE
+$(B)/1_synth.key: $(RTL_FILES) $(FLOW_DESIGN_FILE) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk $(LEVEL_CONFIG) $(VARIANT_CONFIG) FORCE
 	$(write_key)
 
 $(NETLIST): $(B)/1_synth.key
@@ -116,7 +132,7 @@ $(NETLIST): $(B)/1_synth.key
 synth: $(NETLIST)
 
 # Floorplan
-$(B)/2_floorplan.key: $(B)/1_synth.key $(call stage_script,floorplan) flow/open.tcl $(SDC_FILE) $(LEVEL_CONFIG) FORCE
+$(B)/2_floorplan.key: $(B)/1_synth.key $(call stage_script,floorplan) flow/open.tcl $(SDC_FILE) $(LEVEL_CONFIG) $(VARIANT_CONFIG) FORCE
 	$(write_key)
 
 $(B)/2_floorplan.odb: export INPUT_DB =
@@ -402,7 +418,7 @@ compare-views: $(VIEWS) $(OTHER_VIEWS) scripts/compare_views.py
 		--out runs/views_by_grade_$(LEVEL)$(ECO_SUFFIX).txt
 
 # Picture of the routed layout
-ROUTED_IMAGE = doc/images/$(LEVEL).png
+ROUTED_IMAGE = doc/images/$(LEVEL)$(VARIANT_SUFFIX).png
 
 $(ROUTED_IMAGE): $(B)/10_final.odb flow/routed_image.tcl
 	mkdir -p $(@D)
@@ -419,7 +435,7 @@ routed-image: $(ROUTED_IMAGE)
 # project's own scripts: flat timing and the weight loop at both grades, the
 # strict antenna reading, utilization, the scan shift through every chain and
 # the four-state reset checks on the final netlists, and the second bench.
-SIGNOFF_NAME = $(LEVEL)$(ECO_SUFFIX)$(CONFIG_SUFFIX)
+SIGNOFF_NAME = $(LEVEL)$(OWN_SUFFIX)$(CONFIG_SUFFIX)
 ALL_CONFIGS = des_tile des_tile_160 des_top des_top_160 $(foreach eco,$(ECO_NAMES),des_top_$(eco) des_top_$(eco)_160)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from these runs.
@@ -506,7 +522,7 @@ eco-sources:
 	done
 
 # Picture
-IMAGE = doc/images/$(LEVEL)_place.png
+IMAGE = doc/images/$(LEVEL)$(VARIANT_SUFFIX)_place.png
 
 $(IMAGE): $(B)/5_place.odb $(call stage_script,image)
 	mkdir -p $(@D)
@@ -537,10 +553,11 @@ early: $(B)/5_place.odb
 # Floorplan and scan targets
 # The spare check reads the list of the stitched database, which holds the
 # spares as placed and their flip-flops in the chains. Both checks run, also
-# when the first fails.
+# when the first fails. A derivative's settings are read over the level's.
+LAYOUT_CONFIGS = $(foreach config,$(LEVEL_CONFIG) $(VARIANT_CONFIG),--config $(config))
 check-layout: $(B)/5_place.odb $(B)/6_stitch_spares.txt
-	python3 scripts/check_layout.py --def $(B)/5_place.def --config $(LEVEL_CONFIG) --level $(LEVEL); layout=$$?; \
-		python3 scripts/check_spares.py --list $(B)/6_stitch_spares.txt --config $(LEVEL_CONFIG) --level $(LEVEL) \
+	python3 scripts/check_layout.py --def $(B)/5_place.def $(LAYOUT_CONFIGS) --level $(LEVEL); layout=$$?; \
+		python3 scripts/check_spares.py --list $(B)/6_stitch_spares.txt $(LAYOUT_CONFIGS) --level $(LEVEL) \
 		&& test $$layout -eq 0
 
 # Spare cell lists
@@ -816,10 +833,10 @@ power-breakdown-level:
 # newest one.
 .PHONY: flat-inputs flat-timing loop-report utilization utilization-level
 
-TIMING_DIR = build/timing$(ECO_SUFFIX)$(GRADE_SUFFIX)
+TIMING_DIR = build/timing$(OWN_SUFFIX)$(GRADE_SUFFIX)
 REPORT_DIR = build/reports
-FLAT_REPORT = $(REPORT_DIR)/flat_timing$(ECO_SUFFIX)$(GRADE_SUFFIX).txt
-LOOP_REPORT = $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)$(GRADE_SUFFIX)
+FLAT_REPORT = $(REPORT_DIR)/flat_timing$(OWN_SUFFIX)$(GRADE_SUFFIX).txt
+LOOP_REPORT = $(REPORT_DIR)/weight_loop$(OWN_SUFFIX)$(GRADE_SUFFIX)
 export TIMING_DIR
 
 flat-inputs flat-timing loop-report: export CLK_PERIOD_NS = $(GRADE_CLK_PERIOD)
@@ -923,8 +940,8 @@ cell-counts-level:
 # ECO's final one.
 UTILIZATION_TARGET_des_tile = 60
 UTILIZATION_TARGET_des_top = 53
-UTILIZATION_LEVELS = $(if $(ECO),$(LEVEL),des_tile des_top)
-UTILIZATION_REPORT = $(REPORT_DIR)/utilization$(ECO_SUFFIX).txt
+UTILIZATION_LEVELS = $(if $(ECO)$(VARIANT),$(LEVEL),des_tile des_top)
+UTILIZATION_REPORT = $(REPORT_DIR)/utilization$(OWN_SUFFIX).txt
 export UTILIZATION_TOLERANCE ?= 1
 
 utilization:
@@ -936,7 +953,7 @@ utilization:
 
 utilization-level: export UTILIZATION_TARGET = $(UTILIZATION_TARGET_$(LEVEL))
 utilization-level: export UTILIZATION_FILE = $(TIMING_DIR)/utilization_$(LEVEL).txt
-utilization-level: export START_DEF ?= build/$(LEVEL)/3_scan.def
+utilization-level: export START_DEF ?= build/$(LEVEL)$(VARIANT_SUFFIX)/3_scan.def
 utilization-level:
 	rm -f $(UTILIZATION_FILE)
 	$(call run_pnr,scripts/utilization.tcl,utilization)
@@ -955,13 +972,13 @@ utilization-level:
 # under the top's file names, and reads the tile's own hand-off as the
 # release's top does.
 HANDOFF_DIR = build/handoff
-HANDOFF_FOLDER = $(HANDOFF_DIR)/$(LEVEL)$(ECO_SUFFIX)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/$(LEVEL)$(OWN_SUFFIX)
 HANDOFF_INPUTS = 10_final.odb 10_final.def 10_final.v 10_final_power.v
 # $(1) grade
-handoff_grade = --grade $(1) $(LEVEL)$(ECO_SUFFIX)$(GRADE_CONFIG_$(1)) $(GRADE_PERIODS_$(1)) \
-	$(if $(filter des_top,$(LEVEL)),--loop-report $(1) $(REPORT_DIR)/weight_loop$(ECO_SUFFIX)_$(1))
+handoff_grade = --grade $(1) $(LEVEL)$(OWN_SUFFIX)$(GRADE_CONFIG_$(1)) $(GRADE_PERIODS_$(1)) \
+	$(if $(filter des_top,$(LEVEL)),--loop-report $(1) $(REPORT_DIR)/weight_loop$(OWN_SUFFIX)_$(1))
 HANDOFF_LEVEL = --level $(LEVEL) --build $(B) --build-grade $(BUILD_GRADE) \
-	$(foreach grade,$(GRADES),$(call handoff_grade,$(grade))) --scan-resets $(RESET_PORTS) --scan-limit $(SCAN_CHAIN_LIMIT)
+	$(foreach grade,$(LEVEL_GRADES),$(call handoff_grade,$(grade))) --scan-resets $(RESET_PORTS) --scan-limit $(SCAN_CHAIN_LIMIT)
 .PHONY: handoff handoff-level handoff-check handoff-check-level scan-list
 
 # Scan description
@@ -1033,7 +1050,7 @@ antenna_check = python3 scripts/antenna_strict.py --top $(1) $(foreach macro,$(2
 # The script fails when the GDS is missing or older than its DEF.
 ifeq ($(LEVEL),des_top)
 antenna-check:
-	$(call antenna_check,$(DESIGN_TOP),$(MACRO_NAMES),$(B)/$(LEVEL).gds,$(B)/10_final.def,build/antenna_strict$(ECO_SUFFIX),$(REPORT_DIR)/antenna_strict$(ECO_SUFFIX).txt)
+	$(call antenna_check,$(DESIGN_TOP),$(MACRO_NAMES),$(B)/$(LEVEL).gds,$(B)/10_final.def,build/antenna_strict$(OWN_SUFFIX),$(REPORT_DIR)/antenna_strict$(OWN_SUFFIX).txt)
 
 antenna-check-bad:
 	mkdir -p $(PROBE_DIR)

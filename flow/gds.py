@@ -46,6 +46,10 @@ for name in empty:
 for name in orphans:
     print("ERROR orphan cell %s" % name)
 
-result.write(gds_file)
+# The stream's date would otherwise go into the library and structure
+# headers, and no two streams of one DEF would be equal byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print("wrote %s with %d cells" % (gds_file, result.cells()))
 sys.exit(1 if empty or orphans else 0)

@@ -209,7 +209,9 @@ proc spare_cluster {name x y clock reset} {
 # Clusters at the sites
 # Each site's clusters take the free spots nearest the centre of its
 # instances, on rings 45 and 90 um out, so that all of them lie well within
-# 150 um once legalized. A spot whose cluster would overlap a macro or a
+# 150 um once legalized. Where a site between macros or at the core's edge
+# has too few of those, the nearest free spots within 110 um that overlap no
+# chosen cluster follow them. A spot whose cluster would overlap a macro or a
 # placement blockage is skipped, because legalizing it out of there spreads
 # the cluster. Their flip-flops take the clock and reset of SPARE_CORE_FLOP,
 # which is the kind of register that a new control bit needs.
@@ -273,7 +275,42 @@ foreach site $::env(SPARE_SITES) {
         }
     }
     if {[llength $spots] < $clusters} {
-        error "site $site has [llength $spots] free spots for $clusters clusters"
+        set ring_spots [llength $spots]
+        set candidates {}
+        set step_x [expr {round(6.0 * $spare_dbu)}]
+        set step_y $spare_row_height
+        set reach [expr {110.0 * $spare_dbu}]
+        for {set dy [expr {-int($reach / $step_y)}]} {$dy <= int($reach / $step_y)} {incr dy} {
+            for {set dx [expr {-int($reach / $step_x)}]} {$dx <= int($reach / $step_x)} {incr dx} {
+                set distance [expr {hypot($dx * $step_x, $dy * $step_y)}]
+                if {$distance <= $reach} {
+                    lappend candidates [list $distance [expr {round($anchor_x + $dx * $step_x - 17.0 * $spare_dbu)}] \
+                        [expr {round($anchor_y + $dy * $step_y)}]]
+                }
+            }
+        }
+        set apart_x [expr {round(36.0 * $spare_dbu)}]
+        set apart_y [expr {4 * $spare_row_height}]
+        foreach candidate [lsort -real -index 0 $candidates] {
+            if {[llength $spots] >= $clusters} break
+            lassign $candidate distance x y
+            if {![spare_spot_free $x $y]} continue
+            set clear 1
+            foreach spot $spots {
+                if {abs([lindex $spot 0] - $x) < $apart_x && abs([lindex $spot 1] - $y) < $apart_y} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                lappend spots [list $x $y]
+            }
+        }
+        puts "spares: site $site has [expr {[llength $spots] - $ring_spots}] spots within 110 um beside $ring_spots on its rings"
+    }
+    if {[llength $spots] < $clusters} {
+        error [format "site %s (centre %.1f, %.1f) has %d free spots for %d clusters" $site \
+            [expr {double($anchor_x) / $spare_dbu}] [expr {double($anchor_y) / $spare_dbu}] [llength $spots] $clusters]
     }
     for {set index 0} {$index < $clusters} {incr index} {
         lassign [lindex $spots $index] x y
@@ -287,10 +324,19 @@ foreach site $::env(SPARE_SITES) {
 # Clusters along a route
 # The clusters stand evenly spaced on the straight line between the centres
 # of SPARE_ROUTE_FROM and SPARE_ROUTE_TO, for buffers on a long control net.
-if {$::env(SPARE_ROUTE_CLUSTERS) > 0} {
+# SPARE_ROUTE_CLUSTERS = auto takes the fewest that leave no gap over
+# SPARE_ROUTE_SPACING um, wherever the two ends were placed.
+if {$::env(SPARE_ROUTE_CLUSTERS) eq "auto" || $::env(SPARE_ROUTE_CLUSTERS) > 0} {
     lassign [spare_anchor $::env(SPARE_ROUTE_FROM)] from_x from_y
     lassign [spare_anchor $::env(SPARE_ROUTE_TO)] to_x to_y
-    set clusters $::env(SPARE_ROUTE_CLUSTERS)
+    if {$::env(SPARE_ROUTE_CLUSTERS) eq "auto"} {
+        set length [expr {hypot($to_x - $from_x, $to_y - $from_y) / $spare_dbu}]
+        set clusters [expr {max(1, int(ceil($length / $::env(SPARE_ROUTE_SPACING))) - 1)}]
+        puts [format "spares: the route is %.0f um long, %d clusters keep its gaps within %s um" \
+            $length $clusters $::env(SPARE_ROUTE_SPACING)]
+    } else {
+        set clusters $::env(SPARE_ROUTE_CLUSTERS)
+    }
     for {set index 0} {$index < $clusters} {incr index} {
         set fraction [expr {double($index + 1) / ($clusters + 1)}]
         set x [expr {round($from_x + $fraction * ($to_x - $from_x))}]

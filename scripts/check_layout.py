@@ -128,12 +128,15 @@ class Checks:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="a settings file; a later one overrides an earlier one")
     parser.add_argument("--level", required=True)
     parser.add_argument("--tolerance", type=float, default=5.0, help="utilization band in percent points")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for config in args.config:
+        settings.update(read_settings(config))
     lefs = [os.environ["SC_LEF"]] + os.environ.get("MACRO_LEFS", "").split()
     masters = read_lef_sizes(lefs)
     design = read_def(args.def_file)
@@ -255,7 +258,7 @@ def main():
     checks.report("macro orientation", problems, "%d macros" % macros)
 
     if args.level == "des_top":
-        top_checks(design, masters, settings, core, checks)
+        top_checks(design, masters, settings, core, checks, scan_cell)
 
     # Flip-flop types
     problems = []
@@ -288,7 +291,7 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3
 
 
-def top_checks(design, masters, settings, core, checks):
+def top_checks(design, masters, settings, core, checks, scan_cell):
     """The top's floorplan: tile row, channels, SRAM row, capture columns and pin sides."""
     boxes = {}
     cells = []
@@ -307,11 +310,20 @@ def top_checks(design, masters, settings, core, checks):
     clearance = float(settings["TILE_EAST_CLEARANCE"])
 
     # Outline
+    # The 1.4:1 top holds its core's aspect (CORE_ASPECT), a derivative its
+    # die's (DIE_ASPECT), each within 0.01. At least one must be set.
     problems = []
     aspect = core_width / core_height
-    if abs(aspect - float(settings["CORE_ASPECT"])) > 0.01:
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    die_aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
+    if not settings.get("CORE_ASPECT") and not settings.get("DIE_ASPECT"):
+        problems.append("neither CORE_ASPECT nor DIE_ASPECT is set")
+    if settings.get("CORE_ASPECT") and abs(aspect - float(settings["CORE_ASPECT"])) > 0.01:
         problems.append("core aspect %.3f, not %s" % (aspect, settings["CORE_ASPECT"]))
-    checks.report("top outline", problems, "core %.2f x %.2f um, aspect %.3f" % (core_width, core_height, aspect))
+    if settings.get("DIE_ASPECT") and abs(die_aspect - float(settings["DIE_ASPECT"])) > 0.01:
+        problems.append("die aspect %.3f, not %s +/- 0.01" % (die_aspect, settings["DIE_ASPECT"]))
+    checks.report("top outline", problems, "core %.2f x %.2f um, aspect %.3f; die %.2f x %.2f um, aspect %.3f" % (
+        core_width, core_height, aspect, die_x1 - die_x0, die_y1 - die_y0, die_aspect))
 
     # Tile row
     # Four tiles from west to east along the north edge, at one height, with
@@ -338,17 +350,29 @@ def top_checks(design, masters, settings, core, checks):
                 problems.append("channel %d-%d is %.2f um, at most %.0f" % (index, index + 1, gap, channel))
             keep_clear.append(("channel %d-%d" % (index, index + 1),
                                (tiles[index][2], row_bottom, tiles[index + 1][0], core[3])))
-        east = core[2] - tiles[3][2]
+        # The row ends at the core's east edge, or TILE_ROW_EAST um east of
+        # its west edge, and u_tile3 keeps the clearance from that end.
+        row_east = core[0] + float(settings["TILE_ROW_EAST"]) if settings.get("TILE_ROW_EAST") else core[2]
+        east = row_east - tiles[3][2]
         if east < clearance - 1e-3:
-            problems.append("u_tile3 is %.2f um from the east edge, less than %.0f" % (east, clearance))
-        keep_clear.append(("east clearance", (tiles[3][2], row_bottom, core[2], core[3])))
+            problems.append("u_tile3 is %.2f um from the row's east end, less than %.0f" % (east, clearance))
+        keep_clear.append(("east clearance", (tiles[3][2], row_bottom, row_east, core[3])))
+        # A derivative holds its tiles at the places that CHECK_TILE_X gives.
+        places = [float(value) for value in settings.get("CHECK_TILE_X", "").split()]
+        if places and len(places) != 4:
+            problems.append("CHECK_TILE_X gives %d places, not 4" % len(places))
+        elif places:
+            for index, (box, x) in enumerate(zip(tiles, places)):
+                if abs(box[0] - x) > 1e-3:
+                    problems.append("u_tile%d stands at x %.2f, not %.2f" % (index, box[0], x))
         for label, area in keep_clear:
             inside = [name for name, box in cells if overlaps(box, area)]
             if inside:
                 problems.append("%s holds %d cells, such as %s" % (label, len(inside), inside[0]))
     channels = ["%.2f" % (tiles[index + 1][0] - tiles[index][2]) for index in range(len(tiles) - 1)]
-    checks.report("tile row", problems, "channels %s um, %.2f um clear east of u_tile3, no cells in them" % (
-        " ".join(channels), core[2] - tiles[-1][2] if tiles else 0.0))
+    checks.report("tile row", problems, "tiles at x %s um, channels %s um, %.2f um clear east of u_tile3, no cells in them" % (
+        " ".join("%.2f" % box[0] for box in tiles), " ".join(channels),
+        keep_clear[-1][1][2] - tiles[-1][2] if len(tiles) == 4 else 0.0))
 
     # SRAM row
     # Every SRAM stands upright on the south edge. R90 (DEF W) turns its pin
@@ -360,6 +384,7 @@ def top_checks(design, masters, settings, core, checks):
     srams = sorted((box[0], name) for name, box in boxes.items()
                    if design["components"][name]["master"].startswith("RM_IHPSG13_1P_"))
     captured = 0
+    drivers = set()
     for _, name in srams:
         box = boxes[name]
         orient = design["components"][name]["orient"]
@@ -376,7 +401,21 @@ def top_checks(design, masters, settings, core, checks):
             if other != name and overlaps(other_box, column):
                 problems.append("%s's pin edge faces %s, not a logic column" % (name, other))
         for (inst, pin), net in design["pin_net"].items():
-            if inst != name or not pin.startswith("A_DOUT"):
+            if inst != name:
+                continue
+            if not pin.startswith("A_DOUT"):
+                # Where PLACE_SRAM_DRIVERS = column, a register that drives an
+                # SRAM pin, through buffers or not, stands in the column of
+                # every SRAM that it drives.
+                if settings.get("PLACE_SRAM_DRIVERS") != "column":
+                    continue
+                found = trace_back(design, net)
+                if found and found[0] != "PIN" and design["components"][found[0]]["master"] == scan_cell:
+                    driver_box = placed_box(design["components"][found[0]], masters)
+                    if not overlaps(driver_box, column):
+                        problems.append("%s drives %s/%s from outside its capture column" % (found[0], name, pin))
+                    else:
+                        drivers.add(found[0])
                 continue
             for reader, reader_pin in design["nets"].get(net, []):
                 if reader == name or reader_pin != "D":
@@ -386,8 +425,8 @@ def top_checks(design, masters, settings, core, checks):
                     problems.append("%s (%s/%s) lies outside its capture column" % (reader, name, pin))
                 else:
                     captured += 1
-    checks.report("SRAM row", problems, "%d SRAMs upright on the south edge, %d capture registers in their columns" % (
-        len(srams), captured))
+    checks.report("SRAM row", problems, "%d SRAMs upright on the south edge, %d capture registers and %d registers "
+                  "that drive SRAM pins in their columns" % (len(srams), captured, len(drivers)))
 
     # Top pin sides
     # Streams on the south edge west of the SRAM row; clocks and resets at
@@ -401,6 +440,8 @@ def top_checks(design, masters, settings, core, checks):
     stream_x = [pin["at"][0] for name, pin in pins.items()
                 if pin["at"] and re.match(r"[sm]_axis_", name)]
     corner_names = ("clk", "s_axil_aclk", "rst_n", "s_axil_aresetn")
+    tile_bottom = boxes["u_tile0"][1] if "u_tile0" in boxes else None
+    test_y = []
     for name, pin in sorted(pins.items()):
         if pin["at"] is None:
             problems.append("%s is not placed" % name)
@@ -418,12 +459,18 @@ def top_checks(design, masters, settings, core, checks):
             if not west or y > sram_top:
                 problems.append("register pin %s at (%.2f, %.2f) is not on the west edge below the SRAM tops" % (name, x, y))
         elif re.match(r"scan_|test_mode", name):
-            if not west:
-                problems.append("test pin %s at (%.2f, %.2f) is not on the west edge" % (name, x, y))
+            # Between the SRAM tops and the tiles, nearest the tiles' own scan
+            # pins; the floorplan lets them reach 20 um past the tiles' bottom.
+            if not west or y < sram_top or (tile_bottom is not None and y > tile_bottom + 20.0 + 1e-3):
+                problems.append("test pin %s at (%.2f, %.2f) is not on the west edge between the SRAM tops and the tiles"
+                                % (name, x, y))
+            else:
+                test_y.append(y)
         else:
             problems.append("%s has no side of its own" % name)
-    checks.report("top pin sides", problems, "%d signal pins, streams within %.2f um of the west edge" % (
-        len(pins), max(stream_x) - die_x0 if stream_x else 0.0))
+    checks.report("top pin sides", problems, "%d signal pins, streams within %.2f um of the west edge, "
+                  "%d test pins from y %.2f to %.2f um" % (len(pins), max(stream_x) - die_x0 if stream_x else 0.0,
+                                                          len(test_y), min(test_y or [0.0]), max(test_y or [0.0])))
 
 
 def masters_row_height(masters, design):

@@ -107,8 +107,13 @@ def expected_clusters(settings):
     """Clusters at each site, route and logic included, as config.mk sets them."""
     counts = {site: int(settings["SPARE_SITE_CLUSTERS"]) for site in settings.get("SPARE_SITES", "").split()}
     for site, key in (("route", "SPARE_ROUTE_CLUSTERS"), ("logic", "SPARE_LOGIC_CLUSTERS")):
-        if int(settings.get(key, "0")) > 0:
-            counts[site] = int(settings[key])
+        value = settings.get(key, "0")
+        if value == "auto":
+            # Counted from the route's length at SPARE_ROUTE_SPACING; the
+            # route spacing check holds the gaps.
+            counts[site] = "auto"
+        elif int(value) > 0:
+            counts[site] = int(value)
     return counts
 
 
@@ -126,6 +131,10 @@ def count_clusters(spares, settings):
         found.setdefault(match.group(1), set()).add(int(match.group(2)))
     for site in sorted(set(expected) | set(found)):
         numbers = found.get(site, set())
+        if expected.get(site) == "auto":
+            if not numbers or numbers != set(range(len(numbers))):
+                problems.append(f"{site}: clusters {sorted(numbers)}, config.mk asks for 1 or more from 0 up")
+            continue
         if numbers != set(range(expected.get(site, 0))):
             problems.append(f"{site}: clusters {sorted(numbers)}, config.mk sets {expected.get(site, 0)}")
     if spares.header.get("clusters") != len(clusters):
@@ -142,14 +151,17 @@ def centre(cell):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--list", required=True, help="the spare list that scripts/spare_list.tcl wrote")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="a settings file; a later one overrides an earlier one")
     parser.add_argument("--level", required=True)
     parser.add_argument("--site-distance", type=float, default=150.0, help="um from a site's centre")
     parser.add_argument("--route-gap", type=float, default=350.0, help="um between neighbours along the route")
     parser.add_argument("--tie-limit", type=int, default=8, help="pins on one tie cell")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for config in args.config:
+        settings.update(read_settings(config))
     spares = read_spare_list(args.list)
     checks = Checks()
     cells = spares.cells

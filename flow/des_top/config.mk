@@ -69,6 +69,11 @@ export SRAM_STRAP_WIDTH = 8.0
 export CLOCK_TILE_LEAD = 0.25
 export CLOCK_SRAM_LEAD = 0.5
 
+# The trunk's band height and the register tree's branch point in um (see
+# flow/des_top/cts.tcl)
+export CLOCK_BAND_Y = 860
+export CLOCK_BRANCH_X = 770
+
 # The trunk delay sets the mean arrival at the port registers, which must
 # stay within 0.05 ns of release 1.x's 3.69 ns (slow) and 1.57 ns (fast).
 # With the spares the routed tree came out about 0.08 ns later than in

@@ -49,7 +49,11 @@ if {[llength $sram_clocks] != 10 || [dict size $tile_clocks] != 4} {
 # The clock enters at the southwest corner, climbs the west side to the
 # band above the SRAM row, and runs east along it to a point under the
 # middle of the tile row. The register tree branches off where the band
-# meets the centre of the top's own flip-flops.
+# meets the centre of the top's own flip-flops. CLOCK_BAND_Y and
+# CLOCK_BRANCH_X give both in um: release 3.1's top keeps 860 and 770, and
+# 'band' and 'flops' derive them from the floorplan, as the middle of the
+# band between the SRAM tops and the tiles and the mean x of the top's own
+# flip-flops, at most the split's x.
 set tile_pin_y 0.0
 set tile_pin_xs {}
 foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
@@ -59,8 +63,36 @@ foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
 }
 set split_x [expr {([lindex $tile_pin_xs 1] + [lindex $tile_pin_xs 2]) / 2.0}]
 set split_y [expr {$tile_pin_y - 30.0}]
-set band_y 860.0
-set branch_x 770.0
+if {$::env(CLOCK_BAND_Y) eq "band"} {
+    set sram_top 0.0
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+            set sram_top [expr {max($sram_top, double([[$inst getBBox] yMax]) / $dbu)}]
+        }
+    }
+    set tile_bottom [expr {double([[[$block findInst u_tile0] getBBox] yMin]) / $dbu}]
+    set band_y [expr {($sram_top + $tile_bottom) / 2.0}]
+    puts [format "clock: band from the SRAM tops at %.2f to the tiles at %.2f um, trunk at y %.2f" $sram_top $tile_bottom $band_y]
+} else {
+    set band_y [expr {double($::env(CLOCK_BAND_Y))}]
+}
+if {$::env(CLOCK_BRANCH_X) eq "flops"} {
+    set sum_x 0.0
+    set flops 0
+    set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $scan_master} {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            incr flops
+        }
+    }
+    set branch_x [expr {min($sum_x / $flops, $split_x)}]
+    puts [format "clock: the top's %d flip-flops centre at x %.2f um, the register tree branches at x %.2f" \
+        $flops [expr {$sum_x / $flops}] $branch_x]
+} else {
+    set branch_x [expr {double($::env(CLOCK_BRANCH_X))}]
+}
 
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]

@@ -55,9 +55,13 @@ foreach inst $srams {
 set macro_area [expr {4 * $tile_width * $tile_height + $sram_area}]
 set core_width $::env(CORE_WIDTH)
 set core_height $::env(CORE_HEIGHT)
+# The tile row ends at the core's east edge, or, where TILE_ROW_EAST is set,
+# that many um east of the core's west edge: a wider core keeps the 1.4:1
+# core's row end, so that the tiles stand where release 3.1 has them.
+set row_east [expr {[info exists ::env(TILE_ROW_EAST)] && $::env(TILE_ROW_EAST) ne "" ? $::env(TILE_ROW_EAST) : $core_width}]
 set row_width [expr {$::env(TILE_WEST_MARGIN) + 4 * $tile_width + 3 * $::env(TILE_CHANNEL) + $::env(TILE_EAST_CLEARANCE)}]
-if {$row_width > $core_width} {
-    error [format "floorplan: the tile row needs %.2f um of the core's %.2f um" $row_width $core_width]
+if {$row_width > $row_east || $row_east > $core_width} {
+    error [format "floorplan: the tile row needs %.2f um of %.2f um, in the core's %.2f um" $row_width $row_east $core_width]
 }
 set site_width 0.48
 set row_height 3.78
@@ -75,6 +79,17 @@ initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
+# A derivative's die keeps the aspect that its slot asks for.
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: die %.2f x %.2f um, %.3f mm2, aspect %.3f" $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+if {[info exists ::env(DIE_ASPECT)] && $::env(DIE_ASPECT) ne ""} {
+    if {abs($die_width / $die_height - $::env(DIE_ASPECT)) > 0.01} {
+        error [format "floorplan: die aspect %.3f, not %s +/- 0.01" [expr {$die_width / $die_height}] $::env(DIE_ASPECT)]
+    }
+}
+
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
@@ -91,12 +106,13 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Tile row
-# u_tile3 sits 30 um from the east edge, which leaves the clearance for the
-# feeder's chain input, and the others follow west at the channel pitch.
+# u_tile3 sits 30 um from the row's east end, which leaves the clearance for
+# the feeder's chain input, and the others follow west at the channel pitch.
 # 30 um is not a whole number of sites, so u_tile3 snaps west to keep its
 # clearance and the others snap east to keep their channels within 30 um.
+set row_right [expr {$row_east == $core_width ? $core_right : $core_left + $row_east}]
 set tile_bottom [expr {floor(($core_top - $tile_height) / $row_height) * $row_height}]
-set tile_left [expr {$core_right - $::env(TILE_EAST_CLEARANCE) - $tile_width}]
+set tile_left [expr {$row_right - $::env(TILE_EAST_CLEARANCE) - $tile_width}]
 for {set index 3} {$index >= 0} {incr index -1} {
     set inst [find_instance $tiles u_tile$index]
     if {$index == 3} {
@@ -108,6 +124,7 @@ for {set index 3} {$index >= 0} {incr index -1} {
     set tile_x($index) $x
     set tile_left [expr {$x - $::env(TILE_CHANNEL) - $tile_width}]
 }
+puts [format "floorplan: tiles at x %.2f %.2f %.2f %.2f, y %.2f" $tile_x(0) $tile_x(1) $tile_x(2) $tile_x(3) $tile_bottom]
 
 # SRAM row
 # Pins of these macros lie on one long edge. R90 turns that edge east and
@@ -153,12 +170,20 @@ if {$sram_x > $core_right || $sram_top > $tile_bottom} {
 # Rows and keep-outs
 cut_rows
 
-# Channels between tiles and the clearance east of u_tile3 stay free of cells.
+# Channels between tiles and the clearance east of u_tile3 stay free of
+# cells. East of the row's end, a wider core has a strip the full height of
+# the core for logic.
 for {set index 0} {$index < 3} {incr index} {
     set left [expr {$tile_x($index) + $tile_width}]
     create_blockage -region [list $left $tile_bottom $tile_x([expr {$index + 1}]) $core_top]
 }
-create_blockage -region [list [expr {$tile_x(3) + $tile_width}] $tile_bottom $core_right $core_top]
+create_blockage -region [list [expr {$tile_x(3) + $tile_width}] $tile_bottom $row_right $core_top]
+puts [format "floorplan: the band between the SRAM tops and the tiles is %.2f um, %.2f um without the halo" \
+    [expr {$tile_bottom - $sram_top}] [expr {$tile_bottom - $sram_top - $::env(SRAM_NORTH_HALO)}]]
+if {$row_right < $core_right} {
+    puts [format "floorplan: a strip of %.2f x %.2f um east of the tile row's end" \
+        [expr {$core_right - $row_right}] [expr {$core_top - $core_bottom}]]
+}
 
 # Each SRAM keeps a strip free along its pin edge for pin access, the gap
 # between pairs stays empty, and a halo above the row keeps the mouths of the

@@ -71,6 +71,198 @@ puts "capture: [llength $captured] registers placed at their SRAM pins, $skipped
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# Regions of a wider core
+# In a wider core whose band between the SRAM tops and the tiles is low, the
+# logic that PLACE_EAST_CELLS names goes into the room east of the SRAM row,
+# and the logic that PLACE_WEST_CELLS names to the south edge west of the
+# SRAM row, beside the stream pins. Each is a region that global and
+# detailed placement keep its cells in. Global placement keeps all other
+# cells out of a region, so each is only as large as its cells need at
+# PLACE_REGION_DENSITY: the east one a strip beside the SRAM row from the
+# core's south edge to the tiles, the west one a strip along the south edge.
+# Registers that capture SRAM read data or drive an SRAM pin stay out of
+# both, beside their macros. The 1.4:1 top names none.
+# The netlist is flat, and only registers keep their module's name. A
+# region takes the named registers, and with them every gate whose outputs
+# reach only those registers and such gates: the logic that computes their
+# next state.
+proc region_members {block patterns excluded} {
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+                break
+            }
+        }
+        if {!$match || [$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $excluded $name]} continue
+        dict set members $name 1
+    }
+    # Gates in the input cones of the named registers
+    set cone {}
+    set queue [dict keys $members]
+    while {[llength $queue] > 0} {
+        set inst [$block findInst [lindex $queue end]]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set driver [$other getInst]
+                set master [$driver getMaster]
+                if {[$master isSequential] || [$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+                set name [$driver getName]
+                if {![dict exists $cone $name] && ![dict exists $members $name]} {
+                    dict set cone $name 1
+                    lappend queue $name
+                }
+            }
+        }
+    }
+    # Gates that also drive anything outside leave, until none does.
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name [dict keys $cone] {
+            set inst [$block findInst $name]
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+                if {[llength [$net getBTerms]] > 0} {
+                    set outside 1
+                }
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal]} {
+                        set load_name [[$load getInst] getName]
+                        if {![dict exists $members $load_name] && ![dict exists $cone $load_name]} {
+                            set outside 1
+                            break
+                        }
+                    }
+                }
+                if {$outside} break
+            }
+            if {$outside} {
+                dict unset cone $name
+                set changed 1
+            }
+        }
+    }
+    list [dict keys $members] [dict keys $cone]
+}
+
+set east_cells [expr {[info exists ::env(PLACE_EAST_CELLS)] ? $::env(PLACE_EAST_CELLS) : ""}]
+set west_cells [expr {[info exists ::env(PLACE_WEST_CELLS)] ? $::env(PLACE_WEST_CELLS) : ""}]
+if {$east_cells ne "" || $west_cells ne ""} {
+    set core [$block getCoreArea]
+    set sram_west [$core xMax]
+    set sram_east 0
+    set sram_top 0
+    set row_east 0
+    set tile_bottom [[[$block findInst u_tile0] getBBox] yMin]
+    set sram_drivers {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
+        set sram_west [expr {min($sram_west, [[$inst getBBox] xMin])}]
+        set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
+        set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                set driver [[$other getInst] getName]
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential] && ![dict exists $sram_drivers $driver]} {
+                    dict set sram_drivers $driver [list [$other getInst] $inst]
+                }
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] == $tile_bottom} {
+            set row_east [expr {max($row_east, [$box xMax])}]
+        }
+    }
+    # Pin edges face west too, so each room keeps a keep-out from the SRAM row.
+    set keepout [expr {round($::env(SRAM_PIN_KEEPOUT) * $dbu)}]
+    set site [[lindex [$block getRows] 0] getSite]
+    foreach {room patterns} [list east $east_cells west $west_cells] {
+        if {$patterns eq ""} continue
+        lassign [region_members $block $patterns $sram_drivers] registers gates
+        set area 0.0
+        foreach name [concat $registers $gates] {
+            set master [[$block findInst $name] getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        set room_area [expr {$area / $::env(PLACE_REGION_DENSITY)}]
+        if {$room eq "east"} {
+            set left [expr {$sram_east + $keepout}]
+            set width [expr {int(ceil($room_area / ($tile_bottom - [$core yMin]) / [$site getWidth])) * [$site getWidth]}]
+            set box [list $left [$core yMin] [expr {min([$core xMax], $left + $width)}] $tile_bottom]
+        } else {
+            set right [expr {$sram_west - $keepout}]
+            set height [expr {int(ceil($room_area / ($right - [$core xMin]) / [$site getHeight])) * [$site getHeight]}]
+            set box [list [$core xMin] [$core yMin] $right [expr {min($tile_bottom, [$core yMin] + $height)}]]
+        }
+        set region [odb::dbRegion_create $block ${room}_logic]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        foreach name [concat $registers $gates] {
+            $region addInst [$block findInst $name]
+        }
+        puts [format "%s logic: %d registers and %d gates of %s, %.0f um2, in (%.2f, %.2f) to (%.2f, %.2f)" \
+            $room [llength $registers] [llength $gates] $patterns [expr {$area / $dbu / $dbu}] \
+            {*}[lmap value $box { expr {double($value) / $dbu} }]]
+    }
+    # With PLACE_SRAM_DRIVERS = column, the registers that drive an SRAM's
+    # pins stand in its capture column, as its read data's registers do:
+    # each column is a region of its pair's drivers, between the keep-outs
+    # along the two pin edges, up to the SRAM tops.
+    if {[info exists ::env(PLACE_SRAM_DRIVERS)] && $::env(PLACE_SRAM_DRIVERS) eq "column"} {
+        # Each pair's column lies between its west SRAM (R90, pins east) and
+        # the nearest east one (R270, pins west).
+        set column_of {}
+        set column_right {}
+        foreach west [$block getInsts] {
+            if {![string match RM_IHPSG13_1P_* [[$west getMaster] getName]] || [$west getOrient] ne "R90"} continue
+            set left [expr {[[$west getBBox] xMax] + $keepout}]
+            set partner ""
+            foreach east [$block getInsts] {
+                if {![string match RM_IHPSG13_1P_* [[$east getMaster] getName]] || [$east getOrient] ne "R270"} continue
+                if {[[$east getBBox] xMin] >= $left && ($partner eq "" || [[$east getBBox] xMin] < [[$partner getBBox] xMin])} {
+                    set partner $east
+                }
+            }
+            dict set column_of [$west getName] $left
+            dict set column_of [$partner getName] $left
+            dict set column_right $left [expr {[[$partner getBBox] xMin] - $keepout}]
+        }
+        set columns {}
+        dict for {name entry} $sram_drivers {
+            lassign $entry driver sram
+            dict lappend columns [dict get $column_of [$sram getName]] $driver
+        }
+        foreach left [lsort -integer [dict keys $columns]] {
+            set right [dict get $column_right $left]
+            set region [odb::dbRegion_create $block column_[expr {$left / $dbu}]]
+            $region setRegionType INCLUSIVE
+            odb::dbBox_create $region $left [$core yMin] $right $sram_top
+            foreach driver [dict get $columns $left] {
+                $region addInst $driver
+            }
+            puts [format "regions: %d registers that drive SRAM pins in the column from %.2f to %.2f um" \
+                [llength [dict get $columns $left]] [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
+        }
+    } else {
+        puts "regions: [dict size $sram_drivers] registers that drive SRAM pins are left to the placer"
+    }
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach register $captured {
