@@ -488,11 +488,40 @@ release:
 		signoff run signoff/$$name.toml --release --out build/signoff/$$name.release || exit 1; \
 	done
 
+# Derivative
+# make signoff-wide builds and judges the wide-outline derivative: the
+# tile at 160 MHz, whose run the derivative's configuration reads, then
+# des_top_wide_160, then the project's own scripts on the derivative's
+# layout: flat timing and the weight loop, the strict antenna reading,
+# utilization, the scan shift through every chain and the four-state reset
+# check on its final netlist. make release-wide gives its release bars.
+WIDE = LEVEL=des_top VARIANT=wide GRADE=160
+WIDE_CONFIGS = des_top_wide_160
+.PHONY: signoff-wide release-wide
+
+signoff-wide:
+	$(MAKE) LEVEL=des_tile gds views
+	$(MAKE) LEVEL=des_tile GRADE=160 signoff
+	$(MAKE) $(WIDE) gds
+	$(MAKE) $(WIDE) signoff
+	$(MAKE) $(WIDE) flat-timing
+	$(MAKE) $(WIDE) loop-report
+	$(MAKE) $(WIDE) antenna-check
+	$(MAKE) $(WIDE) utilization
+	$(MAKE) $(WIDE) scan-shift
+	$(MAKE) $(WIDE) reset-xcheck NETLIST=build/des_top_wide/10_final.v
+
+release-wide:
+	$(call need_files,build/des_tile/des_tile.gds build/des_top_wide/des_top.gds)
+	for name in $(WIDE_CONFIGS); do \
+		signoff run signoff/$$name.toml --release --out build/signoff/$$name.release || exit 1; \
+	done
+
 # Excerpts of the last full and release runs for runs/signoff/
 .PHONY: signoff-excerpt
 
 signoff-excerpt:
-	for name in $(ALL_CONFIGS); do \
+	for name in $(ALL_CONFIGS) $(WIDE_CONFIGS); do \
 		python3 scripts/signoff_excerpt.py --report build/signoff/$$name/report.json \
 			$$(test -f build/signoff/$$name.release/report.json && echo --release build/signoff/$$name.release/report.json) \
 			--out runs/signoff/$$name.txt || exit 1; \
@@ -559,6 +588,27 @@ check-layout: $(B)/5_place.odb $(B)/6_stitch_spares.txt
 	python3 scripts/check_layout.py --def $(B)/5_place.def $(LAYOUT_CONFIGS) --level $(LEVEL); layout=$$?; \
 		python3 scripts/check_spares.py --list $(B)/6_stitch_spares.txt $(LAYOUT_CONFIGS) --level $(LEVEL) \
 		&& test $$layout -eq 0
+
+# The layout check on the derivative's placed DEF with the die of the plan's
+# first draft, 3,462.24 x 1,746.36 um (aspect 1.983), in place of its own,
+# must fail on the top's outline and on nothing else.
+BAD_DIE = 0 0 3462240 1746360
+.PHONY: check-layout-bad
+
+check-layout-bad:
+	@test "$(VARIANT)" = wide || { echo "$@: run it with VARIANT=wide"; exit 1; }
+	$(call need_files,$(B)/5_place.def)
+	mkdir -p $(B)/layout_bad
+	sed -E 's/^DIEAREA .*;/DIEAREA ( $(word 1,$(BAD_DIE)) $(word 2,$(BAD_DIE)) ) ( $(word 3,$(BAD_DIE)) $(word 4,$(BAD_DIE)) ) ;/' \
+		$(B)/5_place.def > $(B)/layout_bad/5_place_bad_die.def
+	@grep -q '^DIEAREA ( $(word 1,$(BAD_DIE)) $(word 2,$(BAD_DIE)) ) ( $(word 3,$(BAD_DIE)) $(word 4,$(BAD_DIE)) ) ;' \
+		$(B)/layout_bad/5_place_bad_die.def || { echo "$@: the die was not replaced"; exit 1; }
+	@output=$$(python3 scripts/check_layout.py --def $(B)/layout_bad/5_place_bad_die.def $(LAYOUT_CONFIGS) --level $(LEVEL)); \
+		code=$$?; echo "$$output"; \
+		failed=$$(echo "$$output" | sed -n 's/^FAIL //p' | tr '\n' ','); \
+		test $$code -eq 1 -a "$$failed" = "top outline," \
+		|| { echo "$@: expected FAIL on the top outline alone, the check ended with $$code"; exit 1; }
+	@echo "$@: PASS, the check fails on a die of the wrong aspect"
 
 # Spare cell lists
 # The stitched database's list serves the layout check, and the final
@@ -701,9 +751,12 @@ scan-shift:
 # sign-off and layout checks, the tile's back end to a stitched netlist for
 # the scan shift, the top's synthesis with its early sign-off, the top's
 # placement with its layout and spare checks, the spare check on its bad
-# list, the four-state reset checks of both levels and the second bench. The
-# bench checks run on the 160 MHz configurations, whose period the bench
-# takes.
+# list, the four-state reset checks of both levels and the second bench, and
+# the wide-outline derivative's flow through placement with its layout and
+# spare checks, the layout check seen to fail on a die of the wrong aspect,
+# and its early sign-off on the placed DEF. The bench checks run on the
+# 160 MHz configurations, whose period the bench takes; the derivative's RTL
+# and bench are the top's, so they are not run again for it.
 SIGNOFF_JOBS ?= 8
 .PHONY: check check-model check-bench check-top-early bench-mutants bench-top bench-tile
 
@@ -746,6 +799,9 @@ check: check-model check-bench
 	$(MAKE) top-check-layout
 	$(MAKE) check-spares-bad
 	$(MAKE) tile-scan-shift
+	$(MAKE) $(WIDE) check-layout
+	$(MAKE) $(WIDE) check-layout-bad
+	$(MAKE) $(WIDE) early
 
 # Layout power estimate
 # The workload run's ports, dumped from the RTL at the top and at u_tile0,
@@ -896,6 +952,9 @@ loop-excerpt:
 	for grade in $(GRADES); do for eco in "" $(addprefix _,$(ECO_NAMES)); do \
 		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop$${eco}_$$grade.txt runs/weight_loop$${eco}_$$grade.txt || exit 1; \
 	done; done
+	for variant in $(VARIANTS); do \
+		python3 scripts/loop_excerpt.py excerpt $(REPORT_DIR)/weight_loop_$${variant}_160.txt runs/weight_loop_$${variant}_160.txt || exit 1; \
+	done
 
 # Cells by class and cause at each checkpoint, both levels, kept in runs/
 # CELL_BUILD takes the layouts of another build folder, which are only read,
@@ -970,7 +1029,8 @@ utilization-level:
 # view older than the final database is written again by its own rule. GRADE
 # plays no part here. An ECO of the top goes to build/handoff/des_top_NAME,
 # under the top's file names, and reads the tile's own hand-off as the
-# release's top does.
+# release's top does, and so does the wide-outline derivative
+# (build/handoff/des_top_wide), at its one grade.
 HANDOFF_DIR = build/handoff
 HANDOFF_FOLDER = $(HANDOFF_DIR)/$(LEVEL)$(OWN_SUFFIX)
 HANDOFF_INPUTS = 10_final.odb 10_final.def 10_final.v 10_final_power.v
@@ -999,6 +1059,7 @@ handoff:
 	$(MAKE) LEVEL=des_tile handoff-level
 	$(MAKE) LEVEL=des_top handoff-level
 	for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco handoff-level || exit 1; done
+	for variant in $(VARIANTS); do $(MAKE) LEVEL=des_top VARIANT=$$variant handoff-level || exit 1; done
 	$(MAKE) handoff-check
 
 handoff-level:
@@ -1011,6 +1072,7 @@ handoff-check:
 	$(MAKE) LEVEL=des_tile handoff-check-level; tile=$$?; \
 		$(MAKE) LEVEL=des_top handoff-check-level; top=$$?; \
 		ecos=0; for eco in $(ECO_NAMES); do $(MAKE) LEVEL=des_top ECO=$$eco handoff-check-level || ecos=1; done; \
+		for variant in $(VARIANTS); do $(MAKE) LEVEL=des_top VARIANT=$$variant handoff-check-level || ecos=1; done; \
 		test $$tile -eq 0 -a $$top -eq 0 -a $$ecos -eq 0
 
 # The top reads the tile's views from the tile's own hand-off.

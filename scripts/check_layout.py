@@ -384,7 +384,6 @@ def top_checks(design, masters, settings, core, checks, scan_cell):
     srams = sorted((box[0], name) for name, box in boxes.items()
                    if design["components"][name]["master"].startswith("RM_IHPSG13_1P_"))
     captured = 0
-    drivers = set()
     for _, name in srams:
         box = boxes[name]
         orient = design["components"][name]["orient"]
@@ -404,18 +403,6 @@ def top_checks(design, masters, settings, core, checks, scan_cell):
             if inst != name:
                 continue
             if not pin.startswith("A_DOUT"):
-                # Where PLACE_SRAM_DRIVERS = column, a register that drives an
-                # SRAM pin, through buffers or not, stands in the column of
-                # every SRAM that it drives.
-                if settings.get("PLACE_SRAM_DRIVERS") != "column":
-                    continue
-                found = trace_back(design, net)
-                if found and found[0] != "PIN" and design["components"][found[0]]["master"] == scan_cell:
-                    driver_box = placed_box(design["components"][found[0]], masters)
-                    if not overlaps(driver_box, column):
-                        problems.append("%s drives %s/%s from outside its capture column" % (found[0], name, pin))
-                    else:
-                        drivers.add(found[0])
                 continue
             for reader, reader_pin in design["nets"].get(net, []):
                 if reader == name or reader_pin != "D":
@@ -425,8 +412,8 @@ def top_checks(design, masters, settings, core, checks, scan_cell):
                     problems.append("%s (%s/%s) lies outside its capture column" % (reader, name, pin))
                 else:
                     captured += 1
-    checks.report("SRAM row", problems, "%d SRAMs upright on the south edge, %d capture registers and %d registers "
-                  "that drive SRAM pins in their columns" % (len(srams), captured, len(drivers)))
+    checks.report("SRAM row", problems, "%d SRAMs upright on the south edge, %d capture registers in their columns" % (
+        len(srams), captured))
 
     # Top pin sides
     # Streams on the south edge west of the SRAM row; clocks and resets at

@@ -394,12 +394,24 @@ foreach iterm $sram_clocks {
     set pins [sram_register_pins $sram]
     set sram_pin [$sram getName]/A_CLK
     set wanted [expr {[mean_arrival $pins] - $::env(CLOCK_SRAM_LEAD)}]
-    hang $iterm [register_head] $wanted [list sram_lead $pins $sram_pin] $::env(CLOCK_SRAM_LEAD) 400.0 1
+    # Where every tree net within reach is at the fanout limit, as in a
+    # capture column that also holds the registers driving the SRAM's pins,
+    # the pin goes to a tap as below.
+    set reached 1
+    if {[catch {hang $iterm [register_head] $wanted [list sram_lead $pins $sram_pin] $::env(CLOCK_SRAM_LEAD) 400.0 1} message]} {
+        if {![string match "no clock net within*" $message]} {
+            error $message
+        }
+        puts "clock: $message"
+        set reached 0
+    }
     dict set sram_registers [$sram getName] $pins
     # Where no net within reach is early enough, the pin moves to a tap,
     # like the clock gates, and delay cells at the pin set its lead.
-    if {[sram_lead $pins $sram_pin] < $::env(CLOCK_SRAM_LEAD) - 0.1} {
-        $iterm disconnect
+    if {!$reached || [sram_lead $pins $sram_pin] < $::env(CLOCK_SRAM_LEAD) - 0.1} {
+        if {$reached} {
+            $iterm disconnect
+        }
         $iterm connect [tap_net]
         estimate_parasitics -placement
         set count 0

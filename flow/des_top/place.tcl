@@ -162,7 +162,6 @@ if {$east_cells ne "" || $west_cells ne ""} {
     set core [$block getCoreArea]
     set sram_west [$core xMax]
     set sram_east 0
-    set sram_top 0
     set row_east 0
     set tile_bottom [[[$block findInst u_tile0] getBBox] yMin]
     set sram_drivers {}
@@ -170,14 +169,13 @@ if {$east_cells ne "" || $west_cells ne ""} {
         if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
         set sram_west [expr {min($sram_west, [[$inst getBBox] xMin])}]
         set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
-        set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {![$iterm isInputSignal] || $net eq "NULL"} continue
             foreach other [$net getITerms] {
                 set driver [[$other getInst] getName]
                 if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential] && ![dict exists $sram_drivers $driver]} {
-                    dict set sram_drivers $driver [list [$other getInst] $inst]
+                    dict set sram_drivers $driver 1
                 }
             }
         }
@@ -219,48 +217,7 @@ if {$east_cells ne "" || $west_cells ne ""} {
             $room [llength $registers] [llength $gates] $patterns [expr {$area / $dbu / $dbu}] \
             {*}[lmap value $box { expr {double($value) / $dbu} }]]
     }
-    # With PLACE_SRAM_DRIVERS = column, the registers that drive an SRAM's
-    # pins stand in its capture column, as its read data's registers do:
-    # each column is a region of its pair's drivers, between the keep-outs
-    # along the two pin edges, up to the SRAM tops.
-    if {[info exists ::env(PLACE_SRAM_DRIVERS)] && $::env(PLACE_SRAM_DRIVERS) eq "column"} {
-        # Each pair's column lies between its west SRAM (R90, pins east) and
-        # the nearest east one (R270, pins west).
-        set column_of {}
-        set column_right {}
-        foreach west [$block getInsts] {
-            if {![string match RM_IHPSG13_1P_* [[$west getMaster] getName]] || [$west getOrient] ne "R90"} continue
-            set left [expr {[[$west getBBox] xMax] + $keepout}]
-            set partner ""
-            foreach east [$block getInsts] {
-                if {![string match RM_IHPSG13_1P_* [[$east getMaster] getName]] || [$east getOrient] ne "R270"} continue
-                if {[[$east getBBox] xMin] >= $left && ($partner eq "" || [[$east getBBox] xMin] < [[$partner getBBox] xMin])} {
-                    set partner $east
-                }
-            }
-            dict set column_of [$west getName] $left
-            dict set column_of [$partner getName] $left
-            dict set column_right $left [expr {[[$partner getBBox] xMin] - $keepout}]
-        }
-        set columns {}
-        dict for {name entry} $sram_drivers {
-            lassign $entry driver sram
-            dict lappend columns [dict get $column_of [$sram getName]] $driver
-        }
-        foreach left [lsort -integer [dict keys $columns]] {
-            set right [dict get $column_right $left]
-            set region [odb::dbRegion_create $block column_[expr {$left / $dbu}]]
-            $region setRegionType INCLUSIVE
-            odb::dbBox_create $region $left [$core yMin] $right $sram_top
-            foreach driver [dict get $columns $left] {
-                $region addInst $driver
-            }
-            puts [format "regions: %d registers that drive SRAM pins in the column from %.2f to %.2f um" \
-                [llength [dict get $columns $left]] [expr {double($left) / $dbu}] [expr {double($right) / $dbu}]]
-        }
-    } else {
-        puts "regions: [dict size $sram_drivers] registers that drive SRAM pins are left to the placer"
-    }
+    puts "regions: [dict size $sram_drivers] registers that drive SRAM pins are left to the placer, beside their macros"
 }
 
 # Global placement

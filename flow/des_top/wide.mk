@@ -49,6 +49,3 @@ export PLACE_WEST_CELLS = u_stream_out.*
 # The regions hold their cells at half density, which leaves room for the
 # buffers that timing-driven placement adds.
 export PLACE_REGION_DENSITY = 0.5
-# The registers that drive an SRAM's pins stand in its capture column, as
-# those that capture its read data do.
-export PLACE_SRAM_DRIVERS = column
