@@ -492,7 +492,8 @@ release:
 # make signoff-wide builds and judges the wide-outline derivative: the
 # tile at 160 MHz, whose run the derivative's configuration reads, then
 # des_top_wide_160, then the project's own scripts on the derivative's
-# layout: flat timing and the weight loop, the strict antenna reading,
+# layout: flat timing, the scan ports flat in func and shift, the weight
+# loop, the strict antenna reading,
 # utilization, the scan shift through every chain and the four-state reset
 # check on its final netlist. make release-wide gives its release bars.
 WIDE = LEVEL=des_top VARIANT=wide GRADE=160
@@ -505,6 +506,7 @@ signoff-wide:
 	$(MAKE) $(WIDE) gds
 	$(MAKE) $(WIDE) signoff
 	$(MAKE) $(WIDE) flat-timing
+	$(MAKE) $(WIDE) flat-scan
 	$(MAKE) $(WIDE) loop-report
 	$(MAKE) $(WIDE) antenna-check
 	$(MAKE) $(WIDE) utilization
@@ -895,29 +897,30 @@ FLAT_REPORT = $(REPORT_DIR)/flat_timing$(OWN_SUFFIX)$(GRADE_SUFFIX).txt
 LOOP_REPORT = $(REPORT_DIR)/weight_loop$(OWN_SUFFIX)$(GRADE_SUFFIX)
 export TIMING_DIR
 
-flat-inputs flat-timing loop-report: export CLK_PERIOD_NS = $(GRADE_CLK_PERIOD)
-flat-inputs flat-timing loop-report: export AXIL_PERIOD_NS = $(GRADE_AXIL_PERIOD)
-flat-inputs flat-timing loop-report: export TOP_DB ?=
-flat-inputs flat-timing loop-report: export TILE_SIGNOFF = build/signoff/des_tile$(CONFIG_SUFFIX)
+flat-inputs flat-timing flat-scan loop-report: export CLK_PERIOD_NS = $(GRADE_CLK_PERIOD)
+flat-inputs flat-timing flat-scan loop-report: export AXIL_PERIOD_NS = $(GRADE_AXIL_PERIOD)
+flat-inputs flat-timing flat-scan loop-report: export TOP_DB ?=
+flat-inputs flat-timing flat-scan loop-report: export TILE_SIGNOFF = build/signoff/des_tile$(CONFIG_SUFFIX)
 flat-timing: export INSERTION_LIMIT ?= 5.1
 flat-timing: export SKEW_LIMIT ?= 0.6
 flat-timing: export SRAM_LEAD ?= 0.3
 flat-timing: export SRAM_LEAD_TOLERANCE ?= 0.1
 flat-timing: export TILE_LATENCY_TOLERANCE ?= 0.05
 # Release 1.x's mean clock arrival at the top's port registers, which the
-# integration notes give the chip, and the band that a drop-in grade keeps
-flat-timing: export PORT_ARRIVAL_SLOW ?= 3.69
-flat-timing: export PORT_ARRIVAL_FAST ?= 1.57
+# integration notes give the chip, and the band that a drop-in grade keeps;
+# the wide-outline derivative, for another chip, records its own
+flat-timing: export PORT_ARRIVAL_SLOW ?= $(if $(VARIANT),record,3.69)
+flat-timing: export PORT_ARRIVAL_FAST ?= $(if $(VARIANT),record,1.57)
 flat-timing: export PORT_ARRIVAL_TOLERANCE ?= 0.05
 loop-report: export LOOP_REGISTER ?= u_subtract.u_weight_loop.weight
 loop-report: export LOOP_PARASITICS ?= signoff
 
 ifeq ($(LEVEL),des_top)
 # The tile's own Liberty view is left out, so that it links from its netlist.
-flat-timing loop-report: export SRAM_LIBS_SLOW = $(filter-out $(TILE_LIB_SLOW),$(MACRO_LIBS_SLOW))
-flat-timing loop-report: export SRAM_LIBS_FAST = $(filter-out $(TILE_LIB_FAST),$(MACRO_LIBS_FAST))
-flat-inputs flat-timing loop-report: export TOP_BUILD = $(B)
-flat-inputs flat-timing loop-report: export TOP_SIGNOFF = build/signoff/$(SIGNOFF_NAME)
+flat-timing flat-scan loop-report: export SRAM_LIBS_SLOW = $(filter-out $(TILE_LIB_SLOW),$(MACRO_LIBS_SLOW))
+flat-timing flat-scan loop-report: export SRAM_LIBS_FAST = $(filter-out $(TILE_LIB_FAST),$(MACRO_LIBS_FAST))
+flat-inputs flat-timing flat-scan loop-report: export TOP_BUILD = $(B)
+flat-inputs flat-timing flat-scan loop-report: export TOP_SIGNOFF = build/signoff/$(SIGNOFF_NAME)
 
 flat-inputs:
 	mkdir -p $(TIMING_DIR) $(REPORT_DIR)
@@ -932,6 +935,24 @@ flat-timing: flat-inputs
 	@cat $(FLAT_REPORT)
 	@! grep -q '^FAIL' $(FLAT_REPORT) || { echo "$@: limits missed"; exit 1; }
 
+# The scan and test ports through the tiles' chains, flat, in func and in
+# shift, setup at the slow corner and hold at the fast one, held to the
+# project's margins (+0.25 ns setup, +0.05 ns hold beyond the uncertainty).
+FLAT_SCAN_REPORT = $(REPORT_DIR)/flat_scan$(OWN_SUFFIX)$(GRADE_SUFFIX).txt
+flat-scan: export FLAT_SETUP_FLOOR ?= 0.25
+flat-scan: export FLAT_HOLD_FLOOR ?= 0.05
+.PHONY: flat-scan
+
+flat-scan: flat-inputs
+	rm -f $(TIMING_DIR)/flat_scan_*.txt
+	for mode in func shift; do for corner in slow fast; do \
+		FLAT_MODE=$$mode CORNER=$$corner $(call run_pnr,scripts/flat_scan.tcl,flat_scan_$${mode}_$${corner}$(GRADE_SUFFIX)) || exit 1; \
+	done; done
+	{ echo "Grade: $(GRADE) MHz, clk $(GRADE_CLK_PERIOD) ns, scan shift 20 ns"; \
+		cat $(foreach mode,func shift,$(foreach corner,slow fast,$(TIMING_DIR)/flat_scan_$(mode)_$(corner).txt)); } > $(FLAT_SCAN_REPORT)
+	@cat $(FLAT_SCAN_REPORT)
+	@! grep -q '^FAIL' $(FLAT_SCAN_REPORT) || { echo "$@: limits missed"; exit 1; }
+
 loop-report: flat-inputs
 	rm -f $(TIMING_DIR)/weight_loop_*.txt $(TIMING_DIR)/weight_loop_*.rpt $(LOOP_REPORT).txt $(LOOP_REPORT).rpt
 	CORNER=slow $(call run_pnr,scripts/weight_loop.tcl,weight_loop_slow$(GRADE_SUFFIX))
@@ -941,7 +962,7 @@ loop-report: flat-inputs
 		--tile-build build/des_tile --tile-signoff $(TILE_SIGNOFF)
 	@! grep -q '^FAIL' $(LOOP_REPORT).txt || { echo "$@: the weight loop fails"; exit 1; }
 else
-flat-inputs flat-timing loop-report:
+flat-inputs flat-timing flat-scan loop-report:
 	$(MAKE) LEVEL=des_top $@
 endif
 

@@ -41,7 +41,8 @@ read_spef $top_spef($corner)
 # They are read after the parasitics, because the port budgets take their
 # reference register from the clock arrivals with wires.
 set ::clock_tree_built $tree_built
-set ::env(SIGNOFF_MODE) func
+# FLAT_MODE = shift times scan shift; every other script times func.
+set ::env(SIGNOFF_MODE) [expr {[info exists ::env(FLAT_MODE)] && $::env(FLAT_MODE) ne "" ? $::env(FLAT_MODE) : "func"}]
 read_sdc $::env(SDC_FILE)
 if {$tree_built} {
     set_propagated_clock [all_clocks]

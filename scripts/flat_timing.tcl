@@ -40,6 +40,47 @@ line [expr {$worst >= 0 ? "PASS" : "FAIL"}] $check [format "WNS %+.3f ns, TNS %.
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report
 
+# Port paths with the common clock path credited
+# A port budget counts from the clock arrival at a reference register, and
+# this timer gives such a path no credit for the clock path that the
+# reference register and the path's own register share: it takes the one's
+# late and the other's early delay over the whole of it. Between registers
+# it credits that clock reconvergence pessimism, and so does sign-off's
+# timer on port paths too. This reading adds the credit to the worst paths
+# that begin or end at a port: the arrival of the last pin that both clock
+# paths pass, late in the one and early in the other, read from the path's
+# own report. The raw reading above stays as it is.
+source scripts/flat_credit.tcl
+if {$corner eq "slow"} {
+    set ports [concat [all_inputs] [all_outputs]]
+    set credited {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 300 -endpoint_path_count 1 -sort_by_slack] {
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set at_port [expr {[get_property $start is_port] || [get_property $end is_port]}]
+        set credit 0.0
+        if {$at_port} {
+            with_output_to_variable text {report_checks -from $start -to $end -path_delay max -format full_clock_expanded -digits 3}
+            set credit [common_path_credit $text]
+        }
+        lappend credited [list [expr {$slack + $credit}] $slack $credit [get_full_name $start] [get_full_name $end]]
+    }
+    if {[llength $credited]} {
+        lassign [lindex [lsort -real -index 0 $credited] 0] worst_credited raw credit from to
+        line [expr {$worst_credited >= 0 ? "PASS" : "FAIL"}] "setup, ports credited" \
+            [format "WNS %+.3f ns (%+.3f raw, %.3f common clock path credited), %s to %s, over the %d worst endpoints" \
+                $worst_credited $raw $credit $from $to [llength $credited]]
+        set credit_file [open $::env(TIMING_DIR)/flat_port_credit.txt w]
+        foreach entry [lsort -real -index 0 $credited] {
+            puts $credit_file [format "%+.3f %+.3f %.3f %s %s" {*}$entry]
+        }
+        close $credit_file
+    } else {
+        line FAIL "setup, ports credited" "no timed path found"
+    }
+}
+
 # Register-port handshake
 # The constraints carry the tolerated offset between the two clock pins, so
 # the least slack of each crossing is what is left beyond it.
@@ -137,14 +178,19 @@ if {!$tree_built} {
         # The port budgets count from the mean arrival at the top's own
         # registers, and the integration notes tell the chip to clock its port
         # flip-flops at that time, so a drop-in grade must keep it at both
-        # corners.
+        # corners. A derivative for another chip (PORT_ARRIVAL_SLOW = record)
+        # only records it, and that chip balances its ports against it.
         if {$clock eq "clk" && [dict exists $groups "top registers"]} {
             set times [dict get $groups "top registers"]
             set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
             set wanted $::env(PORT_ARRIVAL_[string toupper $corner])
             set tolerance $::env(PORT_ARRIVAL_TOLERANCE)
-            line [expr {abs($mean - $wanted) <= $tolerance ? "PASS" : "FAIL"}] "  port register mean" \
-                [format "%.3f ns over %d registers, release 1.x %.2f +/- %.2f ns" $mean [llength $times] $wanted $tolerance]
+            if {$wanted eq "record"} {
+                line info "  port register mean" [format "%.3f ns over %d registers, recorded for the chip" $mean [llength $times]]
+            } else {
+                line [expr {abs($mean - $wanted) <= $tolerance ? "PASS" : "FAIL"}] "  port register mean" \
+                    [format "%.3f ns over %d registers, release 1.x %.2f +/- %.2f ns" $mean [llength $times] $wanted $tolerance]
+            }
         } elseif {$clock eq "clk"} {
             line FAIL "  port register mean" "not measured: no top register on clk"
         }
