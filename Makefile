@@ -427,6 +427,16 @@ $(ROUTED_IMAGE): $(B)/10_final.odb flow/routed_image.tcl
 
 routed-image: $(ROUTED_IMAGE)
 
+# Small picture of the routed layout with its tiles and SRAMs labelled
+OUTLINE_PICTURE = doc/images/$(LEVEL)$(VARIANT_SUFFIX)_outline.png
+.PHONY: outline-picture
+
+$(OUTLINE_PICTURE): $(B)/10_final.odb scripts/outline_picture.py scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/outline_picture.py --def $(B)/10_final.def $(foreach lef,$(SC_LEF) $(MACRO_LEFS),--lef $(lef)) \
+		--width 800 --out $@
+
+outline-picture: $(OUTLINE_PICTURE)
+
 # Full sign-off
 # With a level given (make tile-signoff, make LEVEL=des_top GRADE=140
 # signoff), that level's run at one grade. Plain 'make signoff' rebuilds both
