@@ -334,3 +334,55 @@ AR-6   minor     Flat timing reads the ``m_axis_tready`` path    Downsizing keep
                                                                                                                  measure. The crossings keep at least
                                                                                                                  +0.322 ns.
 =====  ========  ==============================================  ==============================================  ==========================================
+
+Release 3.2: the wide-outline derivative
+----------------------------------------
+
+Release 3.2 lays the top out again in a 2:1 die at the 160 MHz grade as
+``des_top_wide_160``, with release 3.1's RTL, testbench and tile layout.
+The plan was reviewed before work on it, by reading, against the top's
+floorplan and clock scripts, the budgets and release 3.1's figures. Each
+run named is in ``runs/des_wide_32.rst``.
+
+=====  ========  ==============================================  ==============================================  ==========================================
+id     severity  failing case                                    fix                                             covered by
+=====  ========  ==============================================  ==============================================  ==========================================
+WR-1   serious   Tiles anchored 30 um from the new east edge     The tiles stand where release 3.1 has them:     The layout check holds the tiles at
+                 move 563 um east, away from the feeders, the    the row ends 2,868.48 um east of the core's     release 3.1's places (``CHECK_TILE_X``,
+                 window and block columns and the chain input    west edge (``TILE_ROW_EAST``), 30 um of the     130.08 to 2,195.04 um); flat timing of
+                 of ``u_tile3``: broadcasts of 2.1 to 2.6 mm.    added width stays blocked east of ``u_tile3``   the derivative's routed top covers the
+                                                                 and the rest is a full-height strip.            broadcast and chain paths (worst path
+                                                                                                                 elsewhere, +0.163 ns raw).
+WR-2   serious   With the tiles moved, the 32 tile scan nets     The tile placement of WR-1.                     ``make flat-scan`` in func and shift:
+                 grow by 563 um, and ``scan_in[15]`` into                                                        scan inputs +0.176 ns raw and +0.509 ns
+                 ``u_tile3`` fails in func.                                                                      with the shared clock path credited,
+                                                                                                                 scan outputs +0.304 and +0.458 ns; shift
+                                                                                                                 +9.126 ns; hold +0.154 ns raw.
+WR-3   serious   ``vector_store`` moved east puts its capture    Only ``vector_smooth`` and the rest of          The layout check (448 capture registers
+                 registers 239 to 617 um from the vector banks,  ``vector_store`` move east, as a placement      in their columns); sign-off setup +0.318
+                 on the top's worst path.                        region that leaves out every register that      ns. Holding the SRAM-pin drivers in the
+                                                                 captures SRAM data or drives an SRAM pin.       columns as well (run W6) overflowed
+                                                                 The capture registers are placed at their       global route (664 tracks) and was
+                                                                 pins; the SRAM-pin drivers are left to the      dropped: they stand beside their macros
+                                                                 placer beside their macros, as in release 3.1.  by their nets, as in release 3.1.
+WR-4   serious   A 2:1 core gives a die of aspect 1.983.         The die is 2:1: a core of 7,182 sites by 452    The layout check holds the die's aspect
+                                                                 rows, a die of 3,478.08 x 1,738.80 um.          (2.000); ``make check-layout-bad`` fails
+                                                                                                                 it on the draft's die (1.983) and on
+                                                                                                                 nothing else; die area 6,047,686 um2.
+WR-5   minor     The band was given as 196 um.                   187 um, 147 without the halo.                   The floorplan report (186.98 and 146.98
+                                                                                                                 um); 50 test pins from y 820.68 to
+                                                                                                                 1,005.48 um in the layout check.
+WR-6   minor     The draft's west strip held the log table.      No west strip (WR-1).                           The floorplan report.
+WR-7   minor     The trunk's band height (860 um) and branch     ``CLOCK_BAND_Y`` and ``CLOCK_BRANCH_X``:        Release 3.1's final DEFs rebuilt byte
+                 point (770 um) are fixed in microns.            release 3.1 keeps 860 and 770, the derivative   for byte from a clean checkout of
+                                                                 takes the band's middle (893.09 um) and the     ``3af17ec``; the derivative's insertion
+                                                                 flip-flops' centre (1,038.86 um).               3.214 to 3.717 ns and skew 0.503 ns flat.
+WR-8   minor     The +0.25 ns margin across the hierarchy,       The cause, found path by path: the flat timer   Flat timing on the derivative: +0.263 ns
+                 which release 3.1 misses (AR-6), had no fix.    credits no shared clock path on port paths      credited, +0.163 ns raw. The raw reading
+                                                                 with a reference register (0.284 of release     stays below the floor, and two layout
+                                                                 3.1's 0.296 ns), where sign-off's timer does.   attempts (shorter trunk, tiles aimed at
+                                                                 Flat timing now reports the credited reading    the top's mean) left it at +0.163 ns; it
+                                                                 beside the raw one (``scripts/                  is listed open. Release 3.1 reads +0.305
+                                                                 flat_credit.tcl``).                             ns credited, recorded for its next
+                                                                                                                 release.
+=====  ========  ==============================================  ==============================================  ==========================================

@@ -613,6 +613,75 @@ release 3.1 run with
 over 2353 cycles``, and all 16,548 flip-flops of the top with its tiles are
 on a chain, as in release 3.0.
 
+Release 3.2: the wide-outline derivative
+----------------------------------------
+
+``des_top_wide_160`` is the same engine for a chip that places it along
+its south edge, in a slot with a 2:1 aspect: release 3.1's RTL, ports,
+modes, clocks, budgets, reset and test scheme, and release 3.0's tile
+layout, laid out again at the top in a 2:1 die at the 160 MHz grade only.
+It is a block of its own, with the top cell and file names of ``des_top``
+and its own hand-off folder (``build/handoff/des_top_wide``). Release 3.1's
+layouts of ``des_top`` are unchanged. The figures below come from the
+derivative's release run (``runs/des_wide_32.rst``); the pins were read
+from its final DEF.
+
+==================  ==========================================================
+item                value
+==================  ==========================================================
+die                 3,478.08 x 1,738.80 um (6.048 mm2, aspect 2.000)
+core                3,447.36 x 1,708.56 um, with margins of 15.36 um east and
+                    west and 15.12 um north and south
+tiles               along the north edge at release 3.1's places, ``u_tile0``
+                    at x = 130.08 um, y = 986.58 um
+SRAMs               release 3.1's places along the south edge, from x = 495.36
+                    to 2,257.18 um, tops at y = 799.60 um
+signal routing      Metal2 to Metal5
+supply              TopMetal1 straps north-south, TopMetal2 straps east-west,
+                    as in release 3.1; the block is a full blockage from
+                    Metal1 to TopMetal2
+==================  ==========================================================
+
+==============================  =====  =========  ===========================  =====
+pins                            edge   layer      position (um)                count
+==============================  =====  =========  ===========================  =====
+``clk``, ``s_axil_aclk``,       south  Metal2     x = 20.16, 24.96, 29.76 and  4
+``rst_n``, ``s_axil_aresetn``                     34.56, in that order
+``s_axis_*``, ``m_axis_*``      south  Metal2     x = 141.12 to 474.72         140
+register port (``s_axil_*``     west   Metal3     y = 20.58 to 337.68          106
+but the clock and reset)
+``scan_en``, ``test_mode``,     west   Metal3     y = 820.68 to 1,005.48       50
+``scan_in``, ``scan_out``
+``VDD``, ``VSS``                both   TopMetal2  straps across the full       2
+                                                  width, 66 and 69 pin shapes
+==============================  =====  =========  ===========================  =====
+
+The clock, reset and stream pins are where release 3.1 has them; the 50
+test pins share the 187 um of the west edge between the SRAM tops and the
+tiles. Clock figures from flat timing of both levels on their sign-off
+parasitics:
+
+======================================  ===============  ===============
+figure                                  slow             fast
+======================================  ===============  ===============
+insertion delay, ``clk``                3.214 to 3.717   1.349 to 1.624
+                                        ns               ns
+skew, ``clk``                           0.503 ns         0.275 ns
+mean arrival at the port registers      3.580 ns         1.517 ns
+insertion delay, ``s_axil_aclk``        3.575 to 3.606   1.478 to 1.491
+                                        ns               ns
+======================================  ===============  ===============
+
+The port budgets count from the mean arrival, which the chip's interface
+flip-flops should match; the derivative's is 0.09 ns (slow) and 0.05 ns
+(fast) earlier than release 1.x's 3.69 and 1.57 ns, and it is recorded for
+this chip rather than held to that band. Power on the workload at the
+typical corner is 114.37 mW at 160 MHz, each tile counted at 21.91 mW. The
+static drop is 0.116% on ``VDD`` (1.39 mV) and 0.088% on ``VSS``, within the
+top's 2% share. The scan chains are release 3.1's count, clocks and limit:
+24 chains of 156 to 768 flip-flops, traced in the derivative's final
+netlist; its chain order is its own, so patterns come from its scan list.
+
 Spare cells for a later change
 ------------------------------
 

@@ -638,8 +638,36 @@ Metal5 pins and, by stacked vias, onto each upright SRAM's Metal4 supply
 stripes. The static drop of 3% is shared as 2% for the top and 1% for the
 tile.
 
-Spare cells
-~~~~~~~~~~~
+Wide outline
+~~~~~~~~~~~~
+
+From release 3.2 the same engine also comes in a 2:1 outline at the
+160 MHz grade, ``des_top_wide_160``, for a chip that places it along its
+south edge. The die is 2:1, since the chip's slot is; the core keeps the
+1.4:1 core's area (5.888 mm2) and its margins of 15.36 and 15.12 um, so its
+height is the root of half that area to the nearest row (452 rows of 3.78
+um, 1,708.56 um), and its width the die's twice its height less the side
+margins, to the site (7,182 sites of 0.48 um, 3,447.36 um): a die of
+3,478.08 x 1,738.80 um, 6.048 mm2, aspect 2.000.
+
+The tile row stands where it stands in the 1.4:1 outline: it ends 2,868.48
+um east of the core's west edge, so ``u_tile0`` is at x = 130.08 um and
+the others follow at the channel pitch, along the north edge (y = 986.58
+um). The core's added 578.88 um lie east of the row: 30 um beside
+``u_tile3`` stay clear for the feeder's chain input, and the rest is a strip
+the full height of the core. The SRAM row keeps its pairs, order and places
+along the south edge. Between the SRAM tops (799.60 um) and the tiles lies
+a band of 186.98 um, 146.98 um above the halo, where the feeders and
+``min_merge`` stand. ``vector_smooth`` and ``vector_store``, but for the
+registers that capture SRAM read data or drive an SRAM pin, stand in a
+strip east of the SRAM row, and the stream output's registers in a strip
+along the south edge under the stream pins, each only as large as its cells
+need at half density. Pins keep their edges and order; the 50 scan and test
+pins share the band's stretch of the west edge. Power keeps the 1.4:1
+scheme, with TopMetal2 straps 20% longer. The trunk runs along the band's
+middle, and the register tree branches at the centre of the top's
+flip-flops, no further east than the tile split.
+
 
 From release 2.1 both levels carry clusters of spare cells in their base
 layers, so that a late change of function can be made in the metal layers
@@ -694,7 +722,12 @@ site          clusters  centre                                                  
 
 A site's clusters take the free spots nearest its centre on rings 45 and
 90 um out, skipping any spot that would overlap a macro or a placement
-blockage, so none stands in an SRAM keep-out or a tile channel. The
+blockage, so none stands in an SRAM keep-out or a tile channel. Where a
+site between macros has too few of those, the nearest free spots within
+110 um that overlap no chosen cluster follow. In the wide outline the route
+clusters are counted from the route's length, the fewest that leave no gap
+over 300 um (six on its 1,818 um), and the route ends at the vector banks'
+capture registers. The
 flip-flops at the datapath sites and the register file take ``clk`` and the
 synchronized core reset, as ``CTRL.vector_raw`` does, since a new control
 bit is such a register. Elsewhere a spare flip-flop takes the clock and

@@ -6,6 +6,67 @@ a clean checkout of that commit. This page keeps the notes of every release,
 newest first, and says how each rebuilds. The README gives the newest
 release's status and its targets against the measured figures.
 
+Release 3.2
+-----------
+
+Release 3.2 adds the wide-outline derivative, ``des_top_wide_160``: release
+3.1's engine laid out again at the top in a 2:1 die (3,478.08 x 1,738.80 um,
+6.048 mm2) at the 160 MHz grade only, for a chip that places it along its
+south edge. The RTL, testbench, model, workload, constraints, ports, modes,
+budgets, reset and test scheme stay, and so does the tile's layout, release
+3.0's byte for byte. Release 3.1's four configurations and layouts stay as
+they are. The derivative's layouts are those of commit ``3c7d8ca``; a clean
+checkout of it ran ``make signoff-wide THREADS=8 SIGNOFF_FLAGS=--record``
+and ``make release-wide`` (the release 3.2 run, see the README for its
+verdicts and times).
+
+What changed:
+
+- A derivative of the top is a ``VARIANT`` of its own build
+  (``VARIANT=wide``: ``designs/des_top_wide_160.json``,
+  ``signoff/des_top_wide_160.toml`` on its locked limits,
+  ``flow/des_top/wide.mk`` over the top's settings, ``build/des_top_wide``).
+  Every shared script that it changes takes a setting that the 1.4:1 top
+  keeps at its value: the die's aspect, the tile row's east end, the
+  trunk's band height and branch point, placement regions, the route
+  spares' count, and the SRAM clocks' tap when no tree net is in reach.
+- Its floorplan keeps the tiles, SRAMs and pins where release 3.1 has them,
+  with a strip east of the tile row, ``vector_smooth`` and ``vector_store``
+  east of the SRAM row and the stream output at its pins
+  (``runs/des_wide_32.rst``).
+- The GDS is streamed without the date in its headers, so two streams of one
+  DEF are the same byte for byte.
+- Flat timing gives, beside its raw reading, the reading with each port
+  path's shared clock path credited, as sign-off's timer does; the flat
+  scan-port check (``make flat-scan``) reads func and shift.
+- The layout check holds a derivative's die aspect and tile places, and
+  ``make check-layout-bad`` shows it failing on a die of the wrong aspect.
+- ``make signoff-wide``, ``release-wide``, ``outline-picture`` and
+  ``cell-counts CELL_TOP=des_top_wide``; ``make handoff`` hands the
+  derivative off with the two levels, and CI runs its flow through
+  placement with its layout checks and early sign-off.
+
+Figures of ``des_top_wide_160`` (sign-off and the own scripts on its
+release layout): setup +0.318 ns and hold +0.077 ns at the top;
+``cell_area_um2`` 475,202 (at most 485,000); power 114.37 mW (at most 125);
+die area 6,047,686 um2 (at most 6.05e6); 26,042 placed cells; static drop
+0.116%; strict antenna reading 199.66 with no marker; flat timing +0.263 ns
+credited, +0.163 ns raw, hold +0.071 ns, insertion 3.214 to 3.717 ns, skew
+0.503 ns; weight loop setup +0.608 ns slow, hold +0.325 ns fast; 24 scan
+chains of 156 to 768 flip-flops.
+
+Open: the raw flat reading, +0.163 ns, is below the +0.25 ns floor, which
+the credited one meets; two layout attempts at it are in
+``runs/des_wide_32.rst``. The recorded GDS hashes of release 3.1 carry the
+date of their stream and are not reproduced; its final DEFs are.
+
+How to rebuild: ``git checkout 3c7d8ca``, then ``make signoff-wide
+release-wide THREADS=8 SIGNOFF_FLAGS=--record``; for the hand-off, the
+tile's 140 MHz run (``make LEVEL=des_tile GRADE=140 signoff``) and ``make
+LEVEL=des_tile handoff-level``, ``make LEVEL=des_top VARIANT=wide
+handoff-level`` and the read-back of each (``handoff-check-level``). The
+views are in ``build/handoff/des_top_wide/``.
+
 Release 3.1
 -----------
 
@@ -93,8 +154,11 @@ attempts. Both are in runs/des_area_31.rst with their trials. The
 How to rebuild: ``git checkout 930deb4``, then ``make signoff release
 handoff THREADS=8 SIGNOFF_FLAGS=--record`` with the ``build`` link on an
 empty cache folder. The views are in ``build/handoff/des_tile/`` and
-``build/handoff/des_top/``. Later commits rebuild the same layouts, since
-no input of a stage changed after ``930deb4``.
+``build/handoff/des_top/``. Later commits rebuild the same final DEFs:
+a clean checkout of ``3af17ec`` (release 3.2's settings in every shared
+script) gave both levels' final DEFs byte for byte. The GDS recorded for
+release 3.1 carries the date of its stream, which no rebuild repeats; from
+``b95b109`` the stream writes none (``runs/des_wide_32.rst``).
 
 Release 3.0
 -----------
@@ -515,6 +579,9 @@ empty cache folder. The views land in ``build/handoff/``.
    * - release
      - commit
      - top's views
+   * - 3.2, ``des_top_wide_160``
+     - ``3c7d8ca``, with ``make signoff-wide release-wide``
+     - ``build/handoff/des_top_wide/``
    * - 3.1
      - ``930deb4`` (``5acafd7`` adds the near ties to the ``ties`` case)
      - ``build/handoff/des_top/``

@@ -182,3 +182,36 @@ DEF is byte for byte release 3.0's (SHA-256 ``0a3752705cdd``); the top's is
 ``21f2a1706285``. The top's global route ended with 3 gcell edges one
 track over their derated capacity, all with free tracks, and the detailed
 route with no violation, so its overflow is given as 0.
+
+Wide-outline derivative
+-----------------------
+
+Release 3.2's derivative, ``des_top_wide_160``, has runs of its own
+(``make LEVEL=des_top VARIANT=wide``, ``build/des_top_wide``), numbered W1
+on. Slack is setup at the slow corner and hold at the fast one; placed and
+global-route figures are the flow's own. W4 ran global placement only, in a
+scratch copy, and was judged by its picture.
+
+===  ==================  ===========  ========  ========  ============  =====  ===========  ======================
+run  stage reached       WNS (ns)     hold      overflow  congestion    DRC    area (um2)   record
+===  ==================  ===========  ========  ========  ============  =====  ===========  ======================
+W1   placement (spares)  n/a          n/a       n/a       n/a           n/a    n/a          ``des_wide_32.rst``
+W2   placement           -1.48        n/a       n/a       n/a           n/a    n/a          ``des_wide_32.rst``
+W3   placement (spares)  n/a          n/a       n/a       n/a           n/a    n/a          ``des_wide_32.rst``
+W4   global placement    n/a          n/a       n/a       picture       n/a    n/a          ``des_wide_32.rst``
+W5   global route        +0.41        +0.10     19        die margin    n/a    n/a          ``des_wide_32.rst``
+W6   global route        -2.54        n/a       664       columns       n/a    n/a          ``des_wide_32.rst``
+W7   global route        +0.38        n/a       270       west strip    n/a    n/a          ``des_wide_32.rst``
+W8   sign-off (FAIL:     +0.318       +0.077    0         none left     0      475,202      ``des_wide_32.rst``
+     record only)
+===  ==================  ===========  ========  ========  ============  =====  ===========  ======================
+
+Overflow is in tracks over the derated capacity after repair; W8's global
+route ended as W5's (19 tracks on 19 edges in the die's margin under the
+log table), and its detailed route with no violation, so it is given as 0.
+W8's first sign-off failed only the record check, which asks for a
+``--record`` run. The release 3.2 run rebuilt W8 from a clean checkout of
+``3c7d8ca``; ``signoff/des_top_wide_160.txt`` is its excerpt,
+``weight_loop_wide_160.txt`` its weight loop report and
+``cell_counts_wide.txt`` (``make cell-counts CELL_TOP=des_top_wide``) its
+cells by class.
