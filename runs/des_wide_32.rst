@@ -39,6 +39,15 @@ test pins on the west edge    187 um for 50 pins          50 pins from y 820.68 
                                                           1,005.48 um
 ============================  ==========================  ==========================
 
+The pins and the power grid needed no setting: the floorplan places the
+pins from the outline and the macros (the stream pins west of the SRAM row,
+the test pins from 20 um above the SRAM tops to 20 um above the tiles'
+bottom), and the grid's straps run to the boundary at release 3.1's pitch.
+On the wide core the TopMetal2 straps are 20% longer; the top's static drop
+is 0.116% (``VDD``) and 0.088% (``VSS``) in W8's sign-off, against its share
+of 2%. The spares keep their rules; the route's far end is the vector banks'
+capture registers, and its clusters are counted from its length.
+
 The layout check (``make LEVEL=des_top VARIANT=wide check-layout``) reads
 the derivative's settings over the top's and holds the die's aspect at 2.00
 +/- 0.01, the tiles at release 3.1's places (``CHECK_TILE_X``), the 448
@@ -98,6 +107,22 @@ on 19 gcell edges after repair, all in the die's margin under
 ``u_log_table`` (x 547 to 612 um, y 0 to 14 um), where ``s_axis_tdata``
 nets run east to ``u_stream_in``; setup +0.41 ns and hold +0.10 ns at
 global route. Kept.
+
+Placed timing of the paths that the plan names, read from W8's placed
+database (W5's settings) and from release 3.1's (top run 35) by one scratch
+script at the slow corner, with ideal clocks and placement parasitics, so
+only the comparison counts:
+
+==============================  ===============  ===============
+worst path                      release 3.1      W8
+==============================  ===============  ===============
+SRAM reads (read data into      +0.287 ns        +0.281 ns
+their capture registers)
+broadcast to ``u_tile0``        +3.403 ns        +3.206 ns
+broadcast to ``u_tile3``        +2.584 ns        +3.246 ns
+chain feed into ``u_tile3``     +1.606 ns        +1.405 ns
+weight loop                     +0.656 ns        +1.297 ns
+==============================  ===============  ===============
 
 W6, the registers that drive SRAM pins held in their pair's capture column
 as regions (372 registers). Three SRAM clocks then found no tree net with a

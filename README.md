@@ -20,6 +20,84 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
+**Release 3.2** (the wide-outline derivative) adds `des_top_wide_160`: the
+same engine, RTL, testbench and tile layout, laid out again at the top in a
+2:1 die (3,478.08 x 1,738.80 um) at 160 MHz for a chip that places it along
+its south edge. Its layouts are those of commit `3c7d8ca`. RELEASE32_RUN
+
+![des_top_wide routed, tiles and SRAMs labelled](doc/images/des_top_wide_outline.png)
+
+| target (160 MHz) | limit | `des_top_160` (release 3.1, top run 35) | `des_top_wide_160` (release 3.2 run) |
+|---|---|---|---|
+| die | at most 6.05e6 um2; 2:1 for the derivative | 2,899.20 x 2,082.78 um, 6.038e6 um2 | 3,478.08 x 1,738.80 um, 6.048e6 um2, aspect 2.000 |
+| setup, top | margin at least +0.25 ns | +0.393 ns | +0.318 ns |
+| hold, every mode and corner | at least +0.05 ns with the uncertainty | +0.114 ns | +0.077 ns |
+| top's own cell area | at most 485,000 um2 | 472,172 um2 | 475,202 um2 |
+| power, workload, typical corner | at most 125 mW | 114.25 mW | 114.37 mW |
+| pair of 1,024 x 1,024 frames | at most 33.3 ms | 28.25 ms (1,103.6 cycles a block) | 28.25 ms (1,103.6) |
+| flat setup across the hierarchy | margin at least +0.25 ns | +0.187 ns raw; +0.305 ns credited (recorded later) | +0.163 ns raw (open); +0.263 ns credited |
+| flat hold | at least +0.05 ns | +0.071 ns | +0.071 ns |
+| scan ports flat, func and shift | +0.25 ns setup, +0.05 ns hold | not run | func setup +0.176 ns raw, +0.509 ns credited; shift +9.126 ns; hold +0.154 ns raw |
+| crossings with the 0.31 ns offset | at least 0 | setup +0.657 / +0.322 ns | setup +0.858 / +0.483 ns, hold +0.215 / +0.268 ns |
+| insertion delay, skew | at most 5.1 ns, 0.6 ns | 3.319 to 3.836 ns, 0.518 ns | 3.214 to 3.717 ns, 0.503 ns |
+| port register mean, slow / fast | 3.69 / 1.57 +/- 0.05 ns (derivative: recorded) | 3.670 / 1.567 ns | 3.580 / 1.517 ns |
+| weight loop, one cycle | setup and hold at least 0 | setup +0.916 ns slow, hold +0.291 ns fast | setup +0.608 ns slow, hold +0.325 ns fast |
+| top's own cells | at most 32,000 | 25,465 placed | 26,042 placed |
+| utilization at the start | 53% +/- 1 | 52.2% | 52.2% |
+| static IR drop, top | 2% | 0.090% | 0.116% |
+| DRC, LVS | clean | clean | clean |
+| strict antenna reading | no marker | none, highest 199.54 | none, highest 199.66 |
+| scan chains | at most 1,000, by clock gate | 24 of 156 to 768 | 24 of 156 to 768 |
+| four-state reset, final netlist | outputs known | pass | pass |
+
+The derivative's figures come from the release 3.2 run on the layout of
+`3c7d8ca` (sign-off of `des_top_wide_160`, `make flat-timing`, `flat-scan`,
+`loop-report`, `antenna-check`, `utilization`, `scan-shift` and
+`reset-xcheck`, all with `VARIANT=wide`); release 3.1's from its release run
+(top run 35), but for its credited flat reading, which the new flat timing
+gave on the same layout today. "Credited" is flat timing with the clock
+path that a port budget's reference register shares with the path's own
+register credited, as sign-off's timer does; the raw reading leaves that
+credit out. The floorplan against the plan, each run that decided the
+layout, the congestion map, the clock and the area by class are in
+[runs/des_wide_32.rst](runs/des_wide_32.rst).
+
+Closed for release 3.2: the derivative's configuration on its locked limits
+with every goal met (area 475,202 um2, power 114.37 mW, die 6,047,686 um2);
+the floorplan from the data flow, with the tiles, SRAMs and pins at release
+3.1's places and the layout check holding the die's aspect (and failing on
+the draft's die, `make check-layout-bad`); the clock's band and branch point
+derived from the floorplan; the strict antenna reading with no marker; the
+scan chains by clock gate and the SRAM ties shared; the review findings
+WR-1 to WR-8, each with its test or run (doc/design_review.rst); release
+3.1's final DEFs rebuilt byte for byte from a clean checkout of `3af17ec`.
+
+Open, and not met:
+
+- Flat setup across the hierarchy reads +0.163 ns raw, under the +0.25 ns
+  floor; with the shared clock path credited it reads +0.263 ns. The cause
+  of release 3.1's 0.296 ns between flat timing and its own sign-off is the
+  flat timer, which credits no shared clock path on port paths with a
+  reference register (0.284 ns of it), where sign-off's timer does; the
+  last 0.012 ns is the reference register that flat timing picks with the
+  tiles in the mean. The fix is in the measurement. Two layout attempts at
+  the raw figure (the shorter trunk, and the tiles aimed at the top's mean)
+  left it at +0.163 ns. WR-8 and AR-6 are met by the credited reading and
+  stay open for the raw one.
+- The GDS hashes recorded for release 3.1 are not reproduced: the stream
+  wrote its date into the GDS headers. Its final DEFs are, byte for byte,
+  and from `b95b109` the stream writes no date.
+- The registers that drive SRAM pins are not held in their capture
+  columns, as in release 3.1; holding them there (run W6) overflowed global
+  route. Only the read data's registers stand in the columns.
+- As for release 3.1: 69 of 15,687 compare points of the derivative's
+  `rtl` check rest on 20,000 random cycles, not a proof; the top's mutant
+  figure is 26 of 30, exactly the bar; density and the kit's extra DRC rules
+  are not run at the top; the `RESET_B` tie lever and a cut of the
+  `scan_en` buffers were not built.
+
+CI_PARAGRAPH
+
 **Release 3.1** (area recovery at the top) is signed off on the layouts of
 commit `930deb4`. A clean checkout of `930deb4` ran `make signoff release
 handoff THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, 244 minutes while
@@ -114,25 +192,14 @@ Open, and not met:
   exactly the bar; density and the kit's extra DRC rules at the top are
   not run.
 
-CI: `.ci/run` (which calls `make check`) passed on a clean clone of
-`bf9cdae` with an empty HOME and nothing else running on the machine, in
-1,907 s (31.8 minutes, 2026-12-24). That is above the 20 minutes aimed at,
-and it is open. The three bench streams that run side by side took about
-27 of those minutes: each Verilator model (the top's bench, its two
-coverage builds, the mutant builds and the tile's bench) took about 8
-minutes to compile while all of them compiled at once, and the top's bench
-and coverage runs, on 4 jobs, finished last, about 8 minutes after the
-mutants. The rest of `make check` took about 5 minutes. With the benches
-one after another, CI took 1,943 s alone at `565edf3`, so running them side
-by side gained almost nothing: the machine's 15 cores are the limit, not
-the order. No check was dropped to shorten it.
-
 The notes of every release, with what changed and how each rebuilds, are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-Figures from the release 3.1 run, on tile run 13 and top run 35. The last
+Figures of release 3.1's four configurations, from the release 3.1 run,
+on tile run 13 and top run 35; the derivative's are in the table under
+Status. The last
 column names the sign-off configuration or the project's own script in that
 run that gave the figure. Flat timing and the weight loop ran on both
 levels' sign-off netlists and parasitics of each grade. Slow corner 1.08 V,
@@ -187,7 +254,13 @@ tile's flow through placement with its design checks, equivalence, early
 sign-off and layout checks with the spare rules, the top's synthesis with
 its early sign-off and its placement with the spare rules, the spare check
 on its bad list, the four-state reset checks, the second bench (`make
-LEVEL=des_top extra-bench`) and the scan shift simulation. The second bench
+LEVEL=des_top extra-bench`) and the scan shift simulation, and last the
+wide-outline derivative's flow through placement with its layout and spare
+checks, the layout check on a die of the wrong aspect (`make
+check-layout-bad`, which must fail on the outline alone) and its early
+sign-off on the placed DEF. For the derivative, CI does not run its clock
+tree, routing, sign-off, flat timing or hand-off; its RTL and bench are the
+top's, which CI tests once. The second bench
 holds the eight weight hold runs and the four vector zero runs
 (`[[extra_bench]]` in `signoff/des_top.base.toml`).
 Other targets:
@@ -199,7 +272,14 @@ Other targets:
 | `make top-gds` | the top's GDS, with the tiles and SRAMs merged |
 | `make signoff` | both levels rebuilt to GDS; the sign-off command on `des_tile`, `des_tile_160`, `des_top` and `des_top_160` in that order; flat timing and the weight loop at both grades, the strict antenna reading, utilisation, scan shift and the four-state reset checks on the final netlists, and the second bench |
 | `make release` | the sign-off command with its release bars on all four configurations, after `make signoff` |
-| `make handoff` | the hand-off views of both levels under `build/handoff/`, with the spare lists, each read back |
+| `make signoff-wide` | the wide-outline derivative: the tile to its views and its 160 MHz sign-off, `des_top_wide_160` to GDS and its sign-off, then flat timing, the flat scan ports, the weight loop, the strict antenna reading, utilisation, scan shift and the four-state reset check on its layout |
+| `make release-wide` | the derivative's release bars, after `make signoff-wide` |
+| `make LEVEL=des_top VARIANT=wide place` (or any stage) | the derivative's flow, into `build/des_top_wide/`, with `flow/des_top/wide.mk` over the top's settings |
+| `make LEVEL=des_top VARIANT=wide check-layout-bad` | the layout check on the derivative's placed DEF with a die of aspect 1.983, which must fail on the outline alone |
+| `make LEVEL=des_top VARIANT=wide GRADE=160 flat-scan` | the scan and test ports flat in func and shift, raw and credited |
+| `make LEVEL=des_top VARIANT=wide outline-picture` | the small routed picture with tiles and SRAMs labelled |
+| `make cell-counts CELL_TOP=des_top_wide CELL_TAG=wide_32` | the derivative's cells by class, into `runs/cell_counts_wide.txt` |
+| `make handoff` | the hand-off views of both levels and of the derivative under `build/handoff/`, with the spare lists, each read back |
 | `make LEVEL=des_top ECO=NAME eco` | an ECO's plan, connections, scratch route and splice on the base's routed top; no ECO is open, so no configuration uses it now |
 | `make LEVEL=des_tile check-layout` | the floorplan check with the spare rules; `make check-spares-bad` runs it on the bad list |
 | `make LEVEL=des_tile compare-views` | the timing views under the 140 MHz constraints, compared with the 160 MHz ones, into `runs/` |
@@ -235,7 +315,8 @@ build`) before the first build. The flow is described in
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` at all four configurations signs release 3.1 off.
+only `SIGNOFF PASS` at all four configurations signs release 3.1 off, and
+at `des_top_wide_160` (after `des_tile_160`) release 3.2's derivative.
 Synthesis, layout, simulation and equivalence run on the team's tools, which
 are named only in [tools/](tools/README.rst) with their versions. OpenROAD,
 Verilator, Yosys and KLayout from the machine (the strict antenna reading
