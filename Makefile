@@ -1075,7 +1075,8 @@ HANDOFF_INPUTS = 10_final.odb 10_final.def 10_final.v 10_final_power.v
 handoff_grade = --grade $(1) $(LEVEL)$(OWN_SUFFIX)$(GRADE_CONFIG_$(1)) $(GRADE_PERIODS_$(1)) \
 	$(if $(filter des_top,$(LEVEL)),--loop-report $(1) $(REPORT_DIR)/weight_loop$(OWN_SUFFIX)_$(1))
 HANDOFF_LEVEL = --level $(LEVEL) --build $(B) --build-grade $(BUILD_GRADE) \
-	$(foreach grade,$(LEVEL_GRADES),$(call handoff_grade,$(grade))) --scan-resets $(RESET_PORTS) --scan-limit $(SCAN_CHAIN_LIMIT)
+	$(foreach grade,$(LEVEL_GRADES),$(call handoff_grade,$(grade))) --scan-resets $(RESET_PORTS) --scan-limit $(SCAN_CHAIN_LIMIT) \
+	$(foreach config,$(LEVEL_CONFIG) $(VARIANT_CONFIG),--config $(config))
 .PHONY: handoff handoff-level handoff-check handoff-check-level scan-list
 
 # Scan description

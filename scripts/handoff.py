@@ -881,8 +881,13 @@ class Check:
         if spares.header.get("level") != self.level.name or spares.header.get("database") != database:
             raise Failure(f"a list of {spares.header.get('level')} from {spares.header.get('database')}, "
                           f"not of {self.level.name} from {database}")
-        config = Path("flow") / self.level.name / "config.mk"
-        problems, found = count_clusters(spares, read_settings(config))
+        # The level's settings, with a derivative's read over them
+        configs = self.level.configs or [Path("flow") / self.level.name / "config.mk"]
+        settings = {}
+        for config in configs:
+            settings.update(read_settings(config))
+        config = " over ".join(str(config) for config in reversed(configs))
+        problems, found = count_clusters(spares, settings)
         problems += [f"{cluster} holds {len(members)} cells" for cluster, members in spares.clusters().items()
                      if len(members) != len(MIX)]
         if problems:
@@ -1018,6 +1023,8 @@ def main():
                         help="a grade's weight loop report without .txt and .rpt, handed off with the level")
     parser.add_argument("--scan-resets", nargs="+", required=True, help="reset ports, for tracing the chains again")
     parser.add_argument("--scan-limit", type=int, required=True, help="most flip-flops a chain may hold")
+    parser.add_argument("--config", action="append", default=[],
+                        help="a settings file of the level, later ones over earlier; flow/LEVEL/config.mk by default")
     args = parser.parse_args()
     try:
         reports = dict(args.loop_report)
@@ -1027,6 +1034,7 @@ def main():
         grades = [Grade(name, config, clock, register, args.runs, reports.get(name))
                   for name, config, clock, register in args.grade]
         level = Level(args.level, args.dir, args.build or f"build/{args.level}", grades, args.build_grade)
+        level.configs = [Path(config) for config in args.config]
         Path(args.logs).mkdir(parents=True, exist_ok=True)
         if args.action == "collect":
             collect(level, args.logs)
