@@ -23,7 +23,26 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 **Release 3.2** (the wide-outline derivative) adds `des_top_wide_160`: the
 same engine, RTL, testbench and tile layout, laid out again at the top in a
 2:1 die (3,478.08 x 1,738.80 um) at 160 MHz for a chip that places it along
-its south edge. Its layouts are those of commit `3c7d8ca`. RELEASE32_RUN
+its south edge. Its layouts are those of commit `3c7d8ca`. A clean checkout of `3c7d8ca`
+ran `make signoff-wide THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-25, 95
+minutes, while only the checks of this page's records shared the machine)
+and then `make release-wide` (25 minutes), which we call the release 3.2
+run: `SIGNOFF PASS` at `des_tile_160` (28) and `des_top_wide_160` (30),
+with every goal met; every own script on the derivative's layout passed
+(flat timing, the flat scan ports, the weight loop, the strict antenna
+reading, utilization, scan shift through every chain and the four-state
+reset check on its final netlist); and the release bars gave `SIGNOFF
+PASS` at `des_top_wide_160` (31) with nothing pending. `runs/signoff.csv`
+holds its figures. Its final DEF and GDS are those of run W8, byte for byte
+(SHA-256 `93cd5b2b174c` and `4f04770ff3aa`). For its hand-off, the same checkout ran the tile's 140 MHz sign-off
+(`SIGNOFF PASS des_tile`, 29) and `handoff-level` of the tile and the
+derivative: the tile's read-back passed 20 of 20, and the derivative's
+first read-back failed its spare count (it held the wide top's six route
+clusters to the top's four). `da8d565` gives the read-back the derivative's
+settings; run again on the same views, it passed 19 of 19 (GDS, LEF,
+Liberty at three corners, netlists, SPEF, SDC of both modes, the scan
+description, the spare list and the weight loop reports, in
+`build/handoff/des_top_wide/`).
 
 ![des_top_wide routed, tiles and SRAMs labelled](doc/images/des_top_wide_outline.png)
 
