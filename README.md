@@ -115,7 +115,19 @@ Open, and not met:
   are not run at the top; the `RESET_B` tie lever and a cut of the
   `scan_en` buffers were not built.
 
-CI_PARAGRAPH
+CI: `.ci/run` (which calls `make check`) passed on a clean clone of
+`1ed8f0a` with an empty HOME and nothing else running on the machine, in
+1,834 s (30.6 minutes, 2026-12-25). For the derivative it runs the flow
+through placement (synthesis, floorplan, scan, power grid, placement,
+stitching) with the layout and spare checks, the layout check on the
+draft's die, which must fail on the outline alone, and the early sign-off
+on the placed DEF; it does not run its clock tree, routing, sign-off, flat
+timing or hand-off, and its RTL and bench, the top's, are tested once. The
+whole run took 73 s less than release 3.1's 1,907 s at `bf9cdae`, though the
+derivative's steps were added; they were not timed on their own, so the
+run-to-run spread of the bench streams, which take about 27 minutes, hides
+what they cost. CI stays above the 20 minutes aimed at, and that is open.
+No check was dropped to shorten it.
 
 **Release 3.1** (area recovery at the top) is signed off on the layouts of
 commit `930deb4`. A clean checkout of `930deb4` ran `make signoff release
