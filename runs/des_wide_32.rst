@@ -198,7 +198,7 @@ signoff/des_top_160.toml --only slack``) and compared path by path:
   ``u_match_feed.window0_capture[0]``, behind a clock gate, at 4.006 ns
   late, since flat timing takes the mean over all 16,402 sinks, the tiles'
   12,284 included. The line "clock reconvergence pessimism" reads 0.000.
-- The top alone in the flat timer (laypnr, and openroad alike) reads
+- The top alone in the flat timer (the router's timer, and OpenROAD's alike) reads
   +0.280 ns, with ``u_stream_out.skid_data[0]`` as reference and again
   0.000 of reconvergence, while the same timer credits 0.283 ns on
   register-to-register paths of the same tree.
