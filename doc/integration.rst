@@ -142,8 +142,9 @@ reset                 minimum length            effect of this reset alone
                                                 and both handshake ends, and holds
                                                 ``s_axis_tready``, ``m_axis_tvalid`` and the
                                                 register port's ready outputs low. A register
-                                                transfer already accepted is answered with
-                                                SLVERR.
+                                                transfer accepted and not yet answered is
+                                                answered with SLVERR; a table write among
+                                                them may have been done.
 ``s_axil_aresetn``    4 ``s_axil_aclk`` cycles  abandons the register transfer in flight, which
                                                 is then done completely or not at all, and its
                                                 response is lost. The engine runs on.

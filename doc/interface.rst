@@ -87,17 +87,18 @@ address    name              access  contents
                                      0x800 + 4 (16 ry + rx); only while idle
 =========  ================  ======  ==========================================
 
-All registers reset to 0 except ``STATUS.idle``, which reads 1 after reset.
-The ``CTRL`` bits are reset by ``rst_n`` alone, so ``s_axil_aresetn`` leaves
-them as they are. The tables are not reset. Release 1.0 reads
-``CTRL.weight_hold`` as 0 and ignores writes to it. Releases before 2.1 and
+``rst_n`` alone resets the registers, to 0 except ``STATUS.idle``, which
+reads 1; ``s_axil_aresetn`` leaves them as they are. The tables are not
+reset. Release 1.0 reads ``CTRL.weight_hold`` as 0 and ignores writes to
+it. Releases before 2.1 and
 release 2.1's base layout read ``CTRL.vector_zero`` as 0 and ignore writes
 to it.
 
 Field meanings
 ~~~~~~~~~~~~~~
 
-``LOG_TABLE`` words hold base in bits 15:0 and slope in bits 31:16.
+``LOG_TABLE`` words hold base in bits 15:0 and slope in bits 31:16, both
+unsigned.
 ``REGION_TABLE`` words hold the weight in bits 15:0 (Q2.14), the step in
 bits 19:16 and the energy in bits 31:20.
 
@@ -143,8 +144,11 @@ is paused (``enable`` cleared, idle)           the next enable follows the
                                                sent are not sent again
 clearing ``enable`` during a packet            the packet and all work on it
                                                finish, then ``idle`` reads 1
-a transfer accepted, then ``rst_n`` alone      the transfer is answered with
-                                               SLVERR
+``rst_n`` alone during a transfer              a register transfer accepted
+                                               and not yet answered is
+                                               answered with SLVERR; a table
+                                               write among them may have been
+                                               done
 ``s_axil_aresetn`` alone during a transfer     the response is lost; the access
                                                is done completely or not at
                                                all

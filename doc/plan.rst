@@ -22,7 +22,8 @@ Number formats
 =================  ======  ====================================================
 quantity           bits    format
 =================  ======  ====================================================
-raw count          14      unsigned integer, in bits 13:0 of a 16-bit lane
+raw count          14      unsigned integer, in bits 13:0 of a 16-bit lane;
+                           bits 15:14 are ignored
 log pixel          16      unsigned Q4.12, log2 of the count
 weight w           16      unsigned Q2.14
 step               4       right shift of the weight correction, 0 to 15
@@ -141,7 +142,8 @@ For a count x of 1 to 16,383:
 * e is the position of the leading one (0 to 13);
 * m = (x << (13 - e)) mod 8192, the 13 bits below the leading one;
 * idx = m >> 5 and f = m mod 32;
-* the table word at idx holds base in bits 15:0 and slope in bits 31:16;
+* the table word at idx holds base in bits 15:0 and slope in bits 31:16,
+  both unsigned;
 * log = min(65535, e * 4096 + base + ((slope * f + 16) >> 5)).
 
 A count of 0 gives 0. For log2 the table holds base[i] = round(4096 * log2(1
@@ -330,7 +332,9 @@ sent and both error bits. Otherwise a block that waits for its window
 survives a disable and pairs with the window sent after the next enable.
 When one write sets ``restart`` and ``enable`` together, the restart acts
 first. Changing ``FRAME`` in the middle of a frame leaves the counters'
-meaning undefined until a restart.
+meaning undefined until a restart. A ``FRAME`` written while idle between
+frames, with every kind at a frame boundary, applies from the next frame
+without a restart.
 
 A visit that resumes after an enable (bx mod 4 not 0) takes its energy
 from the table, never 0, and the write-back keeps the entry's step bits.
@@ -377,10 +381,12 @@ reset                 minimum length                 effect of this reset alone
                                                      ``m_axis_tvalid`` and the
                                                      register port's ready
                                                      signals low until it ends.
-                                                     A register transfer that
-                                                     was accepted and not yet
-                                                     executed is answered with
-                                                     SLVERR.
+                                                     A register transfer
+                                                     accepted and not yet
+                                                     answered is answered with
+                                                     SLVERR; a table write
+                                                     among them may have been
+                                                     done.
 ``s_axil_aresetn``    4 ``s_axil_aclk`` cycles       abandons the register
                                                      transfer in flight whole.
                                                      A write that had not
@@ -429,7 +435,10 @@ That is 4,390,912 cycles, or 1,072 a block, plus the pair drain (6 a block):
 workload run sends all four kinds of traffic in the proportions of a
 1,024 x 1,024 pair (per block: 128 raw beats, one current block, one window,
 one pair) and prints ``FIGURE block_cycles N``, the steady-state cycles a
-block. The limit is 1,138 cycles (33.3 ms).
+block. The limit is 1,138 cycles (33.3 ms). The figure assumes that the DMA
+spreads the units over the other traffic, as the workload does, so that
+each unit arrives no sooner than the matcher frees a buffer (755 cycles a
+unit); units that come sooner hold ``s_axis`` until it does.
 
 Unit interfaces
 ---------------
