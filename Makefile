@@ -797,10 +797,12 @@ bench-top:
 bench-tile:
 	signoff run signoff/des_tile_160.toml --only lock,design,bench -j $(TILE_BENCH_JOBS) --out build/signoff/des_tile_160.bench
 
+# The top's early sign-off judges the DEF that CI places, as for the tile
+# and the derivative, so taps, the scan outputs' budgets and whether each
+# exception matches a path are judged as well.
 check-top-early:
 	$(MAKE) LEVEL=des_tile views
-	$(MAKE) LEVEL=des_top synth
-	signoff run signoff/des_top_160.toml --early build/des_top/1_synth.v -D tile_view=des_tile --out build/signoff/des_top_160.early
+	$(MAKE) LEVEL=des_top GRADE=160 early
 
 check: check-model check-bench
 	$(MAKE) tile-ci

@@ -282,8 +282,9 @@ with coverage and the tile's bench side by side (three `signoff run
 --only` calls on `des_top_160` and `des_tile_160`, with 8, 4 and 3 jobs),
 then the tile tested where it stands, the
 tile's flow through placement with its design checks, equivalence, early
-sign-off and layout checks with the spare rules, the top's synthesis with
-its early sign-off and its placement with the spare rules, the spare check
+sign-off and layout checks with the spare rules, the top's flow through
+placement with its early sign-off on the placed DEF and its layout check
+with the spare rules, the spare check
 on its bad list, the four-state reset checks, the second bench (`make
 LEVEL=des_top extra-bench`) and the scan shift simulation, and last the
 wide-outline derivative's flow through placement with its layout and spare
