@@ -131,9 +131,13 @@ Both resets are active low and asynchronous at the pins. Each passes
 through a two-flip-flop synchroniser of its own domain, so the chip may
 assert and release them at any time, alone or together and in either order
 (Pongola-DES specification, Clocks and resets). Both clocks must run during
-reset. A reset takes effect at the second rising edge of its clock after
-the pin falls, and the ready outputs may rise from the fourth rising edge
-after the pin rises.
+reset. ``rst_n`` takes effect at the fourth rising edge of ``clk`` after
+the pin falls, and the ready outputs may rise from the sixth rising edge
+after it rises. ``s_axil_aresetn`` takes effect at the second rising edge
+of ``s_axil_aclk`` after the pin falls, and the register port's ready
+outputs may rise from the fourth rising edge after it rises. The register
+port reads the core reset two ``clk`` edges before the core's logic enters
+it, so its ready outputs are low by the time the core is in reset.
 
 ====================  ========================  =============================================
 reset                 minimum length            effect of this reset alone

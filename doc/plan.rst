@@ -366,10 +366,15 @@ that the handshake is closed for any offset within it.
 Both resets are active low and may be asserted and released at any time.
 Each is passed through a ``reset_sync`` of two flip-flops without an
 asynchronous clear, so that assertion as well as release reaches the logic
-on a clock edge of its own domain. The synchronised reset drives the reset
-pins of the flip-flops. A registered copy of the core reset enters each tile.
-Each domain also sees the other's synchronised reset as a held level, and
-the handshake flip-flops at both ends clear while either domain is in reset.
+on a clock edge of its own domain. The synchronised register-port reset
+drives the reset pins of the register port's flip-flops. The core's
+synchronised level passes two more flip-flops before it drives the core's
+reset pins, because the register port reads the level itself: its ready
+signals are then low before the core enters reset, and no register transfer
+is accepted while the core is in reset. A registered copy of the core reset
+enters each tile. Each domain also sees the other's synchronised level as a
+held level, and the handshake flip-flops at both ends clear while either
+level shows a reset.
 
 ====================  =============================  ==========================
 reset                 minimum length                 effect of this reset alone
@@ -396,10 +401,14 @@ reset                 minimum length                 effect of this reset alone
                                                      runs on.
 ====================  =============================  ==========================
 
-Both clocks run during reset. The reset takes effect at the second rising
-edge of its clock after the pin falls, and the ports' ready signals may rise
-from the fourth rising edge after the pin rises. Outputs are judged only
-after a reset of the minimum length. SRAM contents are not reset.
+Both clocks run during reset. ``rst_n`` takes effect at the fourth rising
+edge of ``clk`` after the pin falls, and the register port's ready signals
+are low from that edge as well. The ports' ready signals may rise from the
+sixth rising edge of ``clk`` after the pin rises. ``s_axil_aresetn`` takes
+effect at the second rising edge of ``s_axil_aclk`` after the pin falls, and
+the register port's ready signals may rise from the fourth rising edge after
+it rises. Outputs are judged only after a reset of the minimum length. SRAM
+contents are not reset.
 
 Test
 ----

@@ -1170,6 +1170,81 @@ def case_zero_registers():
     return case_hold_writes(script)
 
 
+# Intake of a one-beat unit
+
+def copy_unit(rng, low, bx, by, shift):
+    """Block (bx, by)'s window from `low`, random outside the frame, and a
+    current block that copies the window exactly at `shift`."""
+    height, width = low.shape
+    window = rng.integers(20000, 60000, (30, 32))
+    for y in range(30):
+        for x in range(30):
+            row, column = 16 * by + y - 7, 16 * bx + x - 7
+            if 0 <= row < height and 0 <= column < width:
+                window[y][x] = low[row][column]
+    a, b = shift[0] + 7, shift[1] + 7
+    current = window[a:a + 16, b:b + 16]
+    sads = model.block_sads(current, window)
+    assert sorted(sads.values())[1] > 0
+    return model.pack([int(v) for v in current.ravel()]), model.pack([int(v) for v in window.ravel()])
+
+
+def copy_units(script, rng, width, height, units, lengths=None, shifts=None, before=None):
+    """Send units as exact copies at random allowed shifts, or at `shifts`
+    where given. `lengths` gives a unit's block and window lengths in beats
+    where they differ from 64 and 240 (0 leaves the packet out), and
+    `before` is called ahead of each unit."""
+    low = rng.integers(20000, 60000, (height, width))
+    lengths = lengths or {}
+    shifts = shifts or {}
+    moves = [(dy, dx) for dy in range(-7, 8) for dx in range(-7, 8)]
+    for unit in units:
+        by, bx = divmod(unit, width // 16)
+        allowed = [v for v in moves if model.candidate_allowed(bx, by, v[0], v[1], width, height)]
+        shift = shifts.get(unit, allowed[rng.integers(len(allowed))])
+        block, window = copy_unit(rng, low, bx, by, shift)
+        if before:
+            before(unit)
+        block_length, window_length = lengths.get(unit, (64, 240))
+        if block_length:
+            script.packet(1, block, unit == 0, block_length)
+        if window_length:
+            script.packet(2, window, False, window_length)
+
+
+def case_intake_order():
+    # The matcher is idle and rows 0 and 1 are out when the last block row
+    # starts, and its units then follow each other without a gap.
+    rng = np.random.default_rng(141)
+    width = height = 64
+    script = Script()
+    script.setup(width, height, [int(value) for value in rng.integers(0, 1 << 32, 256)], vector_raw=1)
+
+    def drain(unit):
+        if unit == 12:
+            script.sync(0x4)
+            script.write(CTRL, 0x5)
+
+    copy_units(script, rng, width, height, range(16), {14: (1, 1)}, {12: (-3, 2), 13: (-2, -1), 15: (-4, -3)}, drain)
+    script.read(STATUS, expected=2)
+    script.finish(status=3)
+    assert model.decode_output(script.engine.outputs[2][-1])[3] == 0xFCFD_0000_FEFF_FD02
+    return script
+
+
+def case_intake_bursts(seed=143, lengths=None, status=3):
+    """Units of a 192 x 64 frame for a source that sends in bursts, the fifth
+    with a one-beat block and window. Other `lengths` give variants, whose
+    closing STATUS read is not checked when `status` is None."""
+    rng = np.random.default_rng(seed)
+    width, height = 192, 64
+    script = Script()
+    script.setup(width, height, [int(value) for value in rng.integers(0, 1 << 32, 256)], vector_raw=1)
+    copy_units(script, rng, width, height, range(48), lengths or {4: (1, 1)})
+    script.finish(status=status)
+    return script
+
+
 CASE_LIST = {
     "workload": case_workload,
     "random128": joined_random128,
@@ -1192,6 +1267,8 @@ CASE_LIST = {
     "zero_writes": case_zero_writes,
     "zero_restart": case_zero_restart,
     "zero_registers": case_zero_registers,
+    "intake_order": case_intake_order,
+    "intake_bursts": case_intake_bursts,
 }
 
 

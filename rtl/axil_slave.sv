@@ -3,8 +3,10 @@
 // answers when link_acknowledge equals link_request again. The link flops
 // clear synchronously while either domain is in reset, so both ends of the
 // toggle pair restart from 0 together and no access is seen twice or
-// invented. A transfer that is still open when the core enters reset is
-// answered with SLVERR.
+// invented. core_rst_n is the core reset's synchronised level, which falls
+// two core edges before the core's logic enters reset, so the ready signals
+// are low before it does. A transfer that is still open when the level falls
+// is answered with SLVERR, unless its answer came on that edge.
 module axil_slave (
     input  logic        clk,
     input  logic        rst_n,
@@ -50,7 +52,7 @@ module axil_slave (
 
     // Core reset as a held level
     // The live level is used as well as its copy because the core clears
-    // its end of the link on the core edge after its reset falls, which can
+    // its end of the link on the core edge after the level falls, which can
     // come before this domain's copy has changed.
     logic core_reset_copy;
     logic core_running;

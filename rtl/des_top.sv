@@ -46,13 +46,21 @@ module des_top (
 );
 
     // Resets
+    // The register port reads the core reset's synchronised level, and the
+    // core's logic enters and leaves reset two core edges after that level,
+    // so the register port's ready signals are low before the core is in
+    // reset. The core's end of the register link clears on the level too.
+    logic core_level_n;
     logic core_rst_n;
     logic axil_rst_n;
 
-    reset_sync u_core_reset (
+    reset_sync #(
+        .HOLD_STAGES(2)
+    ) u_core_reset (
         .clk        (clk),
         .reset_n_in (rst_n),
         .test_mode  (test_mode),
+        .level_n_out(core_level_n),
         .reset_n_out(core_rst_n)
     );
 
@@ -60,6 +68,7 @@ module des_top (
         .clk        (s_axil_aclk),
         .reset_n_in (s_axil_aresetn),
         .test_mode  (test_mode),
+        .level_n_out(),
         .reset_n_out(axil_rst_n)
     );
 
@@ -76,7 +85,7 @@ module des_top (
     axil_slave u_axil_slave (
         .clk             (s_axil_aclk),
         .rst_n           (axil_rst_n),
-        .core_rst_n      (core_rst_n),
+        .core_rst_n      (core_level_n),
         .test_mode       (test_mode),
         .s_axil_awaddr   (s_axil_awaddr),
         .s_axil_awvalid  (s_axil_awvalid),
@@ -140,6 +149,7 @@ module des_top (
     reg_file u_reg_file (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .link_rst_n      (core_level_n),
         .axil_rst_n      (axil_rst_n),
         .test_mode       (test_mode),
         .link_request    (link_request),

@@ -185,7 +185,10 @@ module match_feed #(
 
     // The splitter holds one beat per channel, so the first beats of a block
     // and a window can wait together. The one that came first goes first,
-    // because pairing depends on packet order.
+    // because pairing depends on packet order. The splitter loads one channel
+    // a cycle, so a waiting window beat is ahead of every block beat that
+    // loads after it: once the block channel was empty beside it, or its
+    // block beat was taken, it stays ahead until it is taken itself.
     logic window_ahead;
     logic window_first_waiting;
 
@@ -254,7 +257,7 @@ module match_feed #(
             order_error <= 1'b0;
             window_ahead <= 1'b0;
         end else begin
-            window_ahead <= window_first_waiting && !window_accept;
+            window_ahead <= win_valid && !window_accept && (window_ahead || !blk_valid || block_accept);
             order_error <= (block_first && (waiting || blk_sof != (next_index == 12'd0)))
                          || (window_first && !waiting);
 

@@ -10,6 +10,7 @@ module reg_file #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             link_rst_n,
     input  logic             axil_rst_n,
     input  logic             test_mode,
 
@@ -53,9 +54,13 @@ module reg_file #(
         TABLE
     } state_t;
 
-    // Register-port reset as a held level
-    // The live level is used as well as its copy, so this end clears no
-    // later than the register end does.
+    // Resets of the link
+    // link_rst_n is the core reset's synchronised level, which the register
+    // port reads as well; rst_n follows it two edges later. This end takes no
+    // new access from the edge after the level falls, as the register port
+    // stops answering. The register-port reset is a held level: the live
+    // level is used as well as its copy, so this end clears no later than the
+    // register end does.
     logic axil_reset_copy;
     logic link_clear;
 
@@ -63,7 +68,7 @@ module reg_file #(
         axil_reset_copy <= axil_rst_n;
     end
 
-    assign link_clear = !rst_n || !axil_rst_n || !axil_reset_copy;
+    assign link_clear = !rst_n || !link_rst_n || !axil_rst_n || !axil_reset_copy;
 
     // Access capture
     state_t      state;

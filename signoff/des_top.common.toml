@@ -92,3 +92,13 @@ plusargs = [
   "+test=zero_restart",
   "+test=zero_resets +seed=23",
 ]
+
+# One-beat units in the block intake, in a third bench since the second is
+# full. The burst run's seed sets its pattern of bursts and gaps.
+[[extra_bench]]
+top = "des_tb"
+files = ["tb/des_tb.sv"]
+plusargs = [
+  "+test=intake_order",
+  "+test=intake_bursts +seed=24",
+]
