@@ -9,7 +9,9 @@
 #   - each clock gate's registers to within 0.05 ns of the ungated mean,
 #   - the tiles (clock pin plus the tile's own latency) to within 0.07 ns of
 #     the ungated mean, all four alike, since a step there is 0.12 ns,
-#   - each SRAM clock to at most 0.37 ns ahead of the registers at its pins.
+#   - each SRAM clock to at most 0.37 ns ahead of the registers at its pins,
+#   - every register that captures an SRAM's read data at least
+#     CLOCK_READ_LEAD behind the SRAM's clock.
 # A late clock gate, or an SRAM clock whose lead is under 0.23 ns, loses one
 # of the delay cells that stand in front of its pin alone (antenna diodes
 # on the net aside).
@@ -57,6 +59,22 @@ proc sram_instances {} {
         }
     }
     return $srams
+}
+
+# The registers whose D pin an SRAM's read data drives
+proc sram_capture_pins {sram} {
+    set pins {}
+    foreach pin_iterm [$sram getITerms] {
+        set net [$pin_iterm getNet]
+        if {$net eq "NULL" || ![string match A_DOUT* [[$pin_iterm getMTerm] getName]]} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $sram && [[$other getMTerm] getName] eq "D"} {
+                lappend pins [$inst getName]/CLK
+            }
+        }
+    }
+    return [lsort -unique $pins]
 }
 
 proc gated_groups {} {
@@ -198,6 +216,29 @@ for {set round 1} {$round <= 8} {incr round} {
             dict set ways $name later
         }
     }
+
+    # Read data registers
+    # The lead above is taken against the mean of all registers at the
+    # SRAM's pins, which can hide one early leaf among the capture
+    # registers. On the first layout of the core reset's hold stages one
+    # leaf of u_vector0's column came 0.06 ns behind the SRAM's clock, and
+    # the read missed the 0.25 ns setup floor by 0.04 ns. Such registers get
+    # a buffer of their own, one for the early registers of each leaf.
+    foreach sram [sram_instances] {
+        set sram_arrival [arrival [$sram getName]/A_CLK]
+        set early {}
+        foreach pin [sram_capture_pins $sram] {
+            if {[arrival $pin] - $sram_arrival < $::env(CLOCK_READ_LEAD)} {
+                dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+            }
+        }
+        dict for {net pins} $early {
+            puts [format "clock trim %d: read:%s %d registers on %s under %.2f ns" $round [$sram getName] \
+                [llength $pins] $net $::env(CLOCK_READ_LEAD)]
+            lappend changes [list sg13g2_buf_2 $pins clock_trim_read]
+        }
+    }
+
     if {![llength $changes] && ![llength $removals]} {
         puts "clock trim $round: every branch within its bounds, or nothing left to change"
         break
@@ -250,6 +291,13 @@ foreach name $trim_cells {
 extract {slow fast}
 puts [format "clock trim: hold slack %.3f ns before the repair" [worst_slack -min]]
 global_route -start_incremental
+
+# Loads on the extracted wires
+# The global route's estimate can miss a long detailed route by a third:
+# on the wide outline a buf_1 that the downsizing at global route had left
+# came out at 342 fF of its 300 fF limit. The repair here sees the wires as
+# sign-off does.
+repair_design -cap_margin $::env(CAP_MARGIN)
 
 # Surplus hold cells
 # Hold cells put in before the trim were sized on clock estimates, and some

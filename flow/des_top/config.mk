@@ -69,6 +69,11 @@ export SRAM_STRAP_WIDTH = 8.0
 export CLOCK_TILE_LEAD = 0.25
 export CLOCK_SRAM_LEAD = 0.5
 
+# The read data of an SRAM goes straight into its capture registers, so the
+# trim after routing keeps every one of them at least this far behind the
+# SRAM's clock, not only their mean (see flow/des_top/clock_trim.tcl).
+export CLOCK_READ_LEAD = 0.2
+
 # The trunk's band height and the register tree's branch point in um (see
 # flow/des_top/cts.tcl)
 export CLOCK_BAND_Y = 860
@@ -129,6 +134,10 @@ export SPARE_LOGIC_CLUSTERS = 11
 # The SRAMs' input hold times are large and their timing views coarse, so
 # hold repair keeps 0.1 ns in hand.
 export HOLD_MARGIN = 0.1
+
+# The repair after the clock trim works on sign-off's own extraction and
+# keeps 5% of each capacitance limit in hand.
+export CAP_MARGIN = 5
 
 # Pictures
 export ROUTED_IMAGE_WIDTH = 1000

@@ -10,6 +10,17 @@ source flow/des_top/clock_common.tcl
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Register-port reset in shift
+# In test mode the s_axil_aresetn pin reaches the register port's reset
+# pins through its synchroniser's bypass alone, in about 0.15 ns, so their
+# removal check races the small s_axil_aclk tree (0.019 ns at the fast
+# corner on the first layout with the core reset's hold stages). A delay
+# cell in front of the bypass's pin input gives it margin. The functional
+# mode selects the synchronised input, which the cell does not touch.
+set reset_delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+    -load_pins [get_pins u_axil_reset.u_bypass.u_cell/A1] -buffer_name reset_bypass_delay]
+set_dont_touch [get_cells [get_full_name $reset_delay]]
+
 proc place_cell {master name x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]

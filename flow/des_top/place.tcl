@@ -226,6 +226,56 @@ foreach register $captured {
     $register setPlacementStatus PLACED
 }
 
+# Core reset source
+# The core reset's bypass, and the last hold stage that feeds it, drive the
+# reset pins of the whole core and the tiles. Global placement leaves them
+# beside the reset pin at the southwest corner with synthesis's buffers, and
+# the repair then strings buffers from there to the far end of the die
+# (recovery +0.11 ns on the wide outline's first layout with the hold
+# stages). The buffers are taken out, and both cells moved to the middle of
+# the reset pins, so that the repair below buffers the net from there. The
+# stage's input has a whole cycle to cross the die.
+set reset_bypass [$block findInst u_core_reset.u_bypass.u_cell]
+set reset_buffers {}
+set reset_nets [list [[$reset_bypass findITerm X] getNet]]
+while {[llength $reset_nets]} {
+    set net [lindex $reset_nets 0]
+    set reset_nets [lrange $reset_nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend reset_buffers [$inst getName]
+            lappend reset_nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
+set reset_net [[$reset_bypass findITerm X] getNet]
+set load_count 0
+set x_sum 0.0
+set y_sum 0.0
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+            incr load_count
+        }
+    }
+}
+set reset_x [expr {round($x_sum / $load_count)}]
+set reset_y [expr {round($y_sum / $load_count)}]
+set reset_stage [[[[$reset_bypass findITerm A0] getNet] getFirstOutput] getInst]
+foreach inst [list $reset_stage $reset_bypass] {
+    $inst setLocation $reset_x $reset_y
+}
+puts [format "core reset: %d buffers taken out, %s and %s moved to the middle of %d loads, (%.1f, %.1f) um" \
+    [llength $reset_buffers] [$reset_stage getName] [$reset_bypass getName] $load_count \
+    [expr {$reset_x / $dbu}] [expr {$reset_y / $dbu}]]
+
 # SRAM ties
 # The tie repair above gives each SRAM test and delay pin a cell of its own.
 # Up to eight neighbours along a macro's pin edge share one instead, the
