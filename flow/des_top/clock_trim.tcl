@@ -9,7 +9,8 @@
 #   - each clock gate's registers to within 0.05 ns of the ungated mean,
 #   - the tiles (clock pin plus the tile's own latency) to within 0.07 ns of
 #     the ungated mean, all four alike, since a step there is 0.12 ns,
-#   - each SRAM clock to at most 0.37 ns ahead of the registers at its pins,
+#   - each SRAM clock to at most 0.37 ns ahead of the registers that capture
+#     its read data and launch its inputs,
 #   - every register that captures an SRAM's read data at least
 #     CLOCK_READ_LEAD behind the SRAM's clock.
 # A late clock gate, or an SRAM clock whose lead is under 0.23 ns, loses one
@@ -61,6 +62,29 @@ proc sram_instances {} {
     return $srams
 }
 
+# The registers that capture an SRAM's read data or launch its inputs, as
+# flat timing counts them: through the hold cells in front of the inputs
+# and any logic. Counted only at the SRAM's pins, the launch registers
+# behind hold cells were left out, and u_window0's lead read 0.235 ns here
+# against 0.197 ns in flat timing, under its 0.2 ns floor.
+proc sram_partner_pins {sram} {
+    set name [$sram getName]
+    set pins {}
+    set outputs [get_pins -quiet -filter "direction == output" $name/*]
+    set inputs [get_pins -quiet -filter "direction == input" $name/*]
+    set inputs [lsearch -all -inline -not -exact [lmap pin $inputs {get_full_name $pin}] $name/A_CLK]
+    foreach pin [concat [get_fanout -from $outputs -endpoints_only] [get_fanin -to [get_pins $inputs] -startpoints_only]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [get_property $cell ref_name] eq $::env(SCAN_CELL)} {
+            dict set pins [get_full_name $cell]/CLK 1
+        }
+    }
+    if {![dict size $pins]} {
+        error "$name has no register at its pins"
+    }
+    return [dict keys $pins]
+}
+
 # The registers whose D pin an SRAM's read data drives
 proc sram_capture_pins {sram} {
     set pins {}
@@ -110,7 +134,7 @@ proc measure {round} {
     }
     dict set offsets tiles [expr {[mean_arrival $::tile_pins] + $::tile_latency - $free_mean}]
     foreach sram [sram_instances] {
-        dict set offsets sram:[$sram getName] [sram_lead [sram_register_pins $sram] [$sram getName]/A_CLK]
+        dict set offsets sram:[$sram getName] [sram_lead [sram_partner_pins $sram] [$sram getName]/A_CLK]
     }
     dict for {name value} $offsets {
         puts [format "clock trim %d: %-46s %+.3f ns" $round $name $value]
