@@ -25,8 +25,10 @@ set spare_pattern "^spare_\[a-z\]+\[0-9\]+_([join [dict keys $spare_mix] |])\$"
 # class. The repair commands name their cells by purpose (fanout, load_slew,
 # split, hold and so on), and the clock stages name theirs in flow/*/cts.tcl
 # and clock_trim.tcl. Both the design repair and the setup repair name their
-# buffer trees rebuffer. Logic keeps the names that synthesis gave, so a cell
-# that no rule takes is an error, not logic.
+# buffer trees rebuffer. The top's delay cell in front of the register-port
+# reset's bypass serves a removal check and counts with the hold cells.
+# Logic keeps the names that synthesis gave, so a cell that no rule takes
+# is an error, not logic.
 set class_rules [list \
     physical {sg13g2_fill* sg13g2_decap*} {} \
     spare * $spare_pattern \
@@ -38,7 +40,7 @@ set class_rules [list \
     clock * {^clkbuf_|^clkload|^clock_|_delay(_|$)|_trim(_|[0-9]|$)|^trim_} \
     port * {^(input|output)[0-9]+$} \
     scan * {^scan_} \
-    hold * {^hold[0-9]+$} \
+    hold * {^hold[0-9]+$|^reset_bypass_delay[0-9]+$} \
     rebuffer * {^rebuffer[0-9]+$} \
     setup * {^(split|remap|gate_clone|clone)[0-9]+$} \
     design * {^(fanout|wire|max_length|load_slew|max_cap|buffer)[0-9]+$} \
