@@ -687,6 +687,80 @@ top's 2% share. The scan chains are release 3.1's count, clocks and limit:
 24 chains of 156 to 768 flip-flops, traced in the derivative's final
 netlist; its chain order is its own, so patterns come from its scan list.
 
+Release 3.3
+-----------
+
+Release 3.3 mends two faults in the top's RTL and lays ``des_top`` and the
+wide-outline derivative out again. The ports, outline, pins, tile
+placements, modes, port budgets and both grades are unchanged, and the tile
+keeps release 3.0's layout. For the chip, three things change.
+
+First, ``rst_n`` now takes effect at the fourth rising edge of ``clk``
+after the pin falls, two edges later than before, and the ready outputs may
+rise from the sixth edge after it rises (see Resets). The register port
+reads the core reset two edges before the core's logic enters it, so it
+takes no transfer while the core is in reset. A transfer that it took
+before and had not yet answered is answered with SLVERR, and a table write
+among such transfers may have been done. The minimum length of 8 ``clk``
+cycles and ``s_axil_aresetn`` are unchanged.
+
+Second, the block intake follows the order of arrival in every case. In
+earlier releases a one-beat current block and window that arrived while
+the matcher was busy could pair the next current block with the one-beat
+window, which set ``order_error`` and gave that block the vector (0, 0),
+or, when that block's beats came with a gap, stop taking packets on
+``s_axis`` for good. A DMA that never sends malformed units did not see
+either.
+
+Third, the scan chains of the top are stitched again on the new layout.
+The chain count, the limit of 1,000 flip-flops a chain, the chain numbers
+of each clock and the tiles' chains are unchanged; the top's chains, traced
+in the final netlists of the release 3.3 run, are:
+
+==========  ===================  =================  ===================================
+chains      flip-flops           clock              where
+==========  ===================  =================  ===================================
+0 to 15     767 or 768 each      ``clk``            chains 4t to 4t+3 in ``u_tile<t>``
+16          824                  ``clk``            the top's core-clock flip-flops
+17          345                  ``clk``
+18          516                  ``clk``
+19          598                  ``clk``
+20          632                  ``clk``
+21          565                  ``clk``
+22          630                  ``clk``
+23          156                  ``s_axil_aclk``    the register port
+==========  ===================  =================  ===================================
+
+The longest chain now holds 824 flip-flops, so a load takes 824 shift
+cycles (16.48 us at 20 ns). Patterns must be generated again from release
+3.3's scan list (``des_top_scan_chains.txt`` in the hand-off). The scan
+shift check passed with ``scan-shift: PASS, 24 chains of 156 to 824 flip-flops, 43978 bits
+compared over 2521 cycles``. The derivative's chains were stitched again
+as well (24 chains of 156 to 768 flip-flops), so its patterns too come from
+its new scan list.
+
+Clock figures from flat timing of both levels on their sign-off
+parasitics (release 3.3 run):
+
+======================================  ===============  ===============
+figure                                  slow             fast
+======================================  ===============  ===============
+insertion delay, ``clk``                3.315 to 3.786   1.405 to 1.675
+                                        ns               ns
+skew, ``clk``                           0.471 ns         0.270 ns
+mean arrival at the port registers      3.686 ns         1.587 ns
+insertion delay, ``s_axil_aclk``        3.682 to 3.701   1.517 to 1.534
+                                        ns               ns
+======================================  ===============  ===============
+
+The port-register means stay within 0.05 ns of release 1.x's 3.69 and
+1.57 ns, so the port budgets and the chip's capture times are unchanged.
+The crossings keep +0.195 ns of hold or more with the 0.31 ns pin offset.
+Power on the workload at the typical corner is 115.08 mW at 160 MHz and
+100.71 mW at 140 MHz, each tile counted at 21.91 and 19.17 mW, and the
+top's static drop is 0.121% on ``VSS`` (1.45 mV) and 0.090% on ``VDD`` at
+160 MHz.
+
 Spare cells for a later change
 ------------------------------
 

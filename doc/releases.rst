@@ -6,6 +6,57 @@ a clean checkout of that commit. This page keeps the notes of every release,
 newest first, and says how each rebuilds. The README gives the newest
 release's status and its targets against the measured figures.
 
+Release 3.3
+-----------
+
+Release 3.3 mends two faults in the top's RTL and lays ``des_top`` (both
+grades) and the wide-outline derivative ``des_top_wide_160`` out again on
+the mended RTL. The ports, outline, pins, tile placements, modes, budgets,
+grades and spares stay, and so does the tile's layout, release 3.0's byte
+for byte. Its layouts are those of commit ``eb8b801``; a clean checkout of
+it ran the release 3.3 run (see the README for its verdicts).
+
+What changed:
+
+- The block intake follows the order of arrival after a one-beat unit. A
+  one-beat block and window that came while the matcher was busy could
+  pair the next block with the one-beat window (``order_error``, the
+  vector (0, 0)) or stop the intake for good.
+- ``rst_n`` takes effect at the fourth ``clk`` edge after it falls, and the
+  ready outputs may rise from the sixth edge after it rises. The register
+  port reads the core reset's synchronised level, two edges ahead of the
+  core's logic, so it takes no transfer while the core is in reset.
+- The testbench holds the register port's readies to the stream port's
+  window under ``rst_n``, derives both windows from the documented edges,
+  and checks accesses at each edge of a core reset in ``test=reset_core``.
+  Two runs of one-beat units (``test=intake_order``, ``test=intake_bursts``)
+  form a third bench. A write answered SLVERR under ``rst_n`` may now have
+  been done, as the specification states.
+- The specification, interface and integration notes state the table
+  word's format, the raw count's unused bits, ``FRAME`` between frames,
+  which reset clears the registers, the answer to a transfer caught by
+  ``rst_n`` and the DMA order that the throughput figure assumes.
+- The top's flow holds every read-data register at least 0.2 ns behind its
+  SRAM's clock and measures SRAM leads against the registers that flat
+  timing counts; places the core reset's last stage in the middle of its
+  loads; puts a delay cell in front of the register-port reset's bypass;
+  and repairs loads on the extracted wires after the clock trim
+  (``runs/des_33.rst``).
+- CI's early sign-off of the top judges the DEF that CI places.
+
+Figures of the release 3.3 run: ``des_top_160`` setup +0.454 ns, hold
++0.118 ns, ``cell_area_um2`` 474,054 (at most 485,000), power 115.08 mW
+(at most 125); ``des_top`` setup +1.346 ns, power 100.71 mW;
+``des_top_wide_160`` setup +0.438 ns, hold +0.131 ns, ``cell_area_um2``
+478,174, power 114.07 mW; the tile as in release 3.0.
+
+How to rebuild: ``git checkout eb8b801`` (later commits change no layout
+input), then ``make LEVEL=des_tile gds views``, ``make
+LEVEL=des_top gds`` and ``make LEVEL=des_top VARIANT=wide gds`` with
+``THREADS=8``; the record runs and release runs that the README lists; the
+own scripts of ``make signoff`` and ``make signoff-wide``; and ``make
+handoff``.
+
 Release 3.2
 -----------
 

@@ -98,6 +98,14 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
                 release (PASS)
 35   des_top   sign-off and     +0.393    0        +0.114    0         0      472,172      ``des_area_31.rst``
                 release (PASS)
+36   des_top   sign-off checks  +0.315    0        +0.047    n/a       n/a    n/a          ``des_33.rst``
+37   des_top   sign-off checks  +0.209    0        +0.019    n/a       n/a    n/a          ``des_33.rst``
+38   des_top   sign-off checks  +0.384    0        +0.119    n/a       n/a    n/a          ``des_33.rst``
+39   des_top   sign-off checks  +0.434    0        +0.118    n/a       n/a    n/a          ``des_33.rst``
+14   des_tile  release (PASS)   +0.535    0        +0.086    0         0      304,489      ``des_33.rst``
+40   des_top   release (PASS)   +0.434    0        +0.118    0         0      474,992      ``des_33.rst``
+                (flat FAIL)
+41   des_top   release (PASS)   +0.454    0        +0.118    0         0      474,054      ``des_33.rst``
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -204,6 +212,18 @@ W6   global route        -2.54        n/a       664       columns       n/a    n
 W7   global route        +0.38        n/a       270       west strip    n/a    n/a          ``des_wide_32.rst``
 W8   sign-off (FAIL:     +0.318       +0.077    0         none left     0      475,202      ``des_wide_32.rst``
      record only)
+W9   sign-off checks     +0.242       +0.112    n/a       n/a           n/a    n/a          ``des_33.rst``
+     (FAIL: load)
+W10  sign-off checks     +0.113       +0.105    n/a       n/a           n/a    n/a          ``des_33.rst``
+     (FAIL: load)
+W11  placement           n/a          n/a       n/a       n/a           n/a    n/a          ``des_33.rst``
+     (stopped)
+W12  sign-off checks     +0.370       +0.132    n/a       n/a           n/a    n/a          ``des_33.rst``
+     (FAIL: load)
+W13  sign-off checks     +0.439       +0.132    n/a       n/a           n/a    n/a          ``des_33.rst``
+W14  records (stopped)   +0.439       +0.132    n/a       n/a           n/a    478,766      ``des_33.rst``
+W15  release (PASS),     +0.438       +0.131    0         none left     0      478,174      ``des_33.rst``
+     flat skew FAIL
 ===  ==================  ===========  ========  ========  ============  =====  ===========  ======================
 
 Overflow is in tracks over the derated capacity after repair; W8's global
@@ -215,3 +235,22 @@ W8's first sign-off failed only the record check, which asks for a
 ``weight_loop_wide_160.txt`` its weight loop report and
 ``cell_counts_wide.txt`` (``make cell-counts CELL_TOP=des_top_wide``) its
 cells by class.
+
+Release 3.3
+-----------
+
+Top runs 36 to 39 and W9 to W13 are release 3.3's layouts on the mended
+RTL, judged by sign-off's slack, clocks and electrical checks at 160 MHz
+alone; ``des_33.rst`` gives what bound in each and the fix that followed.
+Tile run 14, top run 40 and W14 ran in a clean checkout of ``7e8cb76``:
+the tile's release runs passed at both grades, the top's at both grades
+too, and flat timing then failed one SRAM's clock lead, so W14 stopped
+after its record runs. Top run 41 and W15 are the release 3.3 run, the
+same checkout at ``eb8b801``, which recorded each top's new figures with
+``signoff run --only ... --record`` and then ran the sign-off command with
+its release bars, one whole run at a time. Their final DEFs are byte for
+byte those of the layout runs that preceded them (SHA-256 ``0a3752705cdd``
+tile, ``11276fac360f`` top, ``c55383188683`` derivative). The top's global
+route ended with 11 gcell edges 12 tracks over their derated capacity and
+the derivative's with 26 edges 38 tracks over, all with free tracks, and
+both detailed routes with no violation, so their overflow is given as 0.

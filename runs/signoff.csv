@@ -26,36 +26,36 @@ des_tile_160,synth_cells,11991
 des_tile_160,timed_endpoints,12760
 des_tile_160,wire_length_um,627284
 des_top,bench_block_cycles,1103.6
-des_top,cell_area_um2,472172
+des_top,cell_area_um2,474054
 des_top,core_area_um2,5.88767e+06
 des_top,die_area_um2,6.0384e+06
 des_top,excepted_endpoints,4
 des_top,exceptions,6
-des_top,hold_slack_ns,0.114356
+des_top,hold_slack_ns,0.118367
 des_top,max_delays_ns,7
 des_top,pair_ms,32.2843
 des_top,period_ns,7.142
-des_top,power_mw,99.9861
-des_top,setup_slack_ns,1.28477
-des_top,synth_cells,16605
-des_top,timed_endpoints,20876
-des_top,wire_length_um,2.06843e+06
+des_top,power_mw,100.71
+des_top,setup_slack_ns,1.34564
+des_top,synth_cells,16612
+des_top,timed_endpoints,20880
+des_top,wire_length_um,2.10857e+06
 des_top_160,bench_block_cycles,1103.6
-des_top_160,cell_area_um2,472172
+des_top_160,cell_area_um2,474054
 des_top_160,core_area_um2,5.88767e+06
 des_top_160,die_area_um2,6.0384e+06
 des_top_160,excepted_endpoints,4
 des_top_160,exceptions,6
-des_top_160,hold_slack_ns,0.114356
+des_top_160,hold_slack_ns,0.118367
 des_top_160,max_delays_ns,7
 des_top_160,pair_ms,28.2522
 des_top_160,period_ns,6.25
-des_top_160,power_at_release_rate_mw,114.253
-des_top_160,power_mw,114.253
-des_top_160,setup_slack_ns,0.392769
-des_top_160,synth_cells,16605
-des_top_160,timed_endpoints,20876
-des_top_160,wire_length_um,2.06843e+06
+des_top_160,power_at_release_rate_mw,115.08
+des_top_160,power_mw,115.08
+des_top_160,setup_slack_ns,0.453644
+des_top_160,synth_cells,16612
+des_top_160,timed_endpoints,20880
+des_top_160,wire_length_um,2.10857e+06
 des_top_vector_zero,bench_block_cycles,1103.6
 des_top_vector_zero,cell_area_um2,516327
 des_top_vector_zero,core_area_um2,5.88767e+06
@@ -102,18 +102,18 @@ des_top_weight_hold,synth_cells,21286
 des_top_weight_hold,timed_endpoints,20604
 des_top_weight_hold,wire_length_um,2.09526e+06
 des_top_wide_160,bench_block_cycles,1103.6
-des_top_wide_160,cell_area_um2,475202
+des_top_wide_160,cell_area_um2,478174
 des_top_wide_160,core_area_um2,5.89002e+06
 des_top_wide_160,die_area_um2,6.04769e+06
 des_top_wide_160,excepted_endpoints,4
 des_top_wide_160,exceptions,6
-des_top_wide_160,hold_slack_ns,0.076703
+des_top_wide_160,hold_slack_ns,0.130733
 des_top_wide_160,max_delays_ns,7
 des_top_wide_160,pair_ms,28.2522
 des_top_wide_160,period_ns,6.25
-des_top_wide_160,power_at_release_rate_mw,114.366
-des_top_wide_160,power_mw,114.366
-des_top_wide_160,setup_slack_ns,0.317574
-des_top_wide_160,synth_cells,16605
-des_top_wide_160,timed_endpoints,20876
-des_top_wide_160,wire_length_um,2.31684e+06
+des_top_wide_160,power_at_release_rate_mw,114.074
+des_top_wide_160,power_mw,114.074
+des_top_wide_160,setup_slack_ns,0.438053
+des_top_wide_160,synth_cells,16612
+des_top_wide_160,timed_endpoints,20884
+des_top_wide_160,wire_length_um,2.33302e+06

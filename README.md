@@ -20,256 +20,142 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 3.2** (the wide-outline derivative) adds `des_top_wide_160`: the
-same engine, RTL, testbench and tile layout, laid out again at the top in a
-2:1 die (3,478.08 x 1,738.80 um) at 160 MHz for a chip that places it along
-its south edge. Its layouts are those of commit `3c7d8ca`. A clean checkout of `3c7d8ca`
-ran `make signoff-wide THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-25, 95
-minutes, while only the checks of this page's records shared the machine)
-and then `make release-wide` (25 minutes), which we call the release 3.2
-run: `SIGNOFF PASS` at `des_tile_160` (28) and `des_top_wide_160` (30),
-with every goal met; every own script on the derivative's layout passed
-(flat timing, the flat scan ports, the weight loop, the strict antenna
-reading, utilization, scan shift through every chain and the four-state
-reset check on its final netlist); and the release bars gave `SIGNOFF
-PASS` at `des_top_wide_160` (31) with nothing pending. `runs/signoff.csv`
-holds its figures. Its final DEF and GDS are those of run W8, byte for byte
-(SHA-256 `93cd5b2b174c` and `4f04770ff3aa`). For its hand-off, the same checkout ran the tile's 140 MHz sign-off
-(`SIGNOFF PASS des_tile`, 29) and `handoff-level` of the tile and the
-derivative: the tile's read-back passed 20 of 20, and the derivative's
-first read-back failed its spare count (it held the wide top's six route
-clusters to the top's four). `da8d565` gives the read-back the derivative's
-settings; run again on the same views, it passed 19 of 19 (GDS, LEF,
-Liberty at three corners, netlists, SPEF, SDC of both modes, the scan
-description, the spare list and the weight loop reports, in
-`build/handoff/des_top_wide/`).
+**Release 3.3** mends two faults in the top's RTL and lays both tops out
+again. A one-beat current block and window that arrived while the matcher
+was busy could pair the next block with the wrong window, or stop the
+intake for good; the block intake now follows the order of arrival in
+every case. The register port could take a transfer in the clock edges
+after `rst_n` had put the core in reset; the core now enters reset two
+`clk` edges after the register port sees it, at the fourth edge after
+`rst_n` falls. CI's early sign-off of the top now judges the DEF that CI
+places. The function otherwise, the ports, outline, pins, tile placements,
+modes, budgets and both grades are release 3.1's, and the tile's layout is
+release 3.0's, byte for byte. `des_top` (one layout for both grades) and
+the wide-outline derivative `des_top_wide_160` have new layouts, those of
+commit `eb8b801`.
+
+The release 3.3 run (2026-12-25) ran in a clean checkout of `eb8b801`, one
+whole sign-off at a time, with the record runs and own scripts beside them:
+
+- the sign-off command with its release bars: `SIGNOFF PASS` at `des_top`
+  (31 checks passed), `des_top_160` (31) and
+  `des_top_wide_160` (31), with nothing pending and every goal met.
+  The tile's release runs, `SIGNOFF PASS` at `des_tile` (29) and
+  `des_tile_160` (29), ran in the same checkout at `7e8cb76`, whose tile
+  inputs (RTL, testbench, flow and layout) are those of `eb8b801`;
+- before each top's release run, `signoff run ... --only
+  size,placement,power,slack,constrained,exceptions,goals,bench,routing
+  --record`, which wrote the new layouts' figures into `runs/signoff.csv`
+  (the tile's are unchanged), since a release run compares with the record
+  and may not write it;
+- every own script: flat timing and the weight loop at both grades and for
+  the derivative, the derivative's flat scan ports, the strict antenna
+  reading of both tops, utilization, scan shift through every chain, the
+  four-state reset checks on the final netlists and the second and third
+  benches. All passed but the derivative's flat timing, which failed its
+  clock skew (below);
+- `make handoff`, which built and read back the views of both levels and
+  of the derivative (read-back: tile 20 of 20, top 24 of 24, derivative 19
+  of 19 checks passed).
+
+Their final DEFs are byte for byte those that the records judged (SHA-256
+`0a3752705cdd` tile, `11276fac360f` top, `c55383188683` derivative). The layout
+runs, what bound in each, and the checks seen to fail on the old RTL are in
+[runs/des_33.rst](runs/des_33.rst).
 
 ![des_top_wide routed, tiles and SRAMs labelled](doc/images/des_top_wide_outline.png)
 
-| target (160 MHz) | limit | `des_top_160` (release 3.1, top run 35) | `des_top_wide_160` (release 3.2 run) |
-|---|---|---|---|
-| die | at most 6.05e6 um2; 2:1 for the derivative | 2,899.20 x 2,082.78 um, 6.038e6 um2 | 3,478.08 x 1,738.80 um, 6.048e6 um2, aspect 2.000 |
-| setup, top | margin at least +0.25 ns | +0.393 ns | +0.318 ns |
-| hold, every mode and corner | at least +0.05 ns with the uncertainty | +0.114 ns | +0.077 ns |
-| top's own cell area | at most 485,000 um2 | 472,172 um2 | 475,202 um2 |
-| power, workload, typical corner | at most 125 mW | 114.25 mW | 114.37 mW |
-| pair of 1,024 x 1,024 frames | at most 33.3 ms | 28.25 ms (1,103.6 cycles a block) | 28.25 ms (1,103.6) |
-| flat setup across the hierarchy | margin at least +0.25 ns | +0.187 ns raw; +0.305 ns credited (recorded later) | +0.163 ns raw (open); +0.263 ns credited |
-| flat hold | at least +0.05 ns | +0.071 ns | +0.071 ns |
-| scan ports flat, func and shift | +0.25 ns setup, +0.05 ns hold | not run | func setup +0.176 ns raw, +0.509 ns credited; shift +9.126 ns; hold +0.154 ns raw |
-| crossings with the 0.31 ns offset | at least 0 | setup +0.657 / +0.322 ns | setup +0.858 / +0.483 ns, hold +0.215 / +0.268 ns |
-| insertion delay, skew | at most 5.1 ns, 0.6 ns | 3.319 to 3.836 ns, 0.518 ns | 3.214 to 3.717 ns, 0.503 ns |
-| port register mean, slow / fast | 3.69 / 1.57 +/- 0.05 ns (derivative: recorded) | 3.670 / 1.567 ns | 3.580 / 1.517 ns |
-| weight loop, one cycle | setup and hold at least 0 | setup +0.916 ns slow, hold +0.291 ns fast | setup +0.608 ns slow, hold +0.325 ns fast |
-| top's own cells | at most 32,000 | 25,465 placed | 26,042 placed |
-| utilization at the start | 53% +/- 1 | 52.2% | 52.2% |
-| static IR drop, top | 2% | 0.090% | 0.116% |
-| DRC, LVS | clean | clean | clean |
-| strict antenna reading | no marker | none, highest 199.54 | none, highest 199.66 |
-| scan chains | at most 1,000, by clock gate | 24 of 156 to 768 | 24 of 156 to 768 |
-| four-state reset, final netlist | outputs known | pass | pass |
-
-The derivative's figures come from the release 3.2 run on the layout of
-`3c7d8ca` (sign-off of `des_top_wide_160`, `make flat-timing`, `flat-scan`,
-`loop-report`, `antenna-check`, `utilization`, `scan-shift` and
-`reset-xcheck`, all with `VARIANT=wide`); release 3.1's from its release run
-(top run 35), but for its credited flat reading, which the new flat timing
-gave on the same layout today. "Credited" is flat timing with the clock
-path that a port budget's reference register shares with the path's own
-register credited, as sign-off's timer does; the raw reading leaves that
-credit out. The floorplan against the plan, each run that decided the
-layout, the congestion map, the clock and the area by class are in
-[runs/des_wide_32.rst](runs/des_wide_32.rst).
-
-Closed for release 3.2: the derivative's configuration on its locked limits
-with every goal met (area 475,202 um2, power 114.37 mW, die 6,047,686 um2);
-the floorplan from the data flow, with the tiles, SRAMs and pins at release
-3.1's places and the layout check holding the die's aspect (and failing on
-the draft's die, `make check-layout-bad`); the clock's band and branch point
-derived from the floorplan; the strict antenna reading with no marker; the
-scan chains by clock gate and the SRAM ties shared; the review findings
-WR-1 to WR-8, each with its test or run (doc/design_review.rst); release
-3.1's final DEFs rebuilt byte for byte from a clean checkout of `3af17ec`.
+Closed in release 3.3: the block intake's order after a one-beat unit, with
+`test=intake_order` (case A) and `test=intake_bursts seed=24` (case B) in a
+third bench, both seen to fail on the old RTL; the register port's readies
+under `rst_n`, held by the bench to the stream port's window from the
+documented edges, and the new last step of `test=reset_core`, seen to fail
+on the old RTL; the top's early sign-off in CI on the placed DEF; the
+specification's, interface's and integration notes' wording of the table
+word, raw count, `FRAME` between frames, register reset, register answers
+at `rst_n` and the DMA order behind the throughput figure.
 
 Open, and not met:
 
-- Flat setup across the hierarchy reads +0.163 ns raw, under the +0.25 ns
-  floor; with the shared clock path credited it reads +0.263 ns. The cause
-  of release 3.1's 0.296 ns between flat timing and its own sign-off is the
-  flat timer, which credits no shared clock path on port paths with a
-  reference register (0.284 ns of it), where sign-off's timer does; the
-  last 0.012 ns is the reference register that flat timing picks with the
-  tiles in the mean. The fix is in the measurement. Two layout attempts at
-  the raw figure (the shorter trunk, and the tiles aimed at the top's mean)
-  left it at +0.163 ns. WR-8 and AR-6 are met by the credited reading and
-  stay open for the raw one.
-- The GDS hashes recorded for release 3.1 are not reproduced: the stream
-  wrote its date into the GDS headers. Its final DEFs are, byte for byte,
-  and from `b95b109` the stream writes no date.
-- The registers that drive SRAM pins are not held in their capture
-  columns, as in release 3.1; holding them there (run W6) overflowed global
-  route. Only the read data's registers stand in the columns.
-- As for release 3.1: 69 of 15,687 compare points of the derivative's
-  `rtl` check rest on 20,000 random cycles, not a proof; the top's mutant
-  figure is 26 of 30, exactly the bar; density and the kit's extra DRC rules
-  are not run at the top; the `RESET_B` tie lever and a cut of the
-  `scan_en` buffers were not built.
-
-CI: `.ci/run` (which calls `make check`) passed on a clean clone of
-`1ed8f0a` with an empty HOME and nothing else running on the machine, in
-1,834 s (30.6 minutes, 2026-12-25). For the derivative it runs the flow
-through placement (synthesis, floorplan, scan, power grid, placement,
-stitching) with the layout and spare checks, the layout check on the
-draft's die, which must fail on the outline alone, and the early sign-off
-on the placed DEF; it does not run its clock tree, routing, sign-off, flat
-timing or hand-off, and its RTL and bench, the top's, are tested once. The
-whole run took 73 s less than release 3.1's 1,907 s at `bf9cdae`, though the
-derivative's steps were added; they were not timed on their own, so the
-run-to-run spread of the bench streams, which take about 27 minutes, hides
-what they cost. CI stays above the 20 minutes aimed at, and that is open.
-No check was dropped to shorten it.
-
-**Release 3.1** (area recovery at the top) is signed off on the layouts of
-commit `930deb4`. A clean checkout of `930deb4` ran `make signoff release
-handoff THREADS=8 SIGNOFF_FLAGS=--record` (2026-12-24, 244 minutes while
-other `signoff run --only` calls shared the machine; make ran to its
-last step with no error), which we call the release 3.1 run below: `SIGNOFF PASS` at `des_tile`
-(28), `des_tile_160` (28), `des_top` (30) and `des_top_160` (30), with the
-area goal (`cell_area_um2` of `des_top_160` at most 485,000 um2) and the
-power goal met; every own script passed (flat timing, weight loop, strict
-antenna, utilization, scan shift, four-state reset, second bench); the
-release bars gave `SIGNOFF PASS` at all four (29, 29, 31 and 31) with nothing
-pending; and `make handoff` built and read back every view. Its layouts are
-tile run 13 and top run 35 in [runs/README.rst](runs/README.rst), and
-`runs/signoff.csv` holds its figures. The tile's layout is release 3.0's,
-byte for byte.
-
-Commit `5acafd7` then changed only the `ties` test case and its generator
-(a near tie across tiles, which catches a tile mutant that had survived
-since release 3.0; see [tb/README.rst](tb/README.rst)). The layouts do not
-depend on it. Its bench, coverage and mutant checks were run again on the
-release 3.1 layouts with `signoff run --only`: `des_tile_160` (lock,
-design, bench, mutants: 28 of 30 and 17 of 20 caught, the new catch by
-`test=ties`) and `des_top_160` (lock, design, bench, coverage, mutants:
-26 of 30 and 19 of 20 caught, 99.5% of lines and 98.9% of branches, as in
-the release run), and the gate-level runs of both (`--only
-lock,design,gatesim`: 24 of 24 runs passed at each level). The tile's
-coverage, run again apart (`--only lock,design,bench,coverage`), stays at
-100% of lines and branches.
-
-Area of the top's own standard cells by class, from `make cell-counts`
-(`runs/cell_counts.txt`) on the final databases of the release 3.0 and 3.1
-runs; the sum is sign-off's `cell_area_um2`:
-
-| class (um2) | release 3.0 | release 3.1 | change |
-|---|---|---|---|
-| flip-flops | 267,606 | 267,606 | 0 |
-| logic | 102,806 | 104,426 | +1,620 |
-| synthesis buffers (design) | 2,762 | 2,805 | +43 |
-| repair buffers (rebuffer) | 26,606 | 26,247 | -359 |
-| setup repair (resized, cloned) | 3,458 | 1,441 | -2,017 |
-| port buffers | 2,130 | 2,099 | -31 |
-| scan | 42 | 45 | +3 |
-| hold cells | 51,476 | 23,386 | -28,090 |
-| tie cells | 15,495 | 5,871 | -9,624 |
-| clock cells | 40,127 | 24,320 | -15,807 |
-| clock gates | 1,542 | 1,542 | 0 |
-| spares | 12,247 | 12,247 | 0 |
-| antenna diodes | 114 | 136 | +22 |
-| **top, `cell_area_um2` (goal at most 485,000)** | **526,412** | **472,172** | **-54,240** |
-| tile, unchanged layout | 304,489 | 304,489 | 0 |
-
-| figure (sign-off, workload, typical corner) | release 3.0 | release 3.1 |
-|---|---|---|
-| `power_mw`, `des_top_160` (goal at most 125) | 115.26 mW | 114.25 mW |
-| `power_mw`, `des_top` (140 MHz) | 100.87 mW | 99.99 mW |
-| tile, 160 / 140 MHz | 21.91 / 19.17 mW | 21.91 / 19.17 mW |
-| hold cells at the top | 5,508 | 2,297 |
-| setup / hold slack, top at 160 MHz | +0.337 / +0.124 ns | +0.393 / +0.114 ns |
-
-The breakdown of release 3.0, each lever with its plan estimate, its
-measured effect and its run (failed trials too), and the figures of top
-run 34, which the release run rebuilt with the same stage keys, are in
-[runs/des_area_31.rst](runs/des_area_31.rst), with the tables by cause in
-`runs/area_breakdown_30.txt` and `runs/area_breakdown_31.txt`.
-
-Closed: the area goal; release 3.0's records (targets, Tools, release
-notes, drop-in figures, pictures, excerpts, cell counts, survivors); the
-chains ordered by clock gate with the hand-off's scan description; the
-SRAM ties shared by kind; downsizing at global route ahead of the antenna
-repair; the review findings AR-1 to AR-5 (doc/design_review.rst).
-
-Open, and not met:
-
-- Setup across the hierarchy at 160 MHz is +0.187 ns in flat timing
-  (`s_axis_tvalid` into `u_stream_in.entry_data`), under the +0.25 ns floor,
-  where the top alone reads +0.483 ns on that path and sign-off +0.393 ns
-  on the top. Release 3.0 read +0.182 ns flat. One trial that tightened the
-  stream inputs' budget in the top's repairs reached +0.207 ns and was not
-  kept (runs/des_area_31.rst). AR-6 stays open with it.
-- The strict antenna reading's highest ratio is 199.54 (an SRAM write-data
-  input, `u_window0.u_macro` `A_DIN[17]`), with no marker, above the aim
-  of 190. Three attempts (a repair margin of 25, diodes at every port,
-  block and tile-driven gate, and those with a margin of 50) missed; each is
-  in runs/des_area_31.rst. A fix needs the strict reading inside an ECO
-  stage, which was not built.
-- Not built: the `RESET_B` tie lever (about 700 um2, since those ties were
-  already shared) and a cut of the `scan_en` buffers over what the fanout
-  limit needs. The top's core-clock chains run from 409 to 751 flip-flops,
-  less even than before, within the limit of 1,000.
-- As in release 3.0: 64 of 15,687 compare points of the `rtl` check rest on
-  20,000 random cycles, not a proof; the power check prices SRAM clock
-  edges from independent pin duties; the top's mutant figure is 26 of 30,
-  exactly the bar; density and the kit's extra DRC rules at the top are
-  not run.
-
-The notes of every release, with what changed and how each rebuilds, are in
-[doc/releases.rst](doc/releases.rst).
+- The derivative's clock skew in flat timing is 0.826 ns at the slow
+  corner, over the 0.6 ns limit, so its flat-timing check fails and its
+  release is not closed, though its sign-off passes. The gated branch of
+  `u_log_convert`'s held lanes (`u_lanes_held_gate`) comes 0.40 ns after
+  the ungated registers' mean from the clock stage on, and the trim can
+  only take out delay cells, of which that branch has none. Release 3.2's
+  derivative read 0.503 ns. The 1.4:1 top reads 0.471 ns.
+- Flat setup across the hierarchy at 160 MHz reads +0.236 ns raw, under
+  the +0.25 ns floor (review finding AR-6); with the shared clock path
+  credited, as sign-off's timer does, the worst port path reads +0.285 ns.
+  Release 3.1 read +0.187 ns raw. The derivative reads +0.315 ns raw and meets it.
+- One testbench check was loosened: the `rst_n` write sweep of
+  `test=reset_core` now accepts a write answered SLVERR that was done, as
+  the specification states, because the core can still execute a table
+  write in the two edges between the register port's sight of the reset
+  and its own. It still fails a half-done write.
+- `test=intake_bursts` draws its bursts from the simulator's random
+  generator, and Verilator, which sign-off runs, draws another pattern. The
+  run was seen to hang the old RTL in the simulator only.
+- The main bench's runs take 43 s together in Verilator (release 3.3 run), over the 40 s that
+  sign-off advises for its gate-level and mutant checks.
+- The tile's release runs ran at `7e8cb76`, not `eb8b801`; the tile's
+  inputs are the same at both.
+- The strict antenna reading's highest ratio is 199.30 at the top and
+  199.90 in the derivative, with no marker, above the aim of 190.
+- As for release 3.1: 70 of 15,693 compare points of the top's `rtl` check
+  rest on 20,000 random cycles, not a proof; the top's mutant figure is 26
+  of 30, exactly the bar; density and the kit's extra DRC rules are not run
+  at the top; the `RESET_B` tie lever and a cut of the `scan_en` buffers
+  were not built; the derivative's SRAM-pin drivers are not held in the
+  capture columns.
+- CI took 2,101 s (35 minutes) on a clean clone of `8d0656b` with an empty
+  HOME, while the release runs shared the machine, above the 20 minutes
+  aimed at.
 
 ## Targets and results
 
-Figures of release 3.1's four configurations, from the release 3.1 run,
-on tile run 13 and top run 35; the derivative's are in the table under
-Status. The last
-column names the sign-off configuration or the project's own script in that
-run that gave the figure. Flat timing and the weight loop ran on both
-levels' sign-off netlists and parasitics of each grade. Slow corner 1.08 V,
-125 C; fast 1.32 V, -40 C; typical 1.2 V, 25 C; 5% OCV and 0.2 ns setup
-uncertainty in.
+Figures of the release 3.3 run. The last column names the sign-off
+configuration or the project's own script that gave each figure. Flat
+timing and the weight loop ran on both levels' sign-off netlists and
+parasitics. Slow corner 1.08 V, 125 C; fast 1.32 V, -40 C; typical 1.2 V,
+25 C; 5% OCV and 0.2 ns setup uncertainty in.
 
-| target | limit | 140 MHz | 160 MHz | run |
-|---|---|---|---|---|
-| core clock, setup | 7.142 ns; 6.25 ns; margin at least +0.25 ns at 160 MHz | +1.285 ns (top), +0.868 ns (tile) | +0.393 ns (top), +0.535 ns (tile) | `des_top`, `des_tile`; `des_top_160`, `des_tile_160` |
-| hold, every mode and corner | at least 0 | +0.114 ns (top), +0.086 ns (tile) | the same | the same four |
-| top's own cell area | at most 485,000 um2 | 472,172 um2 | the same layout | `des_top_160` |
-| pair of 1,024 x 1,024 frames | at most 33.3 ms | 32.28 ms | 28.25 ms (1,103.6 cycles a block, at most 1,110) | `des_top`; `des_top_160` |
-| power, workload, typical corner | at most 125 mW at 160 MHz | 99.99 mW (tiles 4 x 19.17 mW) | 114.25 mW (tiles 4 x 21.91 mW) | the four |
-| flat timing across the hierarchy | no violation; +0.25 ns setup margin at 160 MHz | setup +1.079 ns, hold +0.071 ns | setup +0.187 ns (margin not met), hold +0.071 ns | `make flat-timing` |
-| crossings with the 0.31 ns offset | at least 0 | setup +1.549 ns from `s_axil_aclk` to `clk` and +1.214 ns the other way, hold +0.271 and +0.278 ns | setup +0.657 and +0.322 ns, hold the same | `make flat-timing` |
-| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns | 3.670 and 1.567 ns | the same | `make flat-timing` |
-| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.319 to 3.836 ns slow, 1.399 to 1.670 ns fast | the same | `make flat-timing` |
-| skew, same | at most 0.6 ns | 0.518 ns slow (0.271 ns fast) | the same | `make flat-timing` |
-| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.808 ns slow, +4.847 ns fast; hold +0.802 ns slow, +0.291 ns fast | setup +0.916 ns slow, +3.955 ns fast; hold the same | `make loop-report` |
-| outlines | die at most 6.05e6 and 4.86e5 um2 | 6.038e6 um2 (top), 4.843e5 um2 (tile) | the same | the four |
-| top's own cells | at most 32,000 | 16,605 at synthesis; 25,465 placed, 950 spares among them | the same | `des_top_160` |
-| tile cells | at most 30,000 | 11,991 at synthesis; 14,477 placed, 304 spares among them | the same | `des_tile_160` |
-| utilization at the start | 53% and 60% (+/- 1) | 52.2% (top), 60.3% (tile); placed with spares 53.8% and 65.0% | the same | `make utilization` |
-| static IR drop | 3% per rail; the top's share 2%, the tile's 1% | 0.079% (top), 0.052% (tile) | 0.090% (top), 0.060% (tile) | the four |
-| DRC and LVS | clean, no waiver | clean | clean | the four |
-| strict antenna reading | no marker over the rule | none, highest ratio 199.54 | the same layout | `make antenna-check` |
-| coverage | 90% of lines and branches | 99.5% lines and 98.9% branches (top), 100% and 100% (tile) | the same | the four |
-| mutants | 85% all, 70% control | 86.7% (26 of 30) and 95.0% (19 of 20) at the top, 90.0% (27 of 30) and 85.0% (17 of 20) in the tile | the same | the four |
-| scan chains | at most 1,000 flip-flops each | 24 chains of 156 to 768 flip-flops, all 16,548 of the top with its tiles, spares included | the same | `make scan-shift` |
+| target | limit | `des_top` (140 MHz) | `des_top_160` | `des_top_wide_160` | run |
+|---|---|---|---|---|---|
+| core clock, setup at the top | 7.142 ns; 6.25 ns with at least +0.25 ns | +1.346 ns | +0.454 ns | +0.438 ns | the configurations |
+| setup in the tile | the same | +0.868 ns | +0.535 ns | +0.535 ns | `des_tile`, `des_tile_160` |
+| hold, every mode and corner | at least +0.05 ns beyond the 0.05 ns uncertainty | +0.118 ns (top), +0.086 ns (tile) | the same | +0.131 ns | the configurations |
+| top's own cell area | at most 485,000 um2 | 474,054 um2 | the same layout | 478,174 um2 | sign-off's `cell_area_um2` |
+| power, workload, typical corner | at most 125 mW at 160 MHz | 100.71 mW (tiles 4 x 19.17) | 115.08 mW (tiles 4 x 21.91) | 114.07 mW | the configurations |
+| pair of 1,024 x 1,024 frames | at most 33.3 ms | 32.28 ms | 28.25 ms (1,103.6 cycles a block) | 28.25 ms | the configurations |
+| die | at most 6.05e6 um2; 1.4:1, the derivative 2:1 | 2,899.20 x 2,082.78 um, 6.038e6 um2 | the same | 3,478.08 x 1,738.80 um, 6.048e6 um2 | the configurations |
+| flat setup across the hierarchy | +0.25 ns margin at 160 MHz | +1.128 ns | +0.236 ns raw (margin not met), +0.285 ns credited | +0.315 ns raw, +0.328 ns credited | `make flat-timing` |
+| flat hold | at least +0.05 ns | +0.071 ns | +0.071 ns | +0.071 ns | `make flat-timing` |
+| crossings with the 0.31 ns pin offset | at least 0 | setup +1.199 / +1.177 ns, hold +0.228 / +0.195 ns | setup +0.307 / +0.285 ns, hold the same | setup +0.408 / +0.743 ns, hold +0.281 / +0.263 ns | `make flat-timing` |
+| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.315 to 3.786 ns slow, 1.405 to 1.675 ns fast | the same | 3.096 to 3.922 ns slow, 1.335 to 1.677 ns fast | `make flat-timing` |
+| skew, same | at most 0.6 ns | 0.471 ns slow (0.270 ns fast) | the same | 0.826 ns slow (not met; 0.341 ns fast) | `make flat-timing` |
+| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns (the derivative records its own) | 3.686 and 1.587 ns | the same | 3.530 and 1.542 ns (recorded) | `make flat-timing` |
+| SRAM clock lead | 0.3 +/- 0.1 ns | 0.262 to 0.365 ns | the same | 0.272 to 0.365 ns | `make flat-timing` |
+| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.405 ns slow, hold +0.328 ns fast | setup +0.513 ns slow, hold +0.328 ns fast | setup +1.067 ns slow, hold +0.294 ns fast | `make loop-report` |
+| scan ports flat, func and shift | +0.25 ns setup, +0.05 ns hold | not run | not run | func setup +0.415 ns raw, +0.667 ns credited; shift +9.365 ns; hold +0.145 ns raw | `make flat-scan` |
+| top's own cells | at most 32,000 | 16,612 at synthesis; 25,594 placed, 950 spares among them | the same | 26,226 placed | the configurations |
+| tile cells | at most 30,000 | 11,991 at synthesis; 14,477 placed | the same | the same | `des_tile`, `des_tile_160` |
+| utilization at the start | 53% (top) and 60% (tile), +/- 1 | 52.2% (top), 60.3% (tile) | the same | 52.2% | `make utilization` |
+| static IR drop | the top's share 2%, the tile's 1% | 0.079% (`VDD`), 0.106% (`VSS`); tile 0.052% | 0.090%, 0.121%; tile 0.060% | 0.091%, 0.115% | the configurations |
+| DRC and LVS | clean, no waiver | clean | clean | clean | the configurations |
+| strict antenna reading | no marker over the rule | none, highest ratio 199.30 | the same layout | none, highest ratio 199.90 | `make antenna-check` |
+| coverage | 90% of lines and branches | 99.5% and 98.9% (top), 100% and 100% (tile) | the same | the same RTL | the configurations |
+| mutants | 85% all, 70% control | 26 of 30 and 19 of 20 (top), 28 of 30 and 17 of 20 (tile) | the same | 26 of 30 and 19 of 20 | the configurations |
+| scan chains | at most 1,000 flip-flops, by clock gate | 24 chains of 156 to 824, every flip-flop of the top and its tiles | the same | 24 chains of 156 to 768 | `make scan-shift` |
+| four-state reset, final netlists | outputs known after reset | pass (top and tile) | the same | pass | `make reset-xcheck` |
 
-Cells by class in the final databases of the release 3.1 run, from `make
-cell-counts` (`scripts/cell_counts.tcl`, `runs/cell_counts.txt`). Spares
-have their own column here (release 3.0's table counted them with their
-kind), and fill cells and macros are left out.
+Cells by class, from `make cell-counts` on the final databases, are in
+`runs/cell_counts.txt` and `runs/cell_counts_wide.txt`.
 
-| level | flop | logic | design | rebuffer | setup | port | scan | hold | tie | clock | gate | spare | antenna | total | area (um2) |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `des_tile` | 3,055 | 8,400 | 124 | 1,158 | 55 | 167 | 4 | 135 | 403 | 654 | 18 | 304 | 0 | 14,477 | 304,489 |
-| `des_top` | 4,214 | 11,578 | 338 | 3,368 | 154 | 209 | 6 | 2,297 | 809 | 1,467 | 50 | 950 | 25 | 25,465 | 472,172 |
+Earlier releases, with their runs, figures and how each rebuilds, are in
+[doc/releases.rst](doc/releases.rst). The metal-only ECO stages last ran at
+commit `8df27e9` ([flow/README.rst](flow/README.rst)); no ECO is open, and
+neither the build nor CI runs them.
 
 ## Building and testing
 
@@ -281,20 +167,21 @@ It runs the model's unit tests, then the top's mutants, the top's bench
 with coverage and the tile's bench side by side (three `signoff run
 --only` calls on `des_top_160` and `des_tile_160`, with 8, 4 and 3 jobs),
 then the tile tested where it stands, the
-tile's flow through placement with its design checks, equivalence, early
-sign-off and layout checks with the spare rules, the top's flow through
+tile's flow with its design checks, equivalence, early sign-off on the
+placed DEF and layout checks with the spare rules, the top's flow through
 placement with its early sign-off on the placed DEF and its layout check
 with the spare rules, the spare check
-on its bad list, the four-state reset checks, the second bench (`make
-LEVEL=des_top extra-bench`) and the scan shift simulation, and last the
+on its bad list, the four-state reset checks, the second and third benches
+(`make LEVEL=des_top extra-bench`) and the scan shift simulation, and last the
 wide-outline derivative's flow through placement with its layout and spare
 checks, the layout check on a die of the wrong aspect (`make
 check-layout-bad`, which must fail on the outline alone) and its early
 sign-off on the placed DEF. For the derivative, CI does not run its clock
 tree, routing, sign-off, flat timing or hand-off; its RTL and bench are the
 top's, which CI tests once. The second bench
-holds the eight weight hold runs and the four vector zero runs
-(`[[extra_bench]]` in `signoff/des_top.base.toml`).
+holds the eight weight hold runs and the four vector zero runs, and the
+third the two runs of one-beat units (`[[extra_bench]]` in
+`signoff/des_top.common.toml`).
 Other targets:
 
 | target | result |
@@ -318,7 +205,7 @@ Other targets:
 | `make LEVEL=des_top GRADE=140 signoff` | one level's sign-off run at one grade (160 by default) |
 | `make GRADE=140 flat-timing` | timing across the hierarchy at one grade, with insertion delay, skew, SRAM clock offsets, tile latency, port register mean and crossings |
 | `make GRADE=140 loop-report`, `make loop-excerpt` | the weight loop's timing at both corners, and the copies of both grades in `runs/` |
-| `make LEVEL=des_top extra-bench` | the second bench's runs on the RTL |
+| `make LEVEL=des_top extra-bench` | the second and third benches' runs on the RTL |
 | `make antenna-check` | the strict antenna reading of the top's GDS |
 | `make utilization` | each level's utilisation |
 | `make cell-counts` | each level's cells by class at every checkpoint, into `runs/` |
@@ -327,10 +214,16 @@ Other targets:
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the model |
 
 A release is rebuilt and judged from a clean checkout by `make signoff
-release handoff THREADS=8`, which took 122 minutes on 15 cores for release
-3.0 with the machine to itself, and 244 minutes for release 3.1 while
-other sign-off runs shared it. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the four runs,
-which is needed once after any change of layout.
+release signoff-wide release-wide handoff THREADS=8 SIGNOFF_FLAGS=--record`;
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which is needed once
+after any change of layout, since a release run compares its figures with
+the record. The release 3.3 run took a shorter path: the layouts (about two
+minutes a top on 15 cores), `signoff run signoff/NAME.toml --only
+size,placement,power,slack,constrained,exceptions,goals,bench,routing
+--record` for each top, which may run side by side, then `signoff run
+signoff/NAME.toml --release --out build/signoff/NAME` for each of the five
+configurations, one at a time (17 to 27 minutes each), then the own
+scripts of `make signoff` and `make signoff-wide` and `make handoff`.
 
 A stage runs again when the content of its inputs changes, and `THREADS` is
 one of them: give every call on one build the same value (8 here), or every
@@ -347,8 +240,9 @@ build`) before the first build. The flow is described in
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` at all four configurations signs release 3.1 off, and
-at `des_top_wide_160` (after `des_tile_160`) release 3.2's derivative.
+only `SIGNOFF PASS` at all five configurations (`des_tile`,
+`des_tile_160`, `des_top`, `des_top_160` and `des_top_wide_160`) signs
+release 3.3 off.
 Synthesis, layout, simulation and equivalence run on the team's tools, which
 are named only in [tools/](tools/README.rst) with their versions. OpenROAD,
 Verilator, Yosys and KLayout from the machine (the strict antenna reading
