@@ -186,6 +186,7 @@ export CTS_SINK_BUFFER ?= sg13g2_inv_2
 export CLOCK_TILE_LEAD ?= 0
 export CLOCK_SRAM_LEAD ?= 0.3
 export CLOCK_TRUNK_DELAY ?= 0
+export HANG_DISTURBANCE ?=
 # The kit's resistance per cut in ohms, which the sign-off extraction sets
 # and the top's clock trim sets likewise before it extracts
 export CUT_RESISTANCE ?= Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
@@ -209,7 +210,7 @@ export ANTENNA_MARGIN ?= 10
 export FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 LATE_KEY_TEXT = $(SCAN_FIRST_CHAIN) $(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(CTS_SINK_BUFFER) $(CLOCK_TILE_LEAD) $(CLOCK_SRAM_LEAD) $(CLOCK_TRUNK_DELAY) $(CUT_RESISTANCE) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SURPLUS_SETUP) $(GRT_ADJUST_METAL2) $(GRT_ADJUST_METAL3) $(GRT_ADJUST_UPPER) \
-	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)$(if $(DOWNSIZE_MARGIN), $(DOWNSIZE_MARGIN))$(if $(TRIM_HOLD_MARGIN), $(TRIM_HOLD_MARGIN))$(if $(CAP_MARGIN), $(CAP_MARGIN))$(if $(CLOCK_READ_LEAD), $(CLOCK_READ_LEAD))
+	$(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(FILL_CELLS)$(if $(DOWNSIZE_MARGIN), $(DOWNSIZE_MARGIN))$(if $(TRIM_HOLD_MARGIN), $(TRIM_HOLD_MARGIN))$(if $(CAP_MARGIN), $(CAP_MARGIN))$(if $(CLOCK_READ_LEAD), $(CLOCK_READ_LEAD))$(if $(HANG_DISTURBANCE), $(HANG_DISTURBANCE))
 
 define write_late_key
 @{ cat $(filter-out FORCE,$^); echo '$(KEY_TEXT) $(LATE_KEY_TEXT)'; } | sha256sum > $@.new

@@ -252,12 +252,39 @@ proc net_arrivals {root} {
     return $arrivals
 }
 
+# The clock arrival at each load of a net but one pin, whichever edge
+# reaches it (the gated trees invert)
+proc load_arrivals {net skip} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $skip} continue
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin]]
+        set times {}
+        foreach line [split $text \n] {
+            if {[string match {(clk ^)*} $line]} {
+                set times [regexp -all -inline {\-?[0-9]+\.[0-9]+} $line]
+            }
+        }
+        if {[llength $times]} {
+            dict set arrivals $pin [tcl::mathfunc::max {*}$times]
+        }
+    }
+    return $arrivals
+}
+
 # Hang a clock pin on a tree net
 # The twenty nets within reach whose arrival lies nearest the wanted one are
 # tried in turn. With from_above set, the pin stays on the net whose measure
 # comes nearest its target from above, or nearest at all if none reaches it,
 # because a buffer can still take a lead back but nothing can add one.
 # Otherwise it stays on the net whose measure comes nearest.
+# Where HANG_DISTURBANCE is set, a net whose other loads the pin makes more
+# than that many ns later is passed over. On the wide outline's first layout
+# u_log_table's clock pin was hung 340 um away on a net that a sg13g2_buf_1
+# drives, together with the buffer in front of a clock gate, and that gate's
+# sixteen registers came out 0.40 ns late; the trim cannot take such a delay
+# back. Unset, as at the 1.4:1 top, every net within reach is tried.
 proc hang {iterm root wanted measure target reach from_above} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set ranked {}
@@ -271,13 +298,37 @@ proc hang {iterm root wanted measure target reach from_above} {
     if {![llength $ranked]} {
         error "no clock net within $reach um of [[$iterm getInst] getName]"
     }
+    set candidates [lrange [lsort -real -index 0 $ranked] 0 19]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    estimate_parasitics -placement
+    set guarded [expr {$::env(HANG_DISTURBANCE) ne ""}]
+    set before {}
+    foreach entry $candidates {
+        dict set before [lindex $entry 1] [expr {$guarded ? [load_arrivals [$::block findNet [lindex $entry 1]] $iterm] : {}}]
+    }
     set best ""
     set best_error 1e9
-    foreach entry [lrange [lsort -real -index 0 $ranked] 0 19] {
+    set disturbed 0
+    foreach entry $candidates {
         set net [$::block findNet [lindex $entry 1]]
-        $iterm disconnect
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
         $iterm connect $net
         estimate_parasitics -placement
+        set shift 0.0
+        set after [load_arrivals $net $iterm]
+        dict for {pin time} [dict get $before [lindex $entry 1]] {
+            if {[dict exists $after $pin]} {
+                set shift [expr {max($shift, [dict get $after $pin] - $time)}]
+            }
+        }
+        if {$guarded && $shift > $::env(HANG_DISTURBANCE)} {
+            incr disturbed
+            continue
+        }
         set error [expr {[uplevel #0 $measure] - $target}]
         if {$from_above && $error < -0.02} {
             set error [expr {10.0 - $error}]
@@ -290,6 +341,13 @@ proc hang {iterm root wanted measure target reach from_above} {
         }
     }
     $iterm disconnect
+    if {$best eq ""} {
+        estimate_parasitics -placement
+        error "no clock net within $reach um of [[$iterm getInst] getName] takes it without delaying its other loads ($disturbed tried)"
+    }
+    if {$disturbed} {
+        puts "clock: [[$iterm getInst] getName] passed over $disturbed nets whose other loads it would delay"
+    }
     $iterm connect $best
     estimate_parasitics -placement
 }

@@ -29,6 +29,11 @@ export CHECK_TILE_X = 130.08 818.40 1506.72 2195.04
 # flip-flops (both derived in flow/des_top/cts.tcl).
 export CLOCK_BAND_Y = band
 export CLOCK_BRANCH_X = flops
+# An SRAM clock pin is hung only on a tree net whose other loads it makes at
+# most this much later, in ns. Without it, u_log_table's clock pin slowed
+# the net in front of u_log_convert's held-lane gate, whose registers came
+# out 0.40 ns late and broke the 0.6 ns skew limit in flat timing.
+export HANG_DISTURBANCE = 0.03
 
 # Spare cells
 # The route's clusters run from the register file to the vector banks'
