@@ -761,6 +761,43 @@ Power on the workload at the typical corner is 115.08 mW at 160 MHz and
 top's static drop is 0.121% on ``VSS`` (1.45 mV) and 0.090% on ``VDD`` at
 160 MHz.
 
+Release 3.4
+-----------
+
+Release 3.4 lays the wide-outline derivative ``des_top_wide_160`` out again;
+the RTL, ports, outline, pins, tile placements, modes and port budgets are
+unchanged, and the tile's and the 1.4:1 top's layouts are release 3.3's
+byte for byte, so nothing changes for a chip that uses ``des_top``. For the
+derivative, two things change.
+
+First, its clock tree. The derivative's clock figures, from flat timing of
+both levels on their sign-off parasitics (release 3.4 run):
+
+======================================  ===============  ===============
+figure                                  slow             fast
+======================================  ===============  ===============
+insertion delay, ``clk``                3.144 to 3.640   1.379 to 1.643
+                                        ns               ns
+skew, ``clk``                           0.496 ns         0.264 ns
+mean arrival at the port registers      3.533 ns         1.545 ns
+insertion delay, ``s_axil_aclk``        3.466 to 3.491   1.443 to 1.461
+                                        ns               ns
+======================================  ===============  ===============
+
+The port budgets count from the mean arrival, which the chip's interface
+flip-flops should match: 3.533 ns (slow) and 1.545 ns (fast), recorded for
+this chip. The crossings keep +0.279 ns of hold or more with the 0.31 ns
+pin offset. Power on the workload at the typical corner is 114.26 mW at
+160 MHz, each tile counted at 21.91 mW, and the static drop is 0.114% on
+``VSS`` (1.37 mV) and 0.104% on ``VDD``.
+
+Second, its scan chains are stitched again on the new layout, with the
+same count, clocks and limit: 24 chains of 156 to 768 flip-flops, traced in
+its final netlist. Patterns must come from release 3.4's scan list of the
+derivative (``des_top_scan_chains.txt`` in ``build/handoff/des_top_wide``).
+The scan shift check passed with ``scan-shift: PASS, 24 chains of 156 to
+768 flip-flops, 39944 bits compared over 2353 cycles``.
+
 Spare cells for a later change
 ------------------------------
 

@@ -6,6 +6,41 @@ a clean checkout of that commit. This page keeps the notes of every release,
 newest first, and says how each rebuilds. The README gives the newest
 release's status and its targets against the measured figures.
 
+Release 3.4
+-----------
+
+Release 3.4 lays the wide-outline derivative ``des_top_wide_160`` out again
+and closes its clock skew in flat timing, the one limit that release 3.3
+left unmet. The RTL, ports, outline, pins, tile placements, modes, budgets,
+grades and spares stay; the tile's layout is release 3.0's and the 1.4:1
+top's release 3.3's, byte for byte. The derivative's layout is that of
+commit ``44591a8``; a clean checkout of it ran the release 3.4 run (see the
+README for its verdicts).
+
+What changed:
+
+- The top's clock stage can pass over a register-tree net whose other loads
+  an SRAM's clock pin would make later than ``HANG_DISTURBANCE`` ns, and
+  then hangs the pin on another net or on a tap. The derivative sets 0.03
+  ns; the 1.4:1 top leaves it unset, and its layout does not change
+  (``runs/des_34.rst``).
+- The testbench's ``rst_n`` write sweep accepts a done write answered
+  SLVERR only if the register port took it before the second ``clk`` edge
+  after ``rst_n`` fell.
+- The derivative's scan chains are stitched again on its new layout, with
+  the same count, clocks and limit.
+
+Figures of the release 3.4 run: ``des_top_wide_160`` setup +0.406 ns, hold
++0.129 ns, ``cell_area_um2`` 480,800 (at most 485,000), power 114.26 mW,
+flat clock skew 0.496 ns at the slow corner (at most 0.6); ``des_top`` and
+``des_top_160`` and the tile as in release 3.3.
+
+How to rebuild: ``git checkout 44591a8`` (later commits change no layout
+input), then ``make LEVEL=des_tile gds views``, ``make LEVEL=des_top gds``
+and ``make LEVEL=des_top VARIANT=wide gds`` with ``THREADS=8``; the record
+run and release runs that the README lists; the own scripts of ``make
+signoff`` and ``make signoff-wide``; and ``make handoff``.
+
 Release 3.3
 -----------
 

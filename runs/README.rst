@@ -106,6 +106,10 @@ run  level     stage reached    WNS (ns)  TNS      hold      overflow  DRC    ar
 40   des_top   release (PASS)   +0.434    0        +0.118    0         0      474,992      ``des_33.rst``
                 (flat FAIL)
 41   des_top   release (PASS)   +0.454    0        +0.118    0         0      474,054      ``des_33.rst``
+42   des_top   sign-off checks  +0.322    0        +0.094    n/a       n/a    n/a          ``des_34.rst``
+                (not kept)
+15   des_tile  release (PASS)   +0.535    0        +0.086    0         0      304,489      ``des_34.rst``
+43   des_top   release (PASS)   +0.454    0        +0.118    0         0      474,054      ``des_34.rst``
 ===  ========  ===============  ========  =======  ========  ========  =====  ===========  ===============================
 
 From tile run 6 and top run 20 on, the layouts are built at 160 MHz and
@@ -224,6 +228,8 @@ W13  sign-off checks     +0.439       +0.132    n/a       n/a           n/a    n
 W14  records (stopped)   +0.439       +0.132    n/a       n/a           n/a    478,766      ``des_33.rst``
 W15  release (PASS),     +0.438       +0.131    0         none left     0      478,174      ``des_33.rst``
      flat skew FAIL
+W16  sign-off checks     +0.406       +0.129    n/a       n/a           n/a    n/a          ``des_34.rst``
+W17  release (PASS)      +0.406       +0.129    0         none left     0      480,800      ``des_34.rst``
 ===  ==================  ===========  ========  ========  ============  =====  ===========  ======================
 
 Overflow is in tracks over the derated capacity after repair; W8's global
@@ -254,3 +260,20 @@ tile, ``11276fac360f`` top, ``c55383188683`` derivative). The top's global
 route ended with 11 gcell edges 12 tracks over their derated capacity and
 the derivative's with 26 edges 38 tracks over, all with free tracks, and
 both detailed routes with no violation, so their overflow is given as 0.
+
+Release 3.4
+-----------
+
+Top run 42 and W16 ran the top's clock stage with its new guard on SRAM
+clock pins (``HANG_DISTURBANCE``), judged by sign-off's slack, clocks and
+electrical checks at 160 MHz and by flat timing; ``des_34.rst`` gives
+both. W16 was kept and top run 42 was not. Tile run 15, top run 43 and
+W17 are the release 3.4 run, a clean checkout of ``44591a8``, which
+recorded the derivative's new figures with ``signoff run --only ...
+--record`` and then ran the sign-off command with its release bars on all
+five configurations, one whole run at a time. The tile's and the top's
+final DEFs are byte for byte release 3.3's (SHA-256 ``0a3752705cdd`` and
+``11276fac360f``), and the derivative's is W16's (``45fd42e34c82``). The derivative's global
+route ended with 23 gcell edges 35 tracks over their derated capacity, none
+short of tracks, and its detailed route with no violation, so its overflow
+is given as 0.

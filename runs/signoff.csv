@@ -102,18 +102,18 @@ des_top_weight_hold,synth_cells,21286
 des_top_weight_hold,timed_endpoints,20604
 des_top_weight_hold,wire_length_um,2.09526e+06
 des_top_wide_160,bench_block_cycles,1103.6
-des_top_wide_160,cell_area_um2,478174
+des_top_wide_160,cell_area_um2,480800
 des_top_wide_160,core_area_um2,5.89002e+06
 des_top_wide_160,die_area_um2,6.04769e+06
 des_top_wide_160,excepted_endpoints,4
 des_top_wide_160,exceptions,6
-des_top_wide_160,hold_slack_ns,0.130733
+des_top_wide_160,hold_slack_ns,0.129359
 des_top_wide_160,max_delays_ns,7
 des_top_wide_160,pair_ms,28.2522
 des_top_wide_160,period_ns,6.25
-des_top_wide_160,power_at_release_rate_mw,114.074
-des_top_wide_160,power_mw,114.074
-des_top_wide_160,setup_slack_ns,0.438053
+des_top_wide_160,power_at_release_rate_mw,114.257
+des_top_wide_160,power_mw,114.257
+des_top_wide_160,setup_slack_ns,0.406291
 des_top_wide_160,synth_cells,16612
 des_top_wide_160,timed_endpoints,20884
-des_top_wide_160,wire_length_um,2.33302e+06
+des_top_wide_160,wire_length_um,2.36151e+06

@@ -20,101 +20,86 @@ chip integration needs to know is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 3.3** mends two faults in the top's RTL and lays both tops out
-again. A one-beat current block and window that arrived while the matcher
-was busy could pair the next block with the wrong window, or stop the
-intake for good; the block intake now follows the order of arrival in
-every case. The register port could take a transfer in the clock edges
-after `rst_n` had put the core in reset; the core now enters reset two
-`clk` edges after the register port sees it, at the fourth edge after
-`rst_n` falls. CI's early sign-off of the top now judges the DEF that CI
-places. The function otherwise, the ports, outline, pins, tile placements,
-modes, budgets and both grades are release 3.1's, and the tile's layout is
-release 3.0's, byte for byte. `des_top` (one layout for both grades) and
-the wide-outline derivative `des_top_wide_160` have new layouts, those of
-commit `eb8b801`.
+**Release 3.4** closes the last limit that release 3.3 left unmet: the
+wide-outline derivative `des_top_wide_160` is laid out again, and its clock
+skew in flat timing is now within the 0.6 ns limit. The top's clock stage
+had hung an SRAM's clock pin on a net that a small buffer drives, beside
+the buffer in front of a clock gate, and that gate's registers came 0.40 ns
+late; the derivative's clock stage now passes over any net whose other
+loads an SRAM pin would make more than 0.03 ns later
+([runs/des_34.rst](runs/des_34.rst)). The testbench's `rst_n` write sweep
+is held to a tighter rule than in release 3.3 (below). The RTL, ports,
+outline, pins, modes, budgets and both grades are release 3.3's, the tile's
+layout is release 3.0's and the 1.4:1 top's release 3.3's, byte for byte.
+The derivative's new layout is that of commit `44591a8`.
 
-The release 3.3 run (2026-12-25) ran in a clean checkout of `eb8b801`, one
-whole sign-off at a time, with the record runs and own scripts beside them:
+The release 3.4 run (2026-12-25) ran in a clean checkout of `44591a8`, one
+whole sign-off at a time, with the record run and own scripts beside them:
 
-- the sign-off command with its release bars: `SIGNOFF PASS` at `des_top`
-  (31 checks passed), `des_top_160` (31) and
-  `des_top_wide_160` (31), with nothing pending and every goal met.
-  The tile's release runs, `SIGNOFF PASS` at `des_tile` (29) and
-  `des_tile_160` (29), ran in the same checkout at `7e8cb76`, whose tile
-  inputs (RTL, testbench, flow and layout) are those of `eb8b801`;
-- before each top's release run, `signoff run ... --only
+- the sign-off command with its release bars: `SIGNOFF PASS` at
+  `des_tile` (29 checks passed), `des_tile_160` (29), `des_top` (31),
+  `des_top_160` (31) and `des_top_wide_160` (31), with nothing
+  pending and every goal met;
+- before the derivative's release run, `signoff run
+  signoff/des_top_wide_160.toml --only
   size,placement,power,slack,constrained,exceptions,goals,bench,routing
-  --record`, which wrote the new layouts' figures into `runs/signoff.csv`
-  (the tile's are unchanged), since a release run compares with the record
-  and may not write it;
+  --record`, which wrote its new figures into `runs/signoff.csv` (the
+  tile's and the top's are unchanged), since a release run compares with
+  the record and may not write it;
 - every own script: flat timing and the weight loop at both grades and for
   the derivative, the derivative's flat scan ports, the strict antenna
   reading of both tops, utilization, scan shift through every chain, the
   four-state reset checks on the final netlists and the second and third
-  benches. All passed but the derivative's flat timing, which failed its
-  clock skew (below);
+  benches. All passed;
 - `make handoff`, which built and read back the views of both levels and
-  of the derivative (read-back: tile 20 of 20, top 24 of 24, derivative 19
-  of 19 checks passed).
+  of the derivative (read-back: tile 20 of 20, top 24 of 24, derivative 19 of 19 checks
+  passed).
 
 Their final DEFs are byte for byte those that the records judged (SHA-256
-`0a3752705cdd` tile, `11276fac360f` top, `c55383188683` derivative). The layout
-runs, what bound in each, and the checks seen to fail on the old RTL are in
-[runs/des_33.rst](runs/des_33.rst).
+`0a3752705cdd` tile, `11276fac360f` top, `45fd42e34c82` derivative).
 
 ![des_top_wide routed, tiles and SRAMs labelled](doc/images/des_top_wide_outline.png)
 
-Closed in release 3.3: the block intake's order after a one-beat unit, with
-`test=intake_order` (case A) and `test=intake_bursts seed=24` (case B) in a
-third bench, both seen to fail on the old RTL; the register port's readies
-under `rst_n`, held by the bench to the stream port's window from the
-documented edges, and the new last step of `test=reset_core`, seen to fail
-on the old RTL; the top's early sign-off in CI on the placed DEF; the
-specification's, interface's and integration notes' wording of the table
-word, raw count, `FRAME` between frames, register reset, register answers
-at `rst_n` and the DMA order behind the throughput figure.
+Closed in release 3.4: the derivative's clock skew (0.496 ns at the slow
+corner, was 0.826 ns); the `rst_n` write sweep of `test=reset_core` again
+fails a write answered SLVERR and done, unless the register port took it
+before the second `clk` edge after `rst_n` fell, from which the core takes
+no new access, and was seen to fail on RTL that breaks that rule.
 
 Open, and not met:
 
-- The derivative's clock skew in flat timing is 0.826 ns at the slow
-  corner, over the 0.6 ns limit, so its flat-timing check fails and its
-  release is not closed, though its sign-off passes. The gated branch of
-  `u_log_convert`'s held lanes (`u_lanes_held_gate`) comes 0.40 ns after
-  the ungated registers' mean from the clock stage on, and the trim can
-  only take out delay cells, of which that branch has none. Release 3.2's
-  derivative read 0.503 ns. The 1.4:1 top reads 0.471 ns.
-- Flat setup across the hierarchy at 160 MHz reads +0.236 ns raw, under
-  the +0.25 ns floor (review finding AR-6); with the shared clock path
-  credited, as sign-off's timer does, the worst port path reads +0.285 ns.
-  Release 3.1 read +0.187 ns raw. The derivative reads +0.315 ns raw and meets it.
-- One testbench check was loosened: the `rst_n` write sweep of
-  `test=reset_core` now accepts a write answered SLVERR that was done, as
-  the specification states, because the core can still execute a table
-  write in the two edges between the register port's sight of the reset
-  and its own. It still fails a half-done write.
+- Flat setup across the hierarchy at 160 MHz reads +0.236 ns raw at the
+  1.4:1 top, under the +0.25 ns floor (review finding AR-6); with the
+  shared clock path credited, as sign-off's timer does, the worst port
+  path reads +0.285 ns. The clock stage's new rule, tried at the top, made
+  it +0.215 ns and was not kept there. The derivative reads +0.286
+  ns raw and meets it.
+- The `rst_n` write sweep is still looser than before release 3.3, which
+  held that a write answered SLVERR is never done: one that the register
+  port took before it read the core reset may be done, as the
+  specification states, since the core can still execute it before its
+  own reset. A half-done write fails.
 - `test=intake_bursts` draws its bursts from the simulator's random
   generator, and Verilator, which sign-off runs, draws another pattern. The
-  run was seen to hang the old RTL in the simulator only.
-- The main bench's runs take 43 s together in Verilator (release 3.3 run), over the 40 s that
-  sign-off advises for its gate-level and mutant checks.
-- The tile's release runs ran at `7e8cb76`, not `eb8b801`; the tile's
-  inputs are the same at both.
+  run was seen to hang the RTL before release 3.3 in the simulator only.
+- The main bench's runs take 41 to 42 s together in Verilator (release 3.4
+  run), over the 40 s that sign-off advises for its gate-level and mutant
+  checks.
 - The strict antenna reading's highest ratio is 199.30 at the top and
-  199.90 in the derivative, with no marker, above the aim of 190.
+  199.79 in the derivative, with no marker, above the aim of 190.
+- The derivative's cell area rose from 478,174 to 480,800 um2 (at most
+  485,000), mostly in timing repair (`runs/cell_counts_wide.txt`).
 - As for release 3.1: 70 of 15,693 compare points of the top's `rtl` check
   rest on 20,000 random cycles, not a proof; the top's mutant figure is 26
   of 30, exactly the bar; density and the kit's extra DRC rules are not run
   at the top; the `RESET_B` tie lever and a cut of the `scan_en` buffers
   were not built; the derivative's SRAM-pin drivers are not held in the
   capture columns.
-- CI took 2,101 s (35 minutes) on a clean clone of `8d0656b` with an empty
-  HOME, while the release runs shared the machine, above the 20 minutes
-  aimed at.
+- CI took 33 to 35 minutes at release 3.3, above the 20 minutes aimed at.
 
 ## Targets and results
 
-Figures of the release 3.3 run. The last column names the sign-off
+Figures of the release 3.4 run (the tile's and the 1.4:1 top's equal release 3.3's, on the same layouts). The last column names the sign-off
 configuration or the project's own script that gave each figure. Flat
 timing and the weight loop ran on both levels' sign-off netlists and
 parasitics. Slow corner 1.08 V, 125 C; fast 1.32 V, -40 C; typical 1.2 V,
@@ -122,26 +107,26 @@ parasitics. Slow corner 1.08 V, 125 C; fast 1.32 V, -40 C; typical 1.2 V,
 
 | target | limit | `des_top` (140 MHz) | `des_top_160` | `des_top_wide_160` | run |
 |---|---|---|---|---|---|
-| core clock, setup at the top | 7.142 ns; 6.25 ns with at least +0.25 ns | +1.346 ns | +0.454 ns | +0.438 ns | the configurations |
+| core clock, setup at the top | 7.142 ns; 6.25 ns with at least +0.25 ns | +1.346 ns | +0.454 ns | +0.406 ns | the configurations |
 | setup in the tile | the same | +0.868 ns | +0.535 ns | +0.535 ns | `des_tile`, `des_tile_160` |
-| hold, every mode and corner | at least +0.05 ns beyond the 0.05 ns uncertainty | +0.118 ns (top), +0.086 ns (tile) | the same | +0.131 ns | the configurations |
-| top's own cell area | at most 485,000 um2 | 474,054 um2 | the same layout | 478,174 um2 | sign-off's `cell_area_um2` |
-| power, workload, typical corner | at most 125 mW at 160 MHz | 100.71 mW (tiles 4 x 19.17) | 115.08 mW (tiles 4 x 21.91) | 114.07 mW | the configurations |
+| hold, every mode and corner | at least +0.05 ns beyond the 0.05 ns uncertainty | +0.118 ns (top), +0.086 ns (tile) | the same | +0.129 ns | the configurations |
+| top's own cell area | at most 485,000 um2 | 474,054 um2 | the same layout | 480,800 um2 | sign-off's `cell_area_um2` |
+| power, workload, typical corner | at most 125 mW at 160 MHz | 100.71 mW (tiles 4 x 19.17) | 115.08 mW (tiles 4 x 21.91) | 114.26 mW | the configurations |
 | pair of 1,024 x 1,024 frames | at most 33.3 ms | 32.28 ms | 28.25 ms (1,103.6 cycles a block) | 28.25 ms | the configurations |
 | die | at most 6.05e6 um2; 1.4:1, the derivative 2:1 | 2,899.20 x 2,082.78 um, 6.038e6 um2 | the same | 3,478.08 x 1,738.80 um, 6.048e6 um2 | the configurations |
-| flat setup across the hierarchy | +0.25 ns margin at 160 MHz | +1.128 ns | +0.236 ns raw (margin not met), +0.285 ns credited | +0.315 ns raw, +0.328 ns credited | `make flat-timing` |
+| flat setup across the hierarchy | +0.25 ns margin at 160 MHz | +1.128 ns | +0.236 ns raw (margin not met), +0.285 ns credited | +0.286 ns raw, +0.306 ns credited | `make flat-timing` |
 | flat hold | at least +0.05 ns | +0.071 ns | +0.071 ns | +0.071 ns | `make flat-timing` |
-| crossings with the 0.31 ns pin offset | at least 0 | setup +1.199 / +1.177 ns, hold +0.228 / +0.195 ns | setup +0.307 / +0.285 ns, hold the same | setup +0.408 / +0.743 ns, hold +0.281 / +0.263 ns | `make flat-timing` |
-| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.315 to 3.786 ns slow, 1.405 to 1.675 ns fast | the same | 3.096 to 3.922 ns slow, 1.335 to 1.677 ns fast | `make flat-timing` |
-| skew, same | at most 0.6 ns | 0.471 ns slow (0.270 ns fast) | the same | 0.826 ns slow (not met; 0.341 ns fast) | `make flat-timing` |
-| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns (the derivative records its own) | 3.686 and 1.587 ns | the same | 3.530 and 1.542 ns (recorded) | `make flat-timing` |
-| SRAM clock lead | 0.3 +/- 0.1 ns | 0.262 to 0.365 ns | the same | 0.272 to 0.365 ns | `make flat-timing` |
-| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.405 ns slow, hold +0.328 ns fast | setup +0.513 ns slow, hold +0.328 ns fast | setup +1.067 ns slow, hold +0.294 ns fast | `make loop-report` |
-| scan ports flat, func and shift | +0.25 ns setup, +0.05 ns hold | not run | not run | func setup +0.415 ns raw, +0.667 ns credited; shift +9.365 ns; hold +0.145 ns raw | `make flat-scan` |
-| top's own cells | at most 32,000 | 16,612 at synthesis; 25,594 placed, 950 spares among them | the same | 26,226 placed | the configurations |
+| crossings with the 0.31 ns pin offset | at least 0 | setup +1.199 / +1.177 ns, hold +0.228 / +0.195 ns | setup +0.307 / +0.285 ns, hold the same | setup +0.913 / +0.546 ns, hold +0.279 / +0.297 ns | `make flat-timing` |
+| insertion delay, every flop and SRAM clock pin | at most 5.1 ns | 3.315 to 3.786 ns slow, 1.405 to 1.675 ns fast | the same | 3.144 to 3.640 ns slow, 1.379 to 1.643 ns fast | `make flat-timing` |
+| skew, same | at most 0.6 ns | 0.471 ns slow (0.270 ns fast) | the same | 0.496 ns slow (0.264 ns fast) | `make flat-timing` |
+| port register mean, slow and fast | 3.69 and 1.57 +/- 0.05 ns (the derivative records its own) | 3.686 and 1.587 ns | the same | 3.533 and 1.545 ns (recorded) | `make flat-timing` |
+| SRAM clock lead | 0.3 +/- 0.1 ns | 0.262 to 0.365 ns | the same | 0.281 to 0.357 ns | `make flat-timing` |
+| weight loop, one cycle, no exception | setup and hold at least 0 | setup +1.405 ns slow, hold +0.328 ns fast | setup +0.513 ns slow, hold +0.328 ns fast | setup +0.774 ns slow, hold +0.317 ns fast | `make loop-report` |
+| scan ports flat, func and shift | +0.25 ns setup, +0.05 ns hold | not run | not run | func setup +0.439 ns raw, +0.657 ns credited; shift +9.089 ns raw; hold +0.161 ns raw | `make flat-scan` |
+| top's own cells | at most 32,000 | 16,612 at synthesis; 25,594 placed, 950 spares among them | the same | 26,531 placed | the configurations |
 | tile cells | at most 30,000 | 11,991 at synthesis; 14,477 placed | the same | the same | `des_tile`, `des_tile_160` |
 | utilization at the start | 53% (top) and 60% (tile), +/- 1 | 52.2% (top), 60.3% (tile) | the same | 52.2% | `make utilization` |
-| static IR drop | the top's share 2%, the tile's 1% | 0.079% (`VDD`), 0.106% (`VSS`); tile 0.052% | 0.090%, 0.121%; tile 0.060% | 0.091%, 0.115% | the configurations |
+| static IR drop | the top's share 2%, the tile's 1% | 0.079% (`VDD`), 0.106% (`VSS`); tile 0.052% | 0.090%, 0.121%; tile 0.060% | 0.104%, 0.114% | the configurations |
 | DRC and LVS | clean, no waiver | clean | clean | clean | the configurations |
 | strict antenna reading | no marker over the rule | none, highest ratio 199.30 | the same layout | none, highest ratio 199.90 | `make antenna-check` |
 | coverage | 90% of lines and branches | 99.5% and 98.9% (top), 100% and 100% (tile) | the same | the same RTL | the configurations |
@@ -217,10 +202,10 @@ A release is rebuilt and judged from a clean checkout by `make signoff
 release signoff-wide release-wide handoff THREADS=8 SIGNOFF_FLAGS=--record`;
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, which is needed once
 after any change of layout, since a release run compares its figures with
-the record. The release 3.3 run took a shorter path: the layouts (about two
-minutes a top on 15 cores), `signoff run signoff/NAME.toml --only
-size,placement,power,slack,constrained,exceptions,goals,bench,routing
---record` for each top, which may run side by side, then `signoff run
+the record. The release 3.3 and 3.4 runs took a shorter path: the layouts
+(about two minutes a top on 15 cores), `signoff run signoff/NAME.toml
+--only size,placement,power,slack,constrained,exceptions,goals,bench,routing
+--record` for each top whose layout changed, which may run side by side, then `signoff run
 signoff/NAME.toml --release --out build/signoff/NAME` for each of the five
 configurations, one at a time (17 to 27 minutes each), then the own
 scripts of `make signoff` and `make signoff-wide` and `make handoff`.
@@ -242,7 +227,7 @@ build`) before the first build. The flow is described in
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at all five configurations (`des_tile`,
 `des_tile_160`, `des_top`, `des_top_160` and `des_top_wide_160`) signs
-release 3.3 off.
+release 3.4 off.
 Synthesis, layout, simulation and equivalence run on the team's tools, which
 are named only in [tools/](tools/README.rst) with their versions. OpenROAD,
 Verilator, Yosys and KLayout from the machine (the strict antenna reading
