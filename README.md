@@ -95,7 +95,8 @@ Open, and not met:
   at the top; the `RESET_B` tie lever and a cut of the `scan_en` buffers
   were not built; the derivative's SRAM-pin drivers are not held in the
   capture columns.
-- CI took 33 to 35 minutes at release 3.3, above the 20 minutes aimed at.
+- CI took 1,902 s (32 minutes) on a clean clone of `39db80f` with an empty
+  HOME, alone on the machine, above the 20 minutes aimed at.
 
 ## Targets and results
 
